@@ -41,14 +41,15 @@ First review
      - serious
      - ``rst_n`` clears a catcher in the ``pclk`` domain, followed by two flip-flops. Each reset has a stated minimum
        of 80 ns.
-     - ``test=reset_sweep`` at the minimum length, ``test=reset_short`` below it, both with an APB watchdog
+     - ``test=reset_sweep`` at the minimum length, ``test=reset_short`` with pulses of 0.2 to 75 ns, both with an APB
+       watchdog
    * - R4
      - At ``LANES`` = 2, beats 2j and 2j+1 share a line buffer entry, so a write and a read of one entry meet in one
        cycle.
      - serious at ``LANES`` = 2
      - At ``LANES`` = 2 the even beat's coarse phases are held and the word is written after the odd beat.
-     - not exercised: ``LANES`` is 4, where the write trails the read by one cycle and the next read of the entry is
-       a line later (``test=workload`` checks every beat)
+     - an assertion in the line buffer wrapper that the two ports never address one entry in a cycle, active in
+       every run. ``LANES`` is 4, so the ``LANES`` = 2 rule is built but not run by the testbench
    * - R5
      - At ``LANES`` = 2, macro = column mod 4 sends lane 0 to stacks A and C, 1,900 um apart.
      - moderate
@@ -83,7 +84,7 @@ First review
        -1. The residual at H4 needed masks that were formed only at F1.
      - minor
      - Shift bracketed, rounding constant 512 or 511 by the sign of ``d``, masks formed at U1.
-     - ``test=arith`` (bias +1 and -2, ties of both signs, masks with laser pixels)
+     - ``test=arithmetic`` (bias +1 and -2, ties of both signs, masks with laser pixels)
    * - R11
      - Metal5 straps across the rows would cut Metal5's horizontal tracks in the wrong direction.
      - minor
@@ -134,7 +135,7 @@ Second review
      - serious
      - ``d`` is taken modulo 2^18 as a signed 18-bit value, which gives a range of half a coarse period either side
        of the reference.
-     - ``test=arith`` (references and phases near 0 and full scale)
+     - ``test=arithmetic`` (references and phases near 0 and full scale)
    * - S6
      - With back-to-back frames the ``in_sof`` beat reached offset selection before the ``in_eof`` beat had started
        the divider, so the divider later divided sums that the new frame was building, and these offsets became

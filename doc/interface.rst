@@ -312,8 +312,10 @@ Where requests meet
      - ends with ``apb_slverr`` and no effect, or completes normally, if it starts within three ``pclk`` cycles of the
        rise. Later accesses complete normally.
    * - APB access during and just after ``presetn``
-     - ``apb_ready`` stays low while the front end is in reset, so an access started then waits and completes
-       normally after the reset ends.
+     - the front end enters reset at the second or third ``pclk`` edge after ``presetn`` falls, so an access can
+       still complete in that time. From then on ``apb_ready`` stays low while the front end is in reset, and an
+       access started then waits and completes normally after the reset ends. An access that ``presetn`` cuts off
+       may or may not take effect in the core.
    * - pixel beats around ``rst_n``
      - beats accepted at the first three or four edges after ``rst_n`` falls are lost with the pipeline, and no
        result appears for them. ``in_ready`` is low after the third or fourth edge, and rises at the third or fourth

@@ -128,9 +128,11 @@ uses it. If the division is still pending then, it is cancelled, the old offsets
    * - Interval
      - Cycles
    * - ``in_eof`` accepted to accumulated
-     - 11
-   * - 32 divisions
-     - under 689
+     - 13
+   * - 32 divisions, with the read of each pair
+     - 613
+   * - ``in_eof`` accepted to shadow set ready
+     - 626, at most 700
    * - ``in_sof`` accepted to offset selection
      - 4
    * - minimum vertical blanking (``in_eof`` accepted to next ``in_sof`` accepted)
@@ -195,7 +197,8 @@ corner, which leaves 6.1 ns. The rest is kept for wires along the 3 mm strip.
      - output registers at the south pins; the packer samples them at edge 12
 
 XF is the stage that can move along the long wires from the macros to the lanes. The residual leaves H4 for the region
-accumulator over two gather stages and is added at edge 11. The offsets selected at U2 reach the lanes over two
+accumulator over two gather stages. The 36-bit sum is added in three 12-bit parts at edges 11, 12 and 13, because a
+full add behind the 16-way row selection does not fit one period. The offsets selected at U2 reach the lanes over two
 broadcast stages, the last of which is a register copy in each lane.
 
 Memories

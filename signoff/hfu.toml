@@ -23,7 +23,7 @@ sdc = ["constraints/hfu_shift.sdc"]
 
 # scan chains are stitched by the flow after placement
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted by the flow after synthesis"
