@@ -308,8 +308,9 @@ must hold the request low until the core has seen it low:
      - 8 ``clk`` cycles, 58.4 ns
 
 80 ns covers this, and it also gives the core reset at least ten ``clk`` edges, against the three that its
-synchronizer needs. The catchers make a shorter pulse visible in both domains, but its outcome is not specified
-beyond the rule that no access hangs.
+synchronizer needs. The catchers make a shorter pulse visible in both domains. Its outcome is not specified beyond
+two rules: no access hangs, and an access whose request rises after ``rst_n`` has been low for three ``clk`` cycles
+never takes effect, because the core acts on a request only after it has seen the request low since its reset.
 
 Modes
 -----

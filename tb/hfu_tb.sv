@@ -1495,7 +1495,7 @@ module hfu_tb;
     check_defaults();
   endtask
 
-  // Apply resets shorter than the minimum and check only for hangs
+  // Apply resets shorter than the minimum, check for hangs, then for writes that must not take effect
   task automatic run_reset_short();
     int words [$];
     result_t outcome;
@@ -1543,6 +1543,72 @@ module hfu_tb;
     gen.push_frame(3, 5);
     wait_drained();
     read_registers();
+
+    // Sweep the start of a write across the end of a short core reset
+    for (int i = 0; i < 5; i++) begin
+      real offset = 30.0 + 2.5 * i - rand_ns(0.0, 0.5);
+      short_reset_calibration(offset);
+      short_reset_register((i % 2) ? ADDR_CTRL : ADDR_THRESHOLD, offset);
+    end
+    note("writes inside short core resets done");
+  endtask
+
+  // Write with the setup cycle ending offset ns after rst_n falls, in a core reset shorter than the minimum
+  task automatic write_in_short_reset(logic [13:0] addr, logic [31:0] wdata, real offset);
+    result_t outcome;
+    real width = offset + rand_ns(0.5, 3.5);
+    while (master != M_IDLE || request_q.size() > 0) @(negedge pclk);
+    repeat (10) @(negedge pclk);
+
+    // Release rst_n just after the setup cycle ends. The request is high only
+    // briefly, and this is the timing in which the core leaves reset while it is still high.
+    fork
+      begin
+        #(2.5 * PCLK_PERIOD - offset + 0.0013);
+        pulse(1, 0, width);
+      end
+      begin
+        @(negedge pclk);
+        #(1.0);
+        apb_access(addr, 1, wdata, outcome);
+      end
+    join
+    if (!outcome.slverr)
+      fail($sformatf("write to 0x%04h with its setup ending %0.1f ns into a %0.1f ns core reset ended without apb_slverr",
+                     addr, offset, width));
+    note($sformatf("write to 0x%04h with its setup ending %0.1f ns into a %0.1f ns core reset refused", addr, offset, width));
+    repeat (8) @(posedge pclk);
+  endtask
+
+  // Check that a calibration write inside a short core reset left the word unchanged
+  task automatic short_reset_calibration(real offset);
+    int p = $urandom % 2;
+    int k = $urandom % COLUMNS;
+    logic [31:0] value;
+    write_in_short_reset(cal_addr(p, k), ~gen.cal_image[p][k], offset);
+
+    // Apply a full core reset, which keeps the calibration memories
+    #(7.013);
+    pulse(1, 0, RESET_MIN + 20.0);
+    repeat (8) @(posedge pclk);
+    read_reg(cal_addr(p, k), value);
+    if (value != gen.cal_image[p][k])
+      fail($sformatf("calibration word %0d of projector %0d reads 0x%08h after a write inside a short core reset, expected 0x%08h",
+                     k, p, value, gen.cal_image[p][k]));
+  endtask
+
+  // Check that a register write inside a short core reset had no effect
+  task automatic short_reset_register(logic [13:0] addr, real offset);
+    logic [31:0] previous = (addr == ADDR_CTRL) ? 32'h1 : 32'(rand_range(1, 32'h7FFF));
+    logic [31:0] written = (addr == ADDR_CTRL) ? 32'(2 * ($urandom % 2)) : (previous | 32'h8000);
+    logic [31:0] value;
+    write_reg(addr, previous);
+    write_in_short_reset(addr, written, offset);
+
+    // Read before a full reset, which would restore the default
+    read_reg(addr, value);
+    if (value == written)
+      fail($sformatf("register 0x%04h reads 0x%08h, written inside a short core reset", addr, value));
   endtask
 
   // Main
