@@ -144,3 +144,25 @@ Second review
      - A division becomes pending when the ``in_eof`` beat is accepted. An ``in_sof`` beat that finds it pending
        cancels it, keeps the old offsets and sets OFFSET_LATE.
      - ``test=offsets`` (short blanking)
+
+Changes after the reviews
+-------------------------
+
+This change to the floorplan was found by a flow run, not by a review, and has not been reviewed independently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With a stack channel of about 50 um, the calibration read words, the shared address, data and mask buses and
+       the capture rows of two macros share about 157 horizontal tracks a layer. Global routing after the first
+       placement overflowed by 2,236, most of it over the macros.
+     - serious
+     - The stack channel is about 100 um. The core keeps its 54% utilization, so the lane channels become narrower.
+     - run 02 (overflow before and after), and the floorplan check

@@ -345,7 +345,10 @@ of 0.75 mm2 of cells gives a core of about 3,120 um by 780 um. The flow computes
 places, and the run records give the figure.
 
 The macros are placed R0 and MX only, in three stacks flush with the south core edge. Each stack holds two macros
-whose pin edges face a shared channel of about 50 um, where the capture rows and address registers are placed.
+whose pin edges face a shared channel of about 100 um, where the capture rows and address registers are placed. The
+channel carries the 128 read bits of two calibration macros, their shared address, data and mask buses, and the
+capture rows. A channel of 50 um holds about 157 horizontal tracks a layer, and the first trial placement overflowed
+there (run 02), so the channel is twice as high.
 
 .. list-table::
    :header-rows: 1

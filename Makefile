@@ -1,0 +1,158 @@
+# HFU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+export BUILD := $(CURDIR)/build
+ifeq ($(strip $(BUILD)),)
+  $(error BUILD is empty)
+endif
+export THREADS ?= 8
+
+include flow/config.mk
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+OPENROAD ?= openroad
+YOSYS ?= yosys
+export PYTHON_EXE ?= $(shell command -v python3)
+STAGE_TCL := flow/stage.tcl
+
+.PHONY: all ci function check-place picture synth floorplan macros pins power slices place scan resize report check-floorplan check-floorplan-bad early clean FORCE
+all: report check-floorplan
+
+# Continuous integration: sources and bench, the flow through placement, the floorplan check and the early sign-off
+# The test command: function sign-off, the flow through placement with its gates, and the early sign-off
+CI_CHECKS = function check-place check-floorplan check-floorplan-bad early
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  echo "== ci: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "ci: $$check passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$check FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Function checks of the sign-off command on the RTL
+function:
+	signoff run signoff/hfu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# Placement gate in both modes: unconstrained endpoints, names that match nothing, illegal macros, open supplies
+check-place: $(BUILD)/resize/hfu.odb
+	@mkdir -p $(BUILD)/check_place
+	@for mode in func shift; do \
+	  STAGE_INPUT=$< STAGE_REPORT=$(BUILD)/check_place/$$mode.rpt CHECK_SDC=$(CURDIR)/constraints/hfu_$$mode.sdc \
+	    $(OPENROAD) -no_init -exit flow/check_place.tcl > $(BUILD)/check_place/$$mode.log 2>&1 \
+	    || { cat $(BUILD)/check_place/$$mode.log; echo "check-place: $$mode failed"; exit 1; }; \
+	  if grep "WARNING STA-" $(BUILD)/check_place/$$mode.log; then echo "check-place: $$mode constraints warn"; exit 1; fi; \
+	  grep "^check-place" $(BUILD)/check_place/$$mode.log; \
+	done
+
+# Layout picture of the placed design
+picture: $(BUILD)/resize/hfu.odb
+	PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/report/boxes.txt $(OPENROAD) -no_init -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/report/boxes.txt doc/images/hfu_placed.png
+
+# Record a stage's inputs by content, so that the stage reruns only when they change
+# (1) stage, (2) input files, (3) settings
+define inputs
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); $(foreach name,$(3),echo '$(name)=$($(name))';) } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Run one of the own stages on the previous stage's database
+# (1) stage, (2) script, (3) input database
+define stage
+$(BUILD)/$(1)/hfu.odb: $(BUILD)/$(1)/inputs.sha256
+	@echo "== $(1)"
+	@start=$$$$(date +%s); \
+	cd $(BUILD)/$(1) && STAGE_INPUT=$(3) STAGE_OUTPUT=$$@ STAGE_REPORT=$(BUILD)/$(1)/$(1).rpt \
+	  $(OPENROAD) -no_init -exit $(CURDIR)/flow/$(2) 2>&1 | tee $(BUILD)/$(1)/$(1).log; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/runtime.txt
+$(1): $(BUILD)/$(1)/hfu.odb
+endef
+
+# Synthesis
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  NUM_CORES=$(THREADS) YOSYS_EXE=$(shell command -v $(YOSYS)) OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+  RESULTS_DIR=$(BUILD)/synth LOG_DIR=$(BUILD)/synth/logs REPORTS_DIR=$(BUILD)/synth/reports OBJECTS_DIR=$(BUILD)/synth/objects
+
+SYNTH_SETTINGS = DESIGN_NAME PLATFORM VERILOG_TOP_PARAMS LIB_FILES ADDITIONAL_LEFS SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL \
+  ABC_AREA ABC_CLOCK_PERIOD_IN_PS DONT_USE_CELLS
+$(eval $(call inputs,synth,$(VERILOG_FILES) flow/synth_names.tcl,$(SYNTH_SETTINGS)))
+$(BUILD)/synth/1_synth.odb: $(BUILD)/synth/inputs.sha256
+	@echo "== synth"
+	@start=$$(date +%s); \
+	$(ORFS) clean_synth; \
+	$(ORFS) synth 2>&1 | tee $(BUILD)/synth/synth.log; \
+	cp $(BUILD)/synth/1_2_yosys.v $(BUILD)/synth/hfu.v; \
+	echo "synth $$(( $$(date +%s) - start )) s" > $(BUILD)/synth/runtime.txt
+synth: $(BUILD)/synth/1_synth.odb
+
+# Floorplan, macros, pins and power grid
+LIBRARIES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+$(eval $(call inputs,floorplan,$(BUILD)/synth/1_synth.odb flow/floorplan.tcl $(STAGE_TCL),LIBRARIES REMOVE_ABC_BUFFERS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE TRACK_PITCH_X TRACK_PITCH_Y TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT))
+$(eval $(call stage,floorplan,floorplan.tcl,$(BUILD)/synth/1_synth.odb))
+
+$(eval $(call inputs,macros,$(BUILD)/floorplan/hfu.odb flow/macros.tcl $(STAGE_TCL),LIBRARIES MACRO_HALO STACK_CHANNEL CAL_MACRO LB_MACRO))
+$(eval $(call stage,macros,macros.tcl,$(BUILD)/floorplan/hfu.odb))
+
+$(eval $(call inputs,pins,$(BUILD)/macros/hfu.odb flow/pins.tcl $(STAGE_TCL),LIBRARIES LANES PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST CAL_MACRO LB_MACRO MACRO_HALO))
+$(eval $(call stage,pins,pins.tcl,$(BUILD)/macros/hfu.odb))
+
+$(eval $(call inputs,power,$(BUILD)/pins/hfu.odb flow/power.tcl $(STAGE_TCL),LIBRARIES CAL_MACRO LB_MACRO SUPPLY_PIN_LAYER STRIPE_WIDTH STRIPE_PITCH STRIPE_OFFSET STRAP_WIDTH STRAP_PITCH STRAP_OFFSET))
+$(eval $(call stage,power,power.tcl,$(BUILD)/pins/hfu.odb))
+
+# Slices, placement and scan chains
+$(eval $(call inputs,slices,$(BUILD)/power/hfu.odb flow/slices.tcl $(STAGE_TCL),LIBRARIES LANES CAL_MACRO LB_MACRO MACRO_HALO SLICE_ROW_PITCH CHANNEL_ROW_BITS))
+$(eval $(call stage,slices,slices.tcl,$(BUILD)/power/hfu.odb))
+
+$(eval $(call inputs,place,$(BUILD)/slices/hfu.odb flow/place.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call stage,place,place.tcl,$(BUILD)/slices/hfu.odb))
+
+$(eval $(call inputs,scan,$(BUILD)/place/hfu.odb flow/scan_chains.tcl $(STAGE_TCL),LIBRARIES SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SCAN_OUT_BUFFER))
+$(eval $(call stage,scan,scan_chains.tcl,$(BUILD)/place/hfu.odb))
+
+$(eval $(call inputs,resize,$(BUILD)/scan/hfu.odb flow/resize.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES PORT_BUFFER))
+$(eval $(call stage,resize,resize.tcl,$(BUILD)/scan/hfu.odb))
+
+# Timing and congestion after placement
+$(eval $(call inputs,report,$(BUILD)/resize/hfu.odb flow/report.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS))
+$(BUILD)/report/report.rpt: $(BUILD)/report/inputs.sha256
+	@echo "== report"
+	@start=$$(date +%s); \
+	cd $(BUILD)/report && STAGE_INPUT=$(BUILD)/resize/hfu.odb STAGE_REPORT=$@ \
+	  $(OPENROAD) -no_init -exit $(CURDIR)/flow/report.tcl 2>&1 | tee $(BUILD)/report/report.log; \
+	sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/report/report.log >> $@; \
+	echo "report $$(( $$(date +%s) - start )) s" > $(BUILD)/report/runtime.txt
+report: $(BUILD)/report/report.rpt
+
+# Floorplan and scan check
+check-floorplan: $(BUILD)/resize/hfu.odb
+	STAGE_INPUT=$< FLOORPLAN_INPUT=$(BUILD)/floorplan/hfu.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+
+# The check must fail on a copy with a turned macro, a pin on the east edge, chains that mix clocks and a TopMetal2 strap
+check-floorplan-bad: $(BUILD)/resize/hfu.odb
+	@mkdir -p $(BUILD)/check_bad
+	STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD)/check_bad/hfu.odb $(OPENROAD) -no_init -exit tests/cases/bad_floorplan.tcl
+	@if STAGE_INPUT=$(BUILD)/check_bad/hfu.odb FLOORPLAN_INPUT=$(BUILD)/floorplan/hfu.odb $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(BUILD)/check_bad/check.log 2>&1; then \
+	  cat $(BUILD)/check_bad/check.log; echo "check-floorplan-bad: the check passed a bad database"; exit 1; fi
+	@for check in "macro orientation" "pin edges" "scan chain clock purity" "routing layers"; do \
+	  grep "^FAIL $$check" $(BUILD)/check_bad/check.log || { echo "check-floorplan-bad: no failure of $$check"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the check failed as expected"
+
+# Constraints and taps on the placed database
+early: $(BUILD)/resize/hfu.odb
+	signoff run signoff/hfu.toml --early $(BUILD)/resize/hfu.odb -j $(THREADS) --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/power $(BUILD)/slices \
+	  $(BUILD)/place $(BUILD)/scan $(BUILD)/resize $(BUILD)/report $(BUILD)/check_bad

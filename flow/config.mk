@@ -1,0 +1,88 @@
+# HFU flow settings
+
+export HFU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# Design
+export DESIGN_NAME     = hfu
+export DESIGN_NICKNAME = hfu
+export PLATFORM        = ihp-sg13g2
+export LANES           = 4
+export VERILOG_FILES  ?= $(sort $(wildcard $(HFU_ROOT)/rtl/*.sv))
+export SDC_FILE        = $(HFU_ROOT)/constraints/hfu_func.sdc
+export SHIFT_SDC_FILE  = $(HFU_ROOT)/constraints/hfu_shift.sdc
+
+# Macros
+export SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export LB_MACRO    = RM_IHPSG13_2P_256x32_c2_bm_bist
+export CAL_MACRO   = RM_IHPSG13_1P_256x64_c2_bm_bist
+export SRAM_CELLS  = $(LB_MACRO) $(CAL_MACRO)
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Synthesis
+# Map at the slow corner, because the 7.30 ns period is judged there.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(HFU_ROOT)/flow/synth_names.tcl
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7300
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+export CORE_UTILIZATION = 54
+export UTILIZATION_TOLERANCE = 0.5
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN = 10
+export PLACE_SITE = CoreSite
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+
+# Macros
+export MACRO_HALO = 10 5
+export STACK_CHANNEL = 100
+
+# Pins
+export PIN_LAYER_NORTH_SOUTH = Metal2
+export PIN_LAYER_WEST = Metal3
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan
+export SCAN_CHAINS_CLK = 8
+export SCAN_CHAINS_PCLK = 1
+export SCAN_OUT_BUFFER = sg13g2_buf_2
+
+# Power grid
+export SUPPLY_PIN_LAYER = TopMetal1
+export RESERVED_LAYER = TopMetal2
+export STRIPE_WIDTH = 2.2
+export STRIPE_PITCH = 75.6
+export STRIPE_OFFSET = 13.6
+export STRAP_WIDTH = 2.0
+export STRAP_PITCH = 30.0
+export STRAP_OFFSET = 5.0
+
+# Slices
+export SLICE_ROW_PITCH = 3
+export CHANNEL_ROW_BITS = 6
+
+# Placement
+export PLACE_DENSITY = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair after placement
+export PORT_BUFFER = sg13g2_buf_4
+
+# Global routing estimate
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

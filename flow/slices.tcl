@@ -1,0 +1,246 @@
+# HFU register slices
+
+source $::env(HFU_ROOT)/flow/stage.tcl
+open_stage $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set regions [lane_regions]
+lassign [core_outline] core_x0 core_y0 core_x1 core_y1
+lassign $::env(MACRO_HALO) halo_x halo_y
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $micron}]
+set row_height [expr {double([$site getHeight]) / $micron}]
+set stages {in rd xf u1 u2 h1 h2 h3 h4 f1 f2 out}
+set wide_stages {in rd xf u1 u2 h1 h2}
+set table [open [file join [file dirname $::env(STAGE_OUTPUT)] slices.tsv] w]
+puts $table "register\tgroup\tslice\tstage\trow\tposition\tx\ty"
+
+# Orientation of the rows by their height
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# Collect the scan flip-flops by register name and bit
+set registers {}
+foreach instance [$block getInsts] {
+  if {[$instance findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set name [plain_name $instance]
+  regsub {\$.*$} $name "" name
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> register bit]} {
+    dict set registers $register $bit $instance
+  } else {
+    dict set registers $name 0 $instance
+  }
+}
+
+# Put one register's bits in rows of a set width, west to east, rows stepping south from the first
+proc place_register {group slice stage register bits x0 x1 row_bits row_step first_row} {
+  global block micron site_width row_height row_orient core_y0 table
+  set flop_width [expr {double([[[lindex [dict values $bits] 0] getMaster] getWidth]) / $micron}]
+  set start [expr {ceil($x0 / $site_width - 1e-6) * $site_width}]
+  set end [expr {floor($x1 / $site_width + 1e-6) * $site_width}]
+  set pitch [expr {max($flop_width, ($end - $start) / $row_bits)}]
+  set row $first_row
+  set position 0
+  foreach bit [lsort -integer [dict keys $bits]] {
+    if {$position == $row_bits} {
+      set row [expr {$row + $row_step}]
+      set position 0
+    }
+    set instance [dict get $bits $bit]
+    set x [expr {$start + floor($position * $pitch / $site_width + 1e-6) * $site_width}]
+    set y [expr {$core_y0 + $row * $row_height}]
+    $instance setOrient [dict get $row_orient [expr {round($y * $micron)}]]
+    $instance setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $instance setPlacementStatus FIRM
+    puts $table [format "%s\[%d\]\t%s\t%s\t%s\t%d\t%d\t%.2f\t%.2f" $register $bit $group $slice $stage $row $position $x $y]
+    incr position
+  }
+  return [expr {$row + $row_step}]
+}
+
+# Sort the lane registers into slices and stages
+set slices {}
+foreach register [lsort -dictionary [dict keys $registers]] {
+  if {![regexp {^gen_lane\[(\d+)\]\.u_lane\.(.*)$} $register -> lane path]} {
+    continue
+  }
+  set leaf [lindex [split $path .] end]
+  set stage [lindex [split $leaf _] 0]
+  if {$stage ni $stages} {
+    continue
+  }
+  if {[regexp {(^|\.)u_proj0\.|_p0(_|$)} $path]} {
+    set slice p0
+  } elseif {[regexp {(^|\.)u_proj1\.|_p1(_|$)} $path]} {
+    set slice p1
+  } else {
+    set slice lane
+  }
+  set bits [dict get $registers $register]
+  set part [expr {$stage in $wide_stages ? "wide" : "narrow"}]
+  dict lappend slices $lane,$slice,$part,$stage $register $bits
+}
+if {![dict size $slices]} {
+  error "no lane registers found under gen_lane\[*\].u_lane"
+}
+
+# Registers of one part of a slice, in stage order
+proc column_registers {lane slice part} {
+  global slices stages
+  set column {}
+  foreach stage $stages {
+    if {[dict exists $slices $lane,$slice,$part,$stage]} {
+      foreach {register bits} [dict get $slices $lane,$slice,$part,$stage] {
+        lappend column $stage $register $bits
+      }
+    }
+  }
+  return $column
+}
+
+# Width of the flip-flops in um
+proc flop_width {} {
+  global registers micron
+  set bits [lindex [dict values $registers] 0]
+  return [expr {double([[[lindex [dict values $bits] 0] getMaster] getWidth]) / $micron}]
+}
+
+# Number of register rows of a column at a given row width
+proc rows_needed {column row_bits} {
+  set rows 0
+  foreach {stage register bits} $column {
+    incr rows [expr {([dict size $bits] + $row_bits - 1) / $row_bits}]
+  }
+  return $rows
+}
+
+# Place a column from its northmost row southwards, every step rows
+proc place_column {lane slice part column x0 x1 row_bits step first} {
+  global core_y0 row_height
+  set row $first
+  foreach {stage register bits} $column {
+    set row [place_register $lane $slice $stage $register $bits $x0 $x1 $row_bits -$step $row]
+  }
+  set count [rows_needed $column $row_bits]
+  set last [expr {$first - ($count - 1) * $step}]
+  report_line [format "lane %d %-4s %-6s %4d bits in rows of %2d, every %d row(s), %3d rows, x %7.1f to %7.1f, y %7.1f to %7.1f" \
+    $lane $slice $part [rows_needed $column 1] $row_bits $step $count $x0 $x1 \
+    [expr {$core_y0 + $last * $row_height}] [expr {$core_y0 + ($first + 1) * $row_height}]]
+}
+
+# Place each lane's wide stages under its pins above the calibration stack, in as few bits a row as fit
+set flop [flop_width]
+foreach lane [lsort -integer [dict keys $regions]] {
+  set columns [band_columns $regions $lane]
+  set stack_top [expr {[dict get $regions $lane stack_top] + $halo_y}]
+  set top_row [expr {int(floor(($core_y1 - $core_y0) / $row_height)) - 1}]
+  set rows_free [expr {$top_row - int(ceil(($stack_top - $core_y0) / $row_height)) + 1}]
+  foreach slice {p0 lane p1} {
+    set column [column_registers $lane $slice wide]
+    if {![llength $column]} {
+      error "lane $lane has no $slice registers in the stages $wide_stages"
+    }
+    lassign [dict get $columns $slice] x0 x1
+    set widest [expr {int(floor(($x1 - $x0) / $flop))}]
+    set chosen {}
+    foreach step [list $::env(SLICE_ROW_PITCH) 2 1] {
+      for {set row_bits 1} {$row_bits <= $widest && ![llength $chosen]} {incr row_bits} {
+        if {([rows_needed $column $row_bits] - 1) * $step + 1 <= $rows_free} {
+          set chosen [list $row_bits $step]
+        }
+      }
+    }
+    if {![llength $chosen]} {
+      error "lane $lane $slice wide stages do not fit above the stack"
+    }
+    place_column $lane $slice wide $column $x0 $x1 {*}$chosen $top_row
+  }
+
+  # Place the narrow stages in the channel: projector columns side by side above the lane's own registers
+  lassign [dict get $regions $lane channel] x0 x1
+  set middle [expr {($x0 + $x1) / 2}]
+  set lane_column [column_registers $lane lane narrow]
+  set p0_column [column_registers $lane p0 narrow]
+  set p1_column [column_registers $lane p1 narrow]
+  set lane_bits [expr {min(2 * $::env(CHANNEL_ROW_BITS), int(floor(($x1 - $x0) / $flop)))}]
+  set half_bits [expr {min($::env(CHANNEL_ROW_BITS), int(floor(($middle - $x0) / $flop)))}]
+  set lane_rows [rows_needed $lane_column $lane_bits]
+  set projector_rows [expr {max([rows_needed $p0_column $half_bits], [rows_needed $p1_column $half_bits])}]
+  set rows_free [expr {int(floor(($stack_top - $core_y0) / $row_height))}]
+  set step 0
+  foreach candidate [list $::env(SLICE_ROW_PITCH) 2 1] {
+    if {($lane_rows + $projector_rows) * $candidate <= $rows_free} {
+      set step $candidate
+      break
+    }
+  }
+  if {!$step} {
+    error "lane $lane narrow stages do not fit in the channel"
+  }
+  set lane_first [expr {($lane_rows - 1) * $step}]
+  set projector_first [expr {$lane_first + $projector_rows * $step}]
+  place_column $lane p0 narrow $p0_column $x0 $middle $half_bits $step $projector_first
+  place_column $lane p1 narrow $p1_column $middle $x1 $half_bits $step $projector_first
+  place_column $lane lane narrow $lane_column $x0 $x1 $lane_bits $step $lane_first
+}
+
+# Place each macro's read registers in capture rows along its pin edge, in the macro's bit order
+foreach {stack upper lower} [stack_plan] {
+  foreach macro [list $upper $lower] {
+    set wrapper [regsub {\.[^.]*$} [plain_name $macro] ""]
+    set captures {}
+    foreach register [dict keys $registers] {
+      if {[string first $wrapper.rd_ $register] != 0} {
+        continue
+      }
+      dict for {bit instance} [dict get $registers $register] {
+        set net [[$instance findITerm D] getNet]
+        foreach pin [$net getITerms] {
+          if {[$pin getInst] eq $macro} {
+            regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> macro_bit
+            set box [$pin getBBox]
+            lappend captures [list $macro_bit [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}] $register $bit $instance]
+          }
+        }
+      }
+    }
+    if {![llength $captures]} {
+      error "no rd_ register of $wrapper reads [plain_name $macro]"
+    }
+    set captures [lsort -integer -index 0 $captures]
+
+    # Use as many rows as the pin pitch needs, the first one next to the pins
+    set pitch [expr {([lindex $captures end 1] - [lindex $captures 0 1]) / max(1, [llength $captures] - 1)}]
+    set rows [expr {int(ceil($flop / $pitch))}]
+    lassign [outline $macro] macro_x0 macro_y0 macro_x1 macro_y1
+    if {[$macro getOrient] eq "R0"} {
+      set first [expr {int(floor(($macro_y0 - $halo_y - $core_y0) / $row_height)) - 1}]
+      set row_step -1
+    } else {
+      set first [expr {int(ceil(($macro_y1 + $halo_y - $core_y0) / $row_height))}]
+      set row_step 1
+    }
+    set ends [lrepeat $rows 0.0]
+    set rank 0
+    foreach capture $captures {
+      lassign $capture macro_bit pin_x register bit instance
+      set slot [expr {$rank % $rows}]
+      set x [expr {max([lindex $ends $slot], floor(($pin_x - $flop / 2) / $site_width) * $site_width)}]
+      set row [expr {$first + $slot * $row_step}]
+      set y [expr {$core_y0 + $row * $row_height}]
+      $instance setOrient [dict get $row_orient [expr {round($y * $micron)}]]
+      $instance setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+      $instance setPlacementStatus FIRM
+      lset ends $slot [expr {ceil(($x + $flop) / $site_width) * $site_width}]
+      puts $table [format "%s\[%d\]\t%s\t%s\t%s\t%d\t%d\t%.2f\t%.2f" $register $bit [plain_name $macro] capture rd $row $macro_bit $x $y]
+      incr rank
+    }
+    report_line [format "stack %s %-32s %3d read registers in %d row(s) from row %d" $stack [plain_name $macro] [llength $captures] $rows $first]
+  }
+}
+
+close $table
+save_stage

@@ -1,0 +1,134 @@
+# Common steps of the HFU stages
+
+# Open a stage's input database with the views of the given corners
+proc open_stage {database {corners {slow fast}}} {
+  set_thread_count $::env(THREADS)
+  read_db $database
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $library
+    }
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::stage_report [open $::env(STAGE_REPORT) w]
+}
+
+# Print a result and keep it in the stage report
+proc report_line {text} {
+  puts $text
+  puts $::stage_report $text
+}
+
+# Write the stage's database
+proc save_stage {} {
+  close $::stage_report
+
+  # Join cells added by the stage to the supplies
+  global_connect
+  write_db $::env(STAGE_OUTPUT)
+}
+
+# Name of an object without the escapes of the netlist
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+# Area of an instance in um2
+proc instance_area {instance} {
+  set master [$instance getMaster]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+}
+
+# Macros of one master by the number in their wrapper's instance path
+proc find_macros {master_name count} {
+  set found {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] getName] ne $master_name} {
+      continue
+    }
+    set name [plain_name $instance]
+    if {![regexp {(\d+)} $name -> index] || [dict exists $found $index]} {
+      error "cannot number $master_name instance $name"
+    }
+    dict set found $index $instance
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    if {![dict exists $found $index]} {
+      error "$master_name number $index is missing ([dict size $found] found)"
+    }
+  }
+  return $found
+}
+
+# Stacks from west to east, each with its upper (R0) and lower (MX) macro
+proc stack_plan {} {
+  set calibration [find_macros $::env(CAL_MACRO) 4]
+  set line_buffer [find_macros $::env(LB_MACRO) 2]
+  return [list \
+    A [dict get $calibration 1] [dict get $calibration 0] \
+    B [dict get $line_buffer 1] [dict get $line_buffer 0] \
+    C [dict get $calibration 3] [dict get $calibration 2]]
+}
+
+# Placed outline of an instance in um
+proc outline {instance} {
+  set box [$instance getBBox]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
+    [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
+}
+
+# Core outline in um
+proc core_outline {} {
+  set box [[ord::get_db_block] getCoreArea]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
+    [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
+}
+
+# Lane regions from the placed stacks: the channel beside the stacks and the band above the calibration
+# stack (x ranges), and the top of that stack
+proc lane_regions {} {
+  lassign [core_outline] core_x0 core_y0 core_x1 core_y1
+  lassign $::env(MACRO_HALO) halo_x halo_y
+  foreach {stack upper lower} [stack_plan] {
+    lassign [outline $upper] x0 y0 x1 y1
+    dict set stacks $stack [list $x0 $x1 $y1]
+  }
+  lassign [dict get $stacks A] a0 a1 a_top
+  lassign [dict get $stacks B] b0 b1 b_top
+  lassign [dict get $stacks C] c0 c1 c_top
+  set a_mid [expr {($a0 + $a1) / 2}]
+  set c_mid [expr {($c0 + $c1) / 2}]
+  set channels [list \
+    [list $core_x0 [expr {$a0 - $halo_x}]] \
+    [list [expr {$a1 + $halo_x}] [expr {$b0 - $halo_x}]] \
+    [list [expr {$b1 + $halo_x}] [expr {$c0 - $halo_x}]] \
+    [list [expr {$c1 + $halo_x}] $core_x1]]
+  set bands [list [list $a0 $a_mid] [list $a_mid $a1] [list $c0 $c_mid] [list $c_mid $c1]]
+  set regions {}
+  for {set lane 0} {$lane < 4} {incr lane} {
+    dict set regions $lane channel [lindex $channels $lane]
+    dict set regions $lane band [lindex $bands $lane]
+    dict set regions $lane stack_top [expr {$lane < 2 ? $a_top : $c_top}]
+  }
+
+  # Give each of two lanes a whole calibration stack and the outer channel beside it
+  if {$::env(LANES) == 2} {
+    set regions [dict create \
+      0 [list channel [lindex $channels 0] band [list $a0 $a1] stack_top $a_top] \
+      1 [list channel [lindex $channels 3] band [list $c0 $c1] stack_top $c_top]]
+  }
+  return $regions
+}
+
+# Columns of a lane's band above its calibration stack, west to east: projector 0, lane, projector 1
+proc band_columns {regions lane} {
+  lassign [dict get $regions $lane band] x0 x1
+  set width [expr {$x1 - $x0}]
+  set p0_end [expr {$x0 + 0.4 * $width}]
+  set p1_start [expr {$x0 + 0.6 * $width}]
+  return [list p0 [list $x0 $p0_end] lane [list $p0_end $p1_start] p1 [list $p1_start $x1]]
+}
