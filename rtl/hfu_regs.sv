@@ -31,8 +31,9 @@ module hfu_regs (
   input  logic        ev_frame_closed
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    LOOKUP,
     ACCESS,
     CALIBRATION,
     RESPOND
@@ -72,6 +73,7 @@ module hfu_regs (
   logic        cal_req_q;
   logic        respond;
   logic        response_clk;
+  logic [15:0] offset_value_q;
   logic [31:0] read_value;
   logic        access_error;
   logic [31:0] rdata_q;
@@ -139,8 +141,11 @@ module hfu_regs (
       case (state_q)
         IDLE: begin
           if (take) begin
-            state_q <= ACCESS;
+            state_q <= LOOKUP;
           end
+        end
+        LOOKUP: begin
+          state_q <= ACCESS;
         end
         ACCESS: begin
           if (sel_cal_q) begin
@@ -243,7 +248,13 @@ module hfu_regs (
   end
 
   // Select the read value
+  // The offset sets stand at the centre of the strip, far from the register file, so their read word is
+  // registered in the lookup cycle before it joins the other registers.
   assign offset_index = addr_q[4:0];
+
+  always_ff @(posedge clk) begin
+    offset_value_q <= offset_value;
+  end
 
   always_comb begin
     read_value = 32'd0;
@@ -263,7 +274,7 @@ module hfu_regs (
       read_value = {16'd0, frames_q};
     end
     if (sel_offset_q) begin
-      read_value = {{16{offset_value[15]}}, offset_value};
+      read_value = {{16{offset_value_q[15]}}, offset_value_q};
     end
   end
 
