@@ -7,7 +7,7 @@ flat hard macro in IHP SG13G2 at 137 MHz (7.30 ns at the slow corner) with six S
 
 ![Placed HFU: SRAM macros in yellow, flip-flops in red, other cells in blue](doc/images/hfu_placed.png)
 
-The picture shows the placed design of run 02 (three SRAM stacks on the south edge, the lane slices above stacks A
+The picture shows the placed design of run 02c (three SRAM stacks on the south edge, the lane slices above stacks A
 and C, the centre above stack B). It is made by `make picture`.
 
 **Status: not signed off.** The design is placed, not routed. The sign-off command has judged the function checks
@@ -18,14 +18,15 @@ layout and deck checks have not run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.30 ns at slow, 5% OCV, 0.22 ns uncertainty | placed WNS RESULT_WNS ns, TNS RESULT_TNS ns after repair | run 02 |
+| Core clock | 7.30 ns at slow, 5% OCV, 0.22 ns uncertainty | WNS -0.118 ns, TNS -3.59 ns after placement and repair (placement parasitics, ideal clocks) | run 02 |
 | Cells | about 33,000, at most 66,000 | 35,470 logic cells, 43,512 with buffers (synthesis) | run 01 |
 | Throughput | 4.0 pixels per cycle within a line | 4.00 | testbench `test=workload` |
 | Latency | at most 12 cycles, fixed | 12 for every beat | testbench, every run |
-| Utilization | 54% at the start | RESULT_UTIL | run 02 |
-| Outline | 4:1 | RESULT_OUTLINE | run 02 |
-| Coverage | 90% lines and branches | passed | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Utilization | 54% at the start | 53.99% at the floorplan | run 02 |
+| Outline | 4:1 | core 3,205.44 x 801.36 um, die 3,225.60 x 824.04 um | run 02 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Routing congestion | no overflow before detailed routing | 373 at global route after repair | run 02 |
 | IR drop | 2% per rail | not measured yet | |
 | Slice report | every lane register in its slice and in order | not run yet (after routing) | |
 
@@ -59,5 +60,7 @@ Build results go to `build/`, which you can make a link to a scratch folder.
 - Clock tree, routing, GDS and the full sign-off run have not been done.
 - The scan shift simulation through every chain, the four-state reset simulation, the slice report after routing
   and the hand-off views do not exist yet.
-- One mutant in control logic survives (the reset value of the request-low flag of the register file), because it
-  shows only with a core reset shorter than the specified minimum.
+- Global routing after placement still overflows by 373, which must be cleared before detailed routing.
+- Setup misses by up to 0.118 ns at placement, on the lanes' fusion registers and the accumulator rows.
+- The crossing entries of the sign-off configuration, gate-level simulation, equivalence and the structure check
+  have not been run.
