@@ -93,6 +93,17 @@ module hfu_lane #(
     end
   end
 
+  // Copy the configuration into the lane
+  // The register file sits at the west edge, up to 3 mm away. Ending that route on a flip-flop keeps it out of the
+  // mask and conflict logic, so a THRESHOLD or TOLERANCE write reaches the lane one cycle later.
+  logic [15:0] cfg_threshold_q;
+  logic [15:0] cfg_tolerance_q;
+
+  always_ff @(posedge clk) begin
+    cfg_threshold_q <= threshold;
+    cfg_tolerance_q <= tolerance;
+  end
+
   // Gate each stage with the valid of the beat entering it
   logic clk_in;
   logic clk_rd;
@@ -367,7 +378,7 @@ module hfu_lane #(
     .xf_sat       (xf_sat_p0_q),
     .xf_cal       (xf_cal_p0_q),
     .xf_mask_ok   (xf_mask_ok_q),
-    .threshold    (threshold[7:0]),
+    .threshold    (cfg_threshold_q[7:0]),
     .h3_offset    (offset[15:0]),
     .h3_laser     (h3_laser_q),
     .h3_accumulate(h3_accumulate_q),
@@ -392,7 +403,7 @@ module hfu_lane #(
     .xf_sat       (xf_sat_p1_q),
     .xf_cal       (xf_cal_p1_q),
     .xf_mask_ok   (xf_mask_ok_q),
-    .threshold    (threshold[15:8]),
+    .threshold    (cfg_threshold_q[15:8]),
     .h3_offset    (offset[31:16]),
     .h3_laser     (h3_laser_q),
     .h3_accumulate(h3_accumulate_q),
@@ -419,7 +430,7 @@ module hfu_lane #(
     .h4_valid_p0 (h4_valid_p0),
     .h4_height_p1(h4_height_p1),
     .h4_valid_p1 (h4_valid_p1),
-    .tolerance   (tolerance),
+    .tolerance   (cfg_tolerance_q),
     .f2_height   (f2_height),
     .f2_conflict (f2_conflict),
     .f2_used     (f2_used)
