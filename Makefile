@@ -22,7 +22,7 @@ YOSYS ?= yosys
 export PYTHON_EXE ?= $(shell command -v python3)
 STAGE_TCL := flow/stage.tcl
 
-.PHONY: all ci function check-place picture synth floorplan macros pins power slices place scan resize report check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all ci function check-place picture synth floorplan macros pins power slices place scan resize cts groute droute final gds handoff signoff report check-floorplan check-floorplan-bad early clean FORCE
 all: report check-floorplan
 
 # Continuous integration: sources and bench, the flow through placement, the floorplan check and the early sign-off
@@ -101,7 +101,7 @@ LIBRARIES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 $(eval $(call inputs,floorplan,$(BUILD)/synth/1_synth.odb flow/floorplan.tcl $(STAGE_TCL),LIBRARIES REMOVE_ABC_BUFFERS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE TRACK_PITCH_X TRACK_PITCH_Y TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT))
 $(eval $(call stage,floorplan,floorplan.tcl,$(BUILD)/synth/1_synth.odb))
 
-$(eval $(call inputs,macros,$(BUILD)/floorplan/hfu.odb flow/macros.tcl $(STAGE_TCL),LIBRARIES MACRO_HALO STACK_CHANNEL CAL_MACRO LB_MACRO))
+$(eval $(call inputs,macros,$(BUILD)/floorplan/hfu.odb flow/macros.tcl $(STAGE_TCL),LIBRARIES MACRO_HALO STACK_CHANNEL STACK_B_PIN_STRIP CAL_MACRO LB_MACRO))
 $(eval $(call stage,macros,macros.tcl,$(BUILD)/floorplan/hfu.odb))
 
 $(eval $(call inputs,pins,$(BUILD)/macros/hfu.odb flow/pins.tcl $(STAGE_TCL),LIBRARIES LANES PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST CAL_MACRO LB_MACRO MACRO_HALO))
@@ -122,6 +122,53 @@ $(eval $(call stage,scan,scan_chains.tcl,$(BUILD)/place/hfu.odb))
 
 $(eval $(call inputs,resize,$(BUILD)/scan/hfu.odb flow/resize.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES PORT_BUFFER))
 $(eval $(call stage,resize,resize.tcl,$(BUILD)/scan/hfu.odb))
+
+# Clock tree, routing and fill
+$(eval $(call inputs,cts,$(BUILD)/resize/hfu.odb flow/cts.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MACRO_HALO CTS_TRUNK_BUFFER CTS_TAPS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stage,cts,cts.tcl,$(BUILD)/resize/hfu.odb))
+
+$(eval $(call inputs,groute,$(BUILD)/cts/hfu.odb flow/groute.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS SETUP_MARGIN HOLD_MARGIN ANTENNA_MARGIN))
+$(eval $(call stage,groute,groute.tcl,$(BUILD)/cts/hfu.odb))
+
+$(eval $(call inputs,droute,$(BUILD)/groute/hfu.odb flow/droute.tcl $(STAGE_TCL),LIBRARIES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED ROUTE_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS))
+$(eval $(call stage,droute,droute.tcl,$(BUILD)/groute/hfu.odb))
+
+$(eval $(call inputs,final,$(BUILD)/droute/hfu.odb flow/final.tcl $(STAGE_TCL),LIBRARIES FILL_CELLS))
+$(eval $(call stage,final,final.tcl,$(BUILD)/droute/hfu.odb))
+
+# GDS streamed from the final database by the flow's KLayout step
+$(BUILD)/final/hfu.gds: $(BUILD)/final/hfu.odb
+	@echo "== gds"
+	$(ORFS) RESULTS_DIR=$(BUILD)/final OBJECTS_DIR=$(BUILD)/final/objects LOG_DIR=$(BUILD)/final/logs \
+	  REPORTS_DIR=$(BUILD)/final/reports do-gds
+	cp $(BUILD)/final/6_final.gds $@
+gds: $(BUILD)/final/hfu.gds
+
+# Hand-off views: GDS, LEF, Liberty and SPEF at the slow and fast corners, netlists and SDC
+HANDOFF = $(BUILD)/handoff
+$(HANDOFF)/hfu_slow.lib $(HANDOFF)/hfu_fast.lib: $(HANDOFF)/hfu_%.lib: $(BUILD)/final/hfu.odb flow/handoff.tcl $(SDC_FILE)
+	@mkdir -p $(HANDOFF)
+	STAGE_INPUT=$< STAGE_REPORT=$(HANDOFF)/handoff_$*.rpt HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
+	  $(OPENROAD) -no_init -exit flow/handoff.tcl > $(HANDOFF)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF)/handoff_$*.log; exit 1; }
+handoff: $(BUILD)/final/hfu.gds $(HANDOFF)/hfu_slow.lib $(HANDOFF)/hfu_fast.lib
+	cp $(BUILD)/final/hfu.gds $(HANDOFF)/
+	cp constraints/hfu_func.sdc constraints/hfu_shift.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)
+
+# Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
+SIGNOFF_CHECKS = scan-shift scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure
+signoff: $(BUILD)/final/hfu.gds
+	@passed=0; failed=0; \
+	echo "== signoff run"; \
+	if signoff run signoff/hfu.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/hfu; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: the sign-off run FAILED"; fi; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== signoff: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "signoff: $$check passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: $$check FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Timing and congestion after placement
 $(eval $(call inputs,report,$(BUILD)/resize/hfu.odb flow/report.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS))
@@ -155,4 +202,6 @@ early: $(BUILD)/resize/hfu.odb
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/power $(BUILD)/slices \
-	  $(BUILD)/place $(BUILD)/scan $(BUILD)/resize $(BUILD)/report $(BUILD)/check_bad
+	  $(BUILD)/place $(BUILD)/scan $(BUILD)/resize $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/final \
+	  $(BUILD)/report $(BUILD)/check_bad
+include tb/checks.mk

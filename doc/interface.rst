@@ -255,6 +255,10 @@ The window is 16 KB of 32-bit words. Reserved bits read 0 and are ignored on wri
 A write to a read-only register, and any access to another address, ends with ``apb_slverr`` and has no effect. Such a
 read returns 0.
 
+``THRESHOLD`` and ``TOLERANCE`` are copied into each lane, so a write reaches the pipeline one core cycle after the
+register file takes it. Which beat first sees a new value while pixels are flowing is therefore not specified. Change
+them between frames if every beat of a frame must use one value.
+
 .. list-table:: Status bits
    :header-rows: 1
 

@@ -380,8 +380,15 @@ Signals use Metal1 to Metal5. The power grid uses Metal1 rails joined by via sta
 the block's supply pins, and horizontal Metal5 straps over each macro across its Metal4 supply pins. TopMetal2 belongs
 to the chip. The static drop budget is 2% per rail.
 
-The ``clk`` tree starts at the middle of the north edge and runs a trunk along the long axis. The macro clock pins
-join the register tree and are balanced with their capture rows.
+The ``clk`` tree starts at a root buffer under the ``clk`` pin at the middle of the north edge. A binary trunk of
+``sg13g2_buf_16`` buffers runs along the long axis just above the stacks, with two buffers at the quarter points, four
+at the eighths and eight taps at the sixteenths, so every tap has the same path from the pin. Each flip-flop, clock
+gate and synchronizer on ``clk`` is moved to the tap of its eighth of the strip. The tree builder then builds the tree
+under each tap and behind each clock gate, with at most 8 loads a buffer, which is the kit's fanout limit.
+
+The macro clock pins are taken off ``clk`` before the tree is built and joined afterwards to the leaf net that clocks
+the clock gate of their capture rows. A macro is therefore clocked one gate and one leaf buffer ahead of its capture
+registers. The read from the macro gains that time, and the write into it gains it as hold margin.
 
 Budgets
 -------
@@ -401,3 +408,9 @@ Budgets
      - north inputs and all ``clk`` outputs 2.9 ns of 7.30, APB 11 ns of 20 in and out
    * - IR drop
      - 2% per rail
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3a544bf, from which the pin order and the integration notes are written. From then on an
+RTL change needs a reason from a report, a review or a failing test, and its commit message gives that reason.

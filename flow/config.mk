@@ -49,6 +49,7 @@ export TRACK_PITCH_Y = 0.42
 # Macros
 export MACRO_HALO = 10 5
 export STACK_CHANNEL = 100
+export STACK_B_PIN_STRIP = 20
 
 # Pins
 export PIN_LAYER_NORTH_SOUTH = Metal2
@@ -84,5 +85,31 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Repair after placement
 export PORT_BUFFER = sg13g2_buf_4
 
-# Global routing estimate
+# Global routing estimate and global routing
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export GRT_ITERATIONS = 20
+
+# Clock tree
+export CTS_TRUNK_BUFFER = sg13g2_buf_16
+export CTS_TAPS = 8
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# Timing repair after the tree and after global routing
+export SETUP_MARGIN = 0.0
+export HOLD_MARGIN = 0.05
+
+# Antennas
+export ANTENNA_MARGIN = 20
+export ANTENNA_ROUNDS = 3
+
+# Detailed routing
+export ROUTE_SEED = 42
+export ROUTE_END_ITERATION = 64
+
+# Fill and GDS
+# Decap cells are not used, because their Metal1 breaks rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)

@@ -1,0 +1,167 @@
+# HFU clock tree
+
+source $::env(HFU_ROOT)/flow/stage.tcl
+open_stage $::env(STAGE_INPUT)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+lassign [core_outline] core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+
+# Convert um to database units
+proc dbu {value} {
+  return [expr {round($value * $::micron)}]
+}
+
+# Place a new buffer centred on a point
+proc add_buffer {name master_name input output x y} {
+  global block
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [dbu [expr {$x - [$master getWidth] / 2.0 / $::micron}]] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Take the macro clock pins off the tree
+# They join the register tree once it is built, beside their capture rows, so that the tree builder does not give
+# the macros a tree of their own.
+set clock_net [$block findNet clk]
+set macro_clocks {}
+foreach pin [$clock_net getITerms] {
+  if {[[[$pin getInst] getMaster] isBlock]} {
+    lappend macro_clocks [list [$pin getInst] [[$pin getMTerm] getName]]
+    $pin disconnect
+  }
+}
+report_line "macro clock pins taken off clk: [llength $macro_clocks]"
+
+# Build the trunk from the clk pin at the middle of the north edge
+# A binary trunk along the long axis gives every tap the same path: the root under the pin, two buffers at the
+# quarter points, four at the eighths and eight taps at the sixteenths, all on one line just above the stacks.
+lassign $::env(MACRO_HALO) halo_x halo_y
+set stack_top 0.0
+foreach {stack upper lower} [stack_plan] {
+  set stack_top [expr {max($stack_top, [lindex [outline $upper] 3])}]
+}
+set trunk_y [expr {$stack_top + $halo_y + 4.0}]
+set trunk_y [expr {$core_y0 + ceil(($trunk_y - $core_y0) / 3.78) * 3.78}]
+set trunk_master $::env(CTS_TRUNK_BUFFER)
+lassign [[$block findBTerm clk] getFirstPinLocation] found clock_x clock_y
+set clock_x [expr {double($clock_x) / $micron}]
+set root_net [odb::dbNet_create $block clk_trunk_root]
+set root_buffer [add_buffer clk_trunk_root_buffer $trunk_master $clock_net $root_net $clock_x [expr {$core_y1 - 3.78}]]
+$root_net setSigType CLOCK
+
+set parents [list $root_net]
+set taps $::env(CTS_TAPS)
+set level 1
+for {set width 2} {$width <= $taps} {set width [expr {$width * 2}]} {
+  set children {}
+  for {set index 0} {$index < $width} {incr index} {
+    set parent [lindex $parents [expr {$index / 2}]]
+    set x [expr {$core_x0 + (2 * $index + 1) * $core_width / (2.0 * $width)}]
+    set net [odb::dbNet_create $block "clk_trunk_${level}_$index"]
+    $net setSigType CLOCK
+    add_buffer "clk_trunk_${level}_${index}_buffer" $trunk_master $parent $net $x $trunk_y
+    lappend children $net
+  }
+  set parents $children
+  incr level
+}
+report_line [format "trunk: root at x %.1f, %d taps on y %.1f, %s" $clock_x $taps $trunk_y $trunk_master]
+
+# Move every sink of clk to the tap of its part of the strip
+set tap_width [expr {$core_width / $taps}]
+set tap_counts [lrepeat $taps 0]
+foreach pin [$clock_net getITerms] {
+  set instance [$pin getInst]
+  if {$instance eq $root_buffer} {
+    continue
+  }
+  set box [$instance getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set tap [expr {min($taps - 1, max(0, int(floor(($x - $core_x0) / $tap_width))))}]
+  $pin disconnect
+  $pin connect [lindex $parents $tap]
+  lset tap_counts $tap [expr {[lindex $tap_counts $tap] + 1}]
+}
+report_line "sinks per tap, west to east: $tap_counts"
+
+# List the nets that get a tree: the taps, every clock gate output and the pclk port
+set tree_nets {}
+foreach net $parents {
+  lappend tree_nets [$net getName]
+}
+set gated 0
+foreach instance [$block getInsts] {
+  set output [$instance findITerm GCLK]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    lappend tree_nets [[$output getNet] getName]
+    incr gated
+  }
+}
+lappend tree_nets pclk
+report_line "nets given a tree: [llength $tree_nets], of which $gated behind clock gates"
+
+# Build the trees within the fanout limit of 8
+# Clock nets keep the default width and spacing. With the doubled rule, global routing could not clear the overflow
+# around the accumulator above stack B and dropped the rule net by net, 20 iterations at a time (run 03a).
+set_dont_use $::env(DONT_USE_CELLS)
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_BUF_LIST) -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# Hang each macro clock pin on the leaf net that clocks its capture rows' clock gate
+# The macro is then clocked with the gate's input, one gate and one leaf buffer ahead of the capture registers:
+# the read gains that time, and the write into the macro gains it as hold margin.
+foreach item $macro_clocks {
+  lassign $item macro pin_name
+  set wrapper [regsub {\.[^.]*$} [plain_name $macro] ""]
+  set leaf ""
+  foreach instance [$block getInsts] {
+    if {[$instance findITerm GCLK] ne "NULL" && [string first "$wrapper." [plain_name $instance]] == 0} {
+      set leaf [[$instance findITerm CLK] getNet]
+    }
+  }
+  if {$leaf eq ""} {
+    error "no capture clock gate found in $wrapper"
+  }
+  set loads [expr {[llength [$leaf getITerms]] - 1}]
+  if {$loads >= 8} {
+    error "leaf net [$leaf getName] of $wrapper already has $loads loads"
+  }
+  [$macro findITerm $pin_name] connect $leaf
+  report_line [format "macro clock %s/%s on %s (%d loads before)" [plain_name $macro] $pin_name [$leaf getName] $loads]
+}
+
+# Read the constraints again so that the port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_line [format "after the tree: setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+# Repair setup in the functional mode
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -max_passes 4
+report_line [format "after setup repair: setup slack %.3f ns" [worst_slack -max]]
+
+# Repair hold with the scan controls free, so that the shift paths are repaired too
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_line [format "after hold repair: setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+# Legalize the tree and repair buffers
+detailed_placement
+check_placement -verbose
+
+save_stage
