@@ -156,7 +156,7 @@ handoff: $(BUILD)/final/hfu.gds $(HANDOFF)/hfu_slow.lib $(HANDOFF)/hfu_fast.lib
 	@ls -l $(HANDOFF)
 
 # Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
-SIGNOFF_CHECKS = scan-shift scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure
+SIGNOFF_CHECKS = handoff scan-shift scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure
 signoff: $(BUILD)/final/hfu.gds
 	@passed=0; failed=0; \
 	echo "== signoff run"; \
@@ -205,3 +205,4 @@ clean:
 	  $(BUILD)/place $(BUILD)/scan $(BUILD)/resize $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/final \
 	  $(BUILD)/report $(BUILD)/check_bad
 include tb/checks.mk
+include flow/reports.mk

@@ -148,7 +148,7 @@ Second review
 Changes after the reviews
 -------------------------
 
-This change to the floorplan was found by a flow run, not by a review, and has not been reviewed independently.
+These changes were found by flow runs, not by a review, and have not been reviewed independently.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +166,18 @@ This change to the floorplan was found by a flow run, not by a review, and has n
      - serious
      - The stack channel is about 100 um. The core keeps its 54% utilization, so the lane channels become narrower.
      - run 02 (overflow before and after), and the floorplan check
+   * - F2
+     - The register file on the west edge drives ``TOLERANCE`` and ``THRESHOLD`` into the compare and mask logic of
+       every lane, up to 3 mm away. After placement the worst setup path (-0.118 ns) ran from the tolerance register
+       into lane 3's conflict flip-flop with the long route inside the logic.
+     - moderate
+     - Each lane registers both words beside itself. A write reaches the lanes one cycle later, which the interface
+       states.
+     - run 02 and run 03 (slack before and after), every testbench run
+   * - F3
+     - The placer spread 1,654 accumulator and other centre cells into the channel between LB0 and LB1. Their nets
+       cross LB1, where Metal2 to Metal4 are blocked, and global routing after the clock tree overflowed by 2,656.
+     - serious
+     - A placement blockage keeps the middle of stack B's channel free and leaves a 20 um strip along each pin edge for
+       the capture rows and pin buffers.
+     - run 03 (overflow before and after)
