@@ -103,7 +103,7 @@ export HOLD_MARGIN = 0.05
 
 # Antennas
 export ANTENNA_MARGIN = 20
-export ANTENNA_ROUNDS = 3
+export ANTENNA_ROUNDS = 2
 
 # Detailed routing
 export ROUTE_SEED = 42

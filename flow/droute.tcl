@@ -8,8 +8,8 @@ if {![grt::have_routes]} {
 }
 
 # Route on Metal2 to Metal5
-set options [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set options [list -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 detailed_route -output_drc [file join $report_folder drc.rpt] {*}$options
 
 # Repair antennas left by the routed wires, and route again

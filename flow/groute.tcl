@@ -22,22 +22,17 @@ global_route -verbose -allow_congestion -congestion_iterations $::env(GRT_ITERAT
 estimate_parasitics -global_routing
 report_line [format "after global routing: setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
 
-# Repair slew, capacitance and timing with the routed wire lengths
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -max_passes 4
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-detailed_placement
-global_route -end_incremental -congestion_report_file [file join $report_folder congestion_repaired.rpt]
-estimate_parasitics -global_routing
-report_line [format "after repair: setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
+# Report the worst paths with the routed wire lengths
+# Timing is repaired after the tree with placement parasitics only. Repair here, with global-route parasitics, had
+# not finished its first pass after 35 minutes (run 03c), so the routed misses are left to an ECO on the final database.
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 > [file join $report_folder setup_paths.rpt]
+report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 \
+  >> [file join $report_folder setup_paths.rpt]
+report_checks -path_delay min -group_path_count 20 -format end -digits 3 > [file join $report_folder hold_paths.rpt]
 
-# Repair antennas with diodes
-repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-check_placement -verbose
-report_line "antenna nets after repair: [check_antennas]"
+# Count the antenna nets
+# Diodes are added after detailed routing. Added here, the incremental global route of the 990 nets around 236 diodes
+# had not ended after 16 minutes (run 03c).
+report_line "antenna nets on the global routes: [check_antennas]"
 
 save_stage

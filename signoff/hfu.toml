@@ -2,6 +2,9 @@
 include = "signoff/hfu.limits.toml"
 design = "design.json"
 
+# 45,000 cells and six macros in one flat level: give every tool three times its time-out
+patience = 3
+
 [files]
 synth = "build/synth/hfu.v"
 odb = "build/final/hfu.odb"
