@@ -53,10 +53,11 @@ check-place: $(BUILD)/resize/hfu.odb
 	  grep "^check-place" $(BUILD)/check_place/$$mode.log; \
 	done
 
-# Layout picture of the placed design
-picture: $(BUILD)/resize/hfu.odb
-	PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/report/boxes.txt $(OPENROAD) -no_init -exit flow/picture.tcl
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/report/boxes.txt doc/images/hfu_placed.png
+# Layout picture of the final database
+picture: $(BUILD)/final/hfu.odb
+	@mkdir -p $(BUILD)/picture
+	PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/picture/boxes.txt $(OPENROAD) -no_init -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/picture/boxes.txt doc/images/hfu_layout.png
 
 # Record a stage's inputs by content, so that the stage reruns only when they change
 # (1) stage, (2) input files, (3) settings
@@ -139,6 +140,7 @@ $(eval $(call stage,final,final.tcl,$(BUILD)/droute/hfu.odb))
 # GDS streamed from the final database by the flow's KLayout step
 $(BUILD)/final/hfu.gds: $(BUILD)/final/hfu.odb
 	@echo "== gds"
+	@mkdir -p $(BUILD)/final/logs
 	$(ORFS) RESULTS_DIR=$(BUILD)/final OBJECTS_DIR=$(BUILD)/final/objects LOG_DIR=$(BUILD)/final/logs \
 	  REPORTS_DIR=$(BUILD)/final/reports do-gds
 	cp $(BUILD)/final/6_final.gds $@
