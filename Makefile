@@ -22,7 +22,7 @@ YOSYS ?= yosys
 export PYTHON_EXE ?= $(shell command -v python3)
 STAGE_TCL := flow/stage.tcl
 
-.PHONY: all ci function check-place picture synth floorplan macros pins power slices place scan resize cts groute droute final gds handoff signoff report check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all ci function check-place picture synth floorplan macros pins power slices place scan resize cts groute droute eco final gds handoff signoff report check-floorplan check-floorplan-bad early clean FORCE
 all: report check-floorplan
 
 # Continuous integration: sources and bench, the flow through placement, the floorplan check and the early sign-off
@@ -134,8 +134,11 @@ $(eval $(call stage,groute,groute.tcl,$(BUILD)/cts/hfu.odb))
 $(eval $(call inputs,droute,$(BUILD)/groute/hfu.odb flow/droute.tcl $(STAGE_TCL),LIBRARIES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED ROUTE_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS))
 $(eval $(call stage,droute,droute.tcl,$(BUILD)/groute/hfu.odb))
 
-$(eval $(call inputs,final,$(BUILD)/droute/hfu.odb flow/final.tcl $(STAGE_TCL),LIBRARIES FILL_CELLS))
-$(eval $(call stage,final,final.tcl,$(BUILD)/droute/hfu.odb))
+$(eval $(call inputs,eco,$(BUILD)/droute/hfu.odb flow/eco.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_SEED ROUTE_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS RCX_RULES))
+$(eval $(call stage,eco,eco.tcl,$(BUILD)/droute/hfu.odb))
+
+$(eval $(call inputs,final,$(BUILD)/eco/hfu.odb flow/final.tcl $(STAGE_TCL),LIBRARIES FILL_CELLS))
+$(eval $(call stage,final,final.tcl,$(BUILD)/eco/hfu.odb))
 
 # GDS streamed from the final database by the flow's KLayout step
 $(BUILD)/final/hfu.gds: $(BUILD)/final/hfu.odb
@@ -158,11 +161,12 @@ handoff: $(BUILD)/final/hfu.gds $(HANDOFF)/hfu_slow.lib $(HANDOFF)/hfu_fast.lib
 	@ls -l $(HANDOFF)
 
 # Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
+SIGNOFF_OUT ?= $(BUILD)/signoff/hfu
 SIGNOFF_CHECKS = handoff scan-shift scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure
 signoff: $(BUILD)/final/hfu.gds
 	@passed=0; failed=0; \
 	echo "== signoff run"; \
-	if signoff run signoff/hfu.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/hfu; then passed=$$((passed + 1)); \
+	if signoff run signoff/hfu.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "signoff: the sign-off run FAILED"; fi; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== signoff: $$check"; \
@@ -204,7 +208,7 @@ early: $(BUILD)/resize/hfu.odb
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/power $(BUILD)/slices \
-	  $(BUILD)/place $(BUILD)/scan $(BUILD)/resize $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/final \
+	  $(BUILD)/place $(BUILD)/scan $(BUILD)/resize $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/final \
 	  $(BUILD)/report $(BUILD)/check_bad
 include tb/checks.mk
 include flow/reports.mk

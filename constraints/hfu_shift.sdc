@@ -43,3 +43,11 @@ set_input_delay {*}$apb_outside -max 10.0 $apb_inputs
 set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# Paths between the clocks
+# No chain mixes clk and pclk, and while scan_en is 1 no flip-flop captures its functional input, so the paths
+# between the domains keep the functional mode's scheme: bounded to one period, with no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
