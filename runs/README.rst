@@ -1,9 +1,10 @@
 HFU runs
 ========
 
-One row per run that decided something. Slack is setup at the slow corner with placement parasitics, clocks ideal.
-Overflow is the global router's total after placement. No run has reached detailed routing, so hold, DRC counts and
-routed figures are not available yet.
+One row per run that decided something. Up to run 02 the slack is setup at the slow corner with placement parasitics
+and ideal clocks, and the overflow is the global router's total after placement. From run 03 the overflow is the
+global router's total after the clock tree, and the slack, hold and DRC figures of the routed runs come from the
+sign-off command (``make signoff``, slow corner for setup, worst corner for hold, the router's own markers for DRC).
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +59,43 @@ routed figures are not available yet.
      - none
      - 755,471 after scan
      - r02_first_placement.rst
+   * - 03a
+     - e53610e
+     - clock tree, global routing
+     - -0.036 after the tree (placement parasitics)
+     - not recorded
+     - +0.050 (placement parasitics)
+     - 2,656
+     - none
+     - not recorded
+     - r03_clock_tree_and_routing.rst
+   * - 03b
+     - e53610e
+     - clock tree, global routing with stack B's channel kept free
+     - 0.000 after the tree, -2.985 at global route
+     - -97.8 at global route
+     - +0.050 after the tree, -0.411 at global route
+     - 21
+     - none
+     - not recorded
+     - r03_clock_tree_and_routing.rst
+   * - 03d
+     - 201e4c4
+     - detailed routing, sign-off
+     - -6.199
+     - -296.8
+     - -0.918 (shift), -0.144 (func)
+     - 21
+     - 0 router markers, DRC deck not finished
+     - see the record
+     - r03_clock_tree_and_routing.rst
+   * - 03e
+     - cd1788d
+     - ECO, detailed routing, sign-off
+     - -4.914
+     - -427.5
+     - met in both modes at every corner
+     - 21
+     - 0 router markers, deck: see the record
+     - see the record
+     - r03_clock_tree_and_routing.rst
