@@ -42,7 +42,7 @@ layout. The LEF of the hand-off is the reference for every shape.
    * - TopMetal2
      - not used by the block
    * - power at the workload
-     - see the run table
+     - 59.5 mW at the typical corner, from the sign-off run of run 03
    * - scan chain lengths
      - chains 0 to 7 on ``clk`` with 997 or 998 flip-flops each, chain 8 on ``pclk`` with 88, from run 03
 

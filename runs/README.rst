@@ -87,7 +87,7 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - -0.918 (shift), -0.144 (func)
      - 21
      - 0 router markers, DRC deck not finished
-     - see the record
+     - not recorded
      - r03_clock_tree_and_routing.rst
    * - 03e
      - cd1788d
@@ -97,5 +97,5 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - met in both modes at every corner
      - 21
      - 0 router markers, deck: see the record
-     - see the record
+     - 1,016,886 of cells, 565,255 of macros
      - r03_clock_tree_and_routing.rst

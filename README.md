@@ -11,7 +11,7 @@ The picture shows the final database of run 03 (three SRAM stacks on the south e
 and C, the centre above stack B, and the free middle of stack B's channel). It is made by `make picture`.
 
 **Status: not signed off.** The whole flow runs to a routed, filled GDS, and `make signoff` has run the sign-off
-command and the project's own checks on it (run 03e, commit cd1788d). The result is SIGNOFF FAIL: setup at the slow
+command and the project's own checks on it (run 03e, commit cd1788d). The result is a fail: setup at the slow
 corner misses by 4.914 ns, and slew, capacitance, clock-buffer fanout and clock slew at the typical corner are over
 their limits. Every miss is listed in `signoff/pending` with its figure and cause. The RTL is frozen at commit 3a544bf.
 
@@ -34,8 +34,8 @@ Figures are from the sign-off run of run 03e unless the row says otherwise.
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified; `routing` and the floorplan check pass | closed |
 | Routing | no overflow, no open or short | global-route overflow 21 after the tree; 0 router markers, no open or short | closed |
 | Antennas | no violation | none | closed |
-| IR drop | 2% per rail | see `runs/r03_clock_tree_and_routing.rst` | closed |
-| DRC and LVS | the kit's decks, no waiver | LVS passes; DRC: see the run record | see record |
+| IR drop | 2% per rail | 0.12% on VDD, 0.15% on VSS at 59.5 mW (workload, typical), fed over all TopMetal1 pins | closed |
+| DRC and LVS | the kit's decks, no waiver | LVS passes; DRC had not finished (two rule sets over 55 minutes, the others clean) | open |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | closed |
 | Mutants | 26 of 30, 14 of 20 in control | passed | closed |
 | Gate-level simulation | every run on both netlists | 22 of 22 | closed |
@@ -63,8 +63,8 @@ OpenROAD-flow-scripts (IHP SG13G2 platform), Verilator, Icarus Verilog, KLayout,
 | `make report`, `check-floorplan`, `picture` | setup and congestion after placement, the floorplan and scan check, the layout picture |
 
 Each own check has a `-bad` target that shows it failing on a damaged input. Build results go to `build/`, which you
-can make a link to a scratch folder. A full `make signoff` takes about an hour and a half on 10 threads, most of it in
-the kit's DRC deck.
+can make a link to a scratch folder. A full `make signoff` takes more than an hour and a half on 10 threads, most of it in
+the kit's DRC deck, which runs two of its rule sets on one core each.
 
 ## Documents
 
@@ -83,5 +83,5 @@ the kit's DRC deck.
 - Slew and capacitance on the same long nets, and 16 clock-tree root buffers with 16 loads.
 - Clock slew at the typical corner on 30 clock pins.
 - The slice report fails the outer capture bits of both line buffers, which overhang their macro by up to 6.3 um.
-- The macro clock pins arrive 0.84 to 0.96 ns ahead of their capture rows, not balanced with them as the plan asks.
+- The macro clock pins arrive 0.80 to 0.92 ns ahead of their capture rows at the slow corner, not balanced with them as the plan asks.
 - The scan flush runs on the scan-inserted netlist before the clock tree, not on the final netlist.
