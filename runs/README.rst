@@ -86,7 +86,7 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - -296.8
      - -0.918 (shift), -0.144 (func)
      - 21
-     - 0 router markers, DRC deck not finished
+     - 0 router markers, deck passed
      - not recorded
      - r03_clock_tree_and_routing.rst
    * - 03e
@@ -96,6 +96,6 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - -427.5
      - met in both modes at every corner
      - 21
-     - 0 router markers, deck: see the record
+     - 0 router markers, deck not finished
      - 1,016,886 of cells, 565,255 of macros
      - r03_clock_tree_and_routing.rst

@@ -141,10 +141,11 @@ registers, so one register drives all four lanes across the strip. The copies mu
 16-load clock buffers stand at the roots of trees behind clock gates, where the tree builder branches without the
 cluster size. The clock-slew misses have not been read yet.
 
-The kit's DRC deck had not finished when this record was written: its two longest rule sets had run for more than 55
-minutes on the ECO database (and more than 95 minutes on the database of 03d) on one core each, while the rule sets
-that had finished (front end, back end, wells and four of the six extra sets) reported no violation. The 252,116 fill
-cells count in the deck's run time. The README gives the state of this item.
+The kit's DRC deck passed on the routed database of 03d (3 of 3 items, in 7,044 s, with the note that density was
+not checked); that run's figures are the ones in ``runs/signoff.csv`` (written with ``--record``). On the ECO
+database the deck had not finished when the session ended: its two longest rule sets run on one core each for about
+two hours, and the rule sets that had finished (front end, back end, wells and four of the six extra sets) found
+nothing. The 252,116 fill cells count in the deck's run time.
 
 .. list-table:: Run 03 before and after
    :header-rows: 1

@@ -35,7 +35,7 @@ Figures are from the sign-off run of run 03e unless the row says otherwise.
 | Routing | no overflow, no open or short | global-route overflow 21 after the tree; 0 router markers, no open or short | closed |
 | Antennas | no violation | none | closed |
 | IR drop | 2% per rail | 0.12% on VDD, 0.15% on VSS at 59.5 mW (workload, typical), fed over all TopMetal1 pins | closed |
-| DRC and LVS | the kit's decks, no waiver | LVS passes; DRC had not finished (two rule sets over 55 minutes, the others clean) | open |
+| DRC and LVS | the kit's decks, no waiver | LVS passes; DRC passed on run 03d's routed database (117 minutes, density not checked) and had not finished on 03e | open |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | closed |
 | Mutants | 26 of 30, 14 of 20 in control | passed | closed |
 | Gate-level simulation | every run on both netlists | 22 of 22 | closed |
@@ -63,8 +63,8 @@ OpenROAD-flow-scripts (IHP SG13G2 platform), Verilator, Icarus Verilog, KLayout,
 | `make report`, `check-floorplan`, `picture` | setup and congestion after placement, the floorplan and scan check, the layout picture |
 
 Each own check has a `-bad` target that shows it failing on a damaged input. Build results go to `build/`, which you
-can make a link to a scratch folder. A full `make signoff` takes more than an hour and a half on 10 threads, most of it in
-the kit's DRC deck, which runs two of its rule sets on one core each.
+can make a link to a scratch folder. A full `make signoff` takes about two and a half hours on 10 threads, most of it in
+the kit's DRC deck, which runs two of its rule sets on one core each for about two hours.
 
 ## Documents
 
