@@ -223,18 +223,36 @@ foreach {stack upper lower} [stack_plan] {
       set first [expr {int(ceil(($macro_y1 + $halo_y - $core_y0) / $row_height))}]
       set row_step 1
     }
-    set ends [lrepeat $rows 0.0]
+    set ends [lrepeat $rows [expr {ceil($macro_x0 / $site_width - 1e-6) * $site_width}]]
+    set places {}
     set rank 0
     foreach capture $captures {
-      lassign $capture macro_bit pin_x register bit instance
+      set pin_x [lindex $capture 1]
       set slot [expr {$rank % $rows}]
       set x [expr {max([lindex $ends $slot], floor(($pin_x - $flop / 2) / $site_width) * $site_width)}]
-      set row [expr {$first + $slot * $row_step}]
+      lset ends $slot [expr {ceil(($x + $flop) / $site_width) * $site_width}]
+      lappend places $x
+      incr rank
+    }
+
+    # Pull the outer flip-flops back over the macro, and their row neighbours with them
+    # Centred on the first or last pin, a flip-flop would overhang the macro's end by up to a third of its width.
+    set limits [lrepeat $rows [expr {floor(($macro_x1 - $flop) / $site_width + 1e-6) * $site_width}]]
+    for {set rank [expr {[llength $places] - 1}]} {$rank >= 0} {incr rank -1} {
+      set slot [expr {$rank % $rows}]
+      set x [expr {min([lindex $places $rank], [lindex $limits $slot])}]
+      lset places $rank $x
+      lset limits $slot [expr {floor(($x - $flop) / $site_width + 1e-6) * $site_width}]
+    }
+
+    set rank 0
+    foreach capture $captures x $places {
+      lassign $capture macro_bit pin_x register bit instance
+      set row [expr {$first + ($rank % $rows) * $row_step}]
       set y [expr {$core_y0 + $row * $row_height}]
       $instance setOrient [dict get $row_orient [expr {round($y * $micron)}]]
       $instance setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
       $instance setPlacementStatus FIRM
-      lset ends $slot [expr {ceil(($x + $flop) / $site_width) * $site_width}]
       puts $table [format "%s\[%d\]\t%s\t%s\t%s\t%d\t%d\t%.2f\t%.2f" $register $bit [plain_name $macro] capture rd $row $macro_bit $x $y]
       incr rank
     }
