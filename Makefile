@@ -125,7 +125,7 @@ $(eval $(call inputs,resize,$(BUILD)/scan/hfu.odb flow/resize.tcl $(STAGE_TCL) $
 $(eval $(call stage,resize,resize.tcl,$(BUILD)/scan/hfu.odb))
 
 # Clock tree, routing and fill
-$(eval $(call inputs,cts,$(BUILD)/resize/hfu.odb flow/cts.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MACRO_HALO CTS_TRUNK_BUFFER CTS_TAPS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call inputs,cts,$(BUILD)/resize/hfu.odb flow/cts.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MACRO_HALO CTS_TRUNK_BUFFER CTS_TAPS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_MACRO_BUFFER SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,cts,cts.tcl,$(BUILD)/resize/hfu.odb))
 
 $(eval $(call inputs,groute,$(BUILD)/cts/hfu.odb flow/groute.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS SETUP_MARGIN HOLD_MARGIN ANTENNA_MARGIN))

@@ -96,6 +96,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_MACRO_BUFFER = sg13g2_buf_8
 
 # Timing repair after the tree and after global routing
 export SETUP_MARGIN = 0.0

@@ -74,6 +74,39 @@ for {set width 2} {$width <= $taps} {set width [expr {$width * 2}]} {
 }
 report_line [format "trunk: root at x %.1f, %d taps on y %.1f, %s" $clock_x $taps $trunk_y $trunk_master]
 
+# Put each clock gate among the registers that it clocks
+# The tree builder moves a gate to its registers while it builds the tree above it, so a gate left where placement
+# put it is fed from the wrong tap: in run 03e gates moved about 500 um, and their leaf buffers stayed behind.
+set gates_moved 0
+foreach instance [$block getInsts] {
+  set output [$instance findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin [[$output getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set box [[$pin getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {!$count} {
+    continue
+  }
+  set master [$instance getMaster]
+  $instance setLocation [expr {round($sum_x / $count - [$master getWidth] / 2.0)}] \
+    [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+  $instance setPlacementStatus PLACED
+  incr gates_moved
+}
+detailed_placement
+report_line "clock gates placed among their registers: $gates_moved"
+
 # Move every sink of clk to the tap of its part of the strip
 set tap_width [expr {$core_width / $taps}]
 set tap_counts [lrepeat $taps 0]
@@ -118,11 +151,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
-# Hang each macro clock pin on the leaf net that clocks its capture rows' clock gate
-# The macro is then clocked with the gate's input, one gate and one leaf buffer ahead of the capture registers:
-# the read gains that time, and the write into the macro gains it as hold margin.
+# Clock each macro from a buffer beside its pins, fed from the leaf net of its capture rows' clock gate
+# The macro is then clocked one buffer after the gate's input and one gate and leaf buffer ahead of the capture
+# registers: the read gains that time, and the write into the macro gains it as hold margin. The leaf buffers stand
+# above the stacks, and their wires reach the pins in the channel only round the stack's end. Driven straight from
+# the leaf, the macro clock pins had 0.55 ns of slew at global route (run 04b).
+set macro_pins {}
 foreach item $macro_clocks {
   lassign $item macro pin_name
+  dict lappend macro_pins $macro $pin_name
+}
+set macro_index 0
+dict for {macro pin_names} $macro_pins {
   set wrapper [regsub {\.[^.]*$} [plain_name $macro] ""]
   set leaf ""
   foreach instance [$block getInsts] {
@@ -137,9 +177,70 @@ foreach item $macro_clocks {
   if {$loads >= 8} {
     error "leaf net [$leaf getName] of $wrapper already has $loads loads"
   }
-  [$macro findITerm $pin_name] connect $leaf
-  report_line [format "macro clock %s/%s on %s (%d loads before)" [plain_name $macro] $pin_name [$leaf getName] $loads]
+  set box [[$macro findITerm [lindex $pin_names 0]] getBBox]
+  set macro_net [odb::dbNet_create $block "macro_clock_$macro_index"]
+  $macro_net setSigType CLOCK
+  add_buffer "macro_clock_buffer_$macro_index" $::env(CTS_MACRO_BUFFER) $leaf $macro_net \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {[$box yMin] / double($micron)}]
+  foreach pin_name $pin_names {
+    [$macro findITerm $pin_name] connect $macro_net
+  }
+  report_line [format "macro clock %s/%s on macro_clock_buffer_%d from %s (%d loads before)" [plain_name $macro] \
+    [join $pin_names ","] $macro_index [$leaf getName] $loads]
+  incr macro_index
 }
+detailed_placement
+
+# Split every clock buffer over the fanout limit
+# The tree builder gives the roots of some gated trees 16 branches, against the kit's limit of 8. Such a buffer
+# drives two or more new buffers of its own type instead, each with at most 8 of its loads, taken west to east.
+set fanout_limit 8
+set splits 0
+foreach instance [$block getInsts] {
+  set output [$instance findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {![string match clkbuf_* [$instance getName]] && [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set net [$output getNet]
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      set box [[$pin getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $pin]
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} {
+    continue
+  }
+  set loads [lsort -real -index 0 $loads]
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set master_name [[$instance getMaster] getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set branch [odb::dbNet_create $block "[$net getName]_split_$group"]
+    $branch setSigType CLOCK
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign $member x y pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $pin disconnect
+      $pin connect $branch
+    }
+    set count [llength $members]
+    add_buffer "[$instance getName]_split_$group" $master_name $net $branch \
+      [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]
+  }
+  report_line [format "clock buffer %s: %d loads split over %d buffers" [$instance getName] [llength $loads] $groups]
+  incr splits
+}
+detailed_placement
+report_line "clock buffers split: $splits"
 
 # Read the constraints again so that the port budgets follow the tree
 set ::clock_tree_built 1

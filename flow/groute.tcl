@@ -22,13 +22,38 @@ global_route -verbose -allow_congestion -congestion_iterations $::env(GRT_ITERAT
 estimate_parasitics -global_routing
 report_line [format "after global routing: setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
 
+# Reroute the nets that a repair changed
+proc reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# Repair slew, capacitance and fanout on the routed wires
+# Routes from above a stack into its channel go round the stack's end, since the macros block Metal2 to Metal4, so a
+# driver sized for the placed distance can see four times the load here (run 04a).
+repair_design -slew_margin 10 -cap_margin 10
+reroute
+report_line [format "after electrical repair: setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+# Repair setup, then hold with the scan controls free
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+reroute
+report_line [format "after setup repair: setup slack %.3f ns" [worst_slack -max]]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+reroute
+report_line [format "after hold repair: setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
+
 # Report the worst paths with the routed wire lengths
-# Timing is repaired after the tree with placement parasitics only. Repair here, with global-route parasitics, had
-# not finished its first pass after 35 minutes (run 03c), so the routed misses are left to an ECO on the final database.
 report_checks -path_delay max -group_path_count 20 -format end -digits 3 > [file join $report_folder setup_paths.rpt]
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 \
   >> [file join $report_folder setup_paths.rpt]
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 > [file join $report_folder hold_paths.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_folder electrical.rpt]
 
 # Count the antenna nets
 # Diodes are added after detailed routing. Added here, the incremental global route of the 990 nets around 236 diodes
