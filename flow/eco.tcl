@@ -34,6 +34,18 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Keep the slice and capture registers at their sizes
+# They stand FIRM in abutting rows, which detailed placement does not move, so a larger flip-flop would overlap its
+# neighbour (u_lb0.rd_word_q[0] against bit 1, run 04d). Their nets can still be buffered.
+set held {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
+    $instance setDoNotTouch 1
+    lappend held $instance
+  }
+}
+report_line "slice and capture registers kept at their sizes: [llength $held]"
+
 # Repair slew, capacitance and setup, then hold with the scan controls free
 global_route -start_incremental
 repair_design
@@ -42,6 +54,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+foreach instance $held {
+  $instance setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 
