@@ -34,18 +34,6 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Keep the slice and capture registers at their sizes
-# They stand FIRM in abutting rows, which detailed placement does not move, so a larger flip-flop would overlap its
-# neighbour (u_lb0.rd_word_q[0] against bit 1, run 04d). Their nets can still be buffered.
-set held {}
-foreach instance [$block getInsts] {
-  if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
-    $instance setDoNotTouch 1
-    lappend held $instance
-  }
-}
-report_line "slice and capture registers kept at their sizes: [llength $held]"
-
 # Repair slew, capacitance and setup, then hold with the scan controls free
 global_route -start_incremental
 repair_design
@@ -54,10 +42,22 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach instance $held {
-  $instance setDoNotTouch 0
+
+# Legalize with the slice and capture registers free to move, then fix them again
+# They stand FIRM in abutting rows, so a flip-flop that the repair made larger overlaps its neighbour
+# (u_lb0.rd_word_q[0] against bit 1, run 04d); legalizing moves the pair apart by the difference in width.
+set held {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
+    $instance setPlacementStatus PLACED
+    lappend held $instance
+  }
 }
 detailed_placement
+foreach instance $held {
+  $instance setPlacementStatus FIRM
+}
+report_line "slice and capture registers legalized with the rest: [llength $held]"
 check_placement -verbose
 
 # Count the nets of new, moved or resized instances and the nets whose pins changed
