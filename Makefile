@@ -162,7 +162,7 @@ handoff: $(BUILD)/final/hfu.gds $(HANDOFF)/hfu_slow.lib $(HANDOFF)/hfu_fast.lib
 
 # Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/hfu
-SIGNOFF_CHECKS = handoff scan-shift scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure
+SIGNOFF_CHECKS = handoff scan-shift scan-shift-final scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure
 signoff: $(BUILD)/final/hfu.gds
 	@passed=0; failed=0; \
 	echo "== signoff run"; \

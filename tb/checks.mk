@@ -17,7 +17,7 @@ SCAN_CHAINS = $(BUILD)/scan/chains.txt
 SYNTH_NETLIST = $(BUILD)/synth/hfu.v
 RTL_SOURCES = $(sort $(wildcard rtl/*.sv))
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad reset-x-gate
+.PHONY: scan-shift scan-shift-final scan-shift-bad reset-x reset-x-bad reset-x-gate
 
 # Delay every flip-flop output by 0.1 ns in a copy of the cell models.
 # With the kit's zero-delay outputs, a flip-flop behind a clock gate can take the new value of an ungated
@@ -42,6 +42,12 @@ scan-shift: $(CHECKS_DIR)/cells/sg13g2_stdcell.v
 	echo "scan-shift $$(( $$(date +%s) - start )) s" >> $(CHECKS_DIR)/scan_shift.log
 	@grep -q '^scan-shift: .* chains flushed' $(CHECKS_DIR)/scan_shift.log || { echo "FAIL scan-shift: no summary"; exit 1; }
 	@! grep -q '^FAIL' $(CHECKS_DIR)/scan_shift.log
+
+# Shift the same pattern through the final netlist, with its clock tree and its repair and hold buffers
+FINAL_NETLIST = $(BUILD)/final/hfu.v
+scan-shift-final:
+	@test -f $(FINAL_NETLIST) || { echo "FAIL scan-shift-final: $(FINAL_NETLIST) is missing, run make final first"; exit 1; }
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) CHECKS_DIR=$(CHECKS_DIR)/final
 
 # Bypass one flip-flop of chain 3 in a copy of the netlist, and expect the flush to fail on that chain only
 BROKEN_CHAIN = 3
