@@ -16,6 +16,9 @@ export THREADS ?= 8
 include flow/config.mk
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 include $(PLATFORM_DIR)/config.mk
+# Keep each cell once, since the platform appends its list again in every sub-make, which would change the stage
+# settings and rebuild the flow from the tree on (run 04d).
+export DONT_USE_CELLS := $(sort $(DONT_USE_CELLS))
 
 OPENROAD ?= openroad
 YOSYS ?= yosys
