@@ -172,9 +172,9 @@ These changes were found by flow runs, not by a review, and have not been review
        into lane 3's conflict flip-flop with the long route inside the logic.
      - moderate
      - Each lane registers both words beside itself. A write reaches the lanes one cycle later, which the interface
-       states. Synthesis merged the four equal copies into lane 0's registers (run 03), so the fix is not yet in the
-       netlist; the copies must be kept through synthesis.
-     - every testbench run; open in run 03 (setup)
+       states. Synthesis merged the four equal copies into lane 0's registers (run 03), so every lane register now
+       carries a keep attribute in synthesis, and the netlist holds 8,298 flip-flops instead of 8,066 (run 04).
+     - every testbench run; run 04 (synthesized netlist and setup)
    * - F3
      - The placer spread 1,654 accumulator and other centre cells into the channel between LB0 and LB1. Their nets
        cross LB1, where Metal2 to Metal4 are blocked, and global routing after the clock tree overflowed by 2,656.

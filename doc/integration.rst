@@ -22,9 +22,9 @@ layout. The LEF of the hand-off is the reference for every shape.
    * - Figure
      - Value
    * - die size
-     - 3,217.92 x 827.82 um (2.664 mm2), from run 03
+     - 3,243.84 x 831.60 um (2.698 mm2), from run 04
    * - core size
-     - 3,197.76 x 805.14 um, four times as wide as tall, from run 03
+     - 3,223.68 x 808.92 um, four times as wide as tall, from run 04
    * - SRAM macros
      - 6, in three stacks along the south core edge, 565,254 um2 together
    * - north edge
@@ -42,9 +42,9 @@ layout. The LEF of the hand-off is the reference for every shape.
    * - TopMetal2
      - not used by the block
    * - power at the workload
-     - 59.5 mW at the typical corner, from the sign-off run of run 03
+     - 61.9 mW at the typical corner, from the sign-off run of run 04
    * - scan chain lengths
-     - chains 0 to 7 on ``clk`` with 997 or 998 flip-flops each, chain 8 on ``pclk`` with 88, from run 03
+     - chains 0 to 7 on ``clk`` with 1,026 or 1,027 flip-flops each, chain 8 on ``pclk`` with 88, from run 04
 
 The link pins of each lane sit above that lane's slices, and ``clk``, ``rst_n``, ``in_valid``, ``in_sol``,
 ``in_sof``, ``in_eof`` and ``in_ready`` are placed together at the middle of the north edge. The ``clk`` tree of the

@@ -199,7 +199,10 @@ corner, which leaves 6.1 ns. The rest is kept for wires along the 3 mm strip.
 XF is the stage that can move along the long wires from the macros to the lanes. The residual leaves H4 for the region
 accumulator over two gather stages. The 36-bit sum is added in three 12-bit parts at edges 11, 12 and 13, because a
 full add behind the 16-way row selection does not fit one period. The offsets selected at U2 reach the lanes over two
-broadcast stages, the last of which is a register copy in each lane.
+broadcast stages, the last of which is a register copy in each lane. ``THRESHOLD`` and ``TOLERANCE`` are also copied
+into a register in each lane. Synthesis keeps these copies, and each lane's own valid bits, with a keep attribute on
+every lane register, because flat synthesis would otherwise merge the four equal copies into one register that drives
+all lanes across the strip.
 
 Memories
 --------
@@ -382,13 +385,16 @@ to the chip. The static drop budget is 2% per rail.
 
 The ``clk`` tree starts at a root buffer under the ``clk`` pin at the middle of the north edge. A binary trunk of
 ``sg13g2_buf_16`` buffers runs along the long axis just above the stacks, with two buffers at the quarter points, four
-at the eighths and eight taps at the sixteenths, so every tap has the same path from the pin. Each flip-flop, clock
-gate and synchronizer on ``clk`` is moved to the tap of its eighth of the strip. The tree builder then builds the tree
-under each tap and behind each clock gate, with at most 8 loads a buffer, which is the kit's fanout limit.
+at the eighths and eight taps at the sixteenths, so every tap has the same path from the pin. Each clock gate is first
+placed among the registers that it clocks. Each flip-flop, clock gate and synchronizer on ``clk`` is then moved to the
+tap of its eighth of the strip, and the tree builder builds the tree under each tap and behind each clock gate. A
+clock buffer that is left with more than 8 loads, the kit's fanout limit, drives two or more new buffers of its type
+instead, each with at most 8 of its loads.
 
-The macro clock pins are taken off ``clk`` before the tree is built and joined afterwards to the leaf net that clocks
-the clock gate of their capture rows. A macro is therefore clocked one gate and one leaf buffer ahead of its capture
-registers. The read from the macro gains that time, and the write into it gains it as hold margin.
+The macro clock pins are taken off ``clk`` before the tree is built. Afterwards each macro gets a clock buffer of its
+own beside its pins, fed from the leaf net that clocks the clock gate of its capture rows. A macro is therefore
+clocked one buffer after the gate's input and one gate and one leaf buffer ahead of its capture registers. The read
+from the macro gains that time, and the write into it gains it as hold margin.
 
 Budgets
 -------

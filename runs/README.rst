@@ -99,3 +99,53 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers, deck not finished
      - 1,016,886 of cells, 565,255 of macros
      - r03_clock_tree_and_routing.rst
+   * - 04a
+     - f21c686 with the clock gate placement and buffer split of 90cc362
+     - clock tree, global routing, lane copies kept
+     - -0.138 after the tree, -1.966 at global route
+     - not recorded
+     - +0.049 after the tree, -0.488 at global route
+     - 18
+     - none
+     - not recorded
+     - r04_lane_copies_and_clean_signoff.rst
+   * - 04b
+     - 90cc362 without the macro clock buffers
+     - global routing with repair
+     - -1.187 at global route
+     - not recorded
+     - -0.067 at global route
+     - 18
+     - none
+     - not recorded
+     - r04_lane_copies_and_clean_signoff.rst
+   * - 04c
+     - 90cc362
+     - global routing with repair, macro clock buffers
+     - -0.714 at global route
+     - not recorded
+     - +0.051 at global route
+     - 23
+     - none
+     - not recorded
+     - r04_lane_copies_and_clean_signoff.rst
+   * - 04d
+     - fba6f77, clean checkout
+     - ECO, detailed routing, sign-off
+     - -1.702
+     - -27.28
+     - met in both modes at every corner
+     - 23
+     - 0 router markers, deck passed (862 rules)
+     - 1,028,531 of cells, 565,255 of macros
+     - r04_lane_copies_and_clean_signoff.rst
+   * - 04e
+     - fba6f77 with every stack channel kept free, not in the flow
+     - ECO, detailed routing, sign-off of slack, electrical and clocks only
+     - -2.049
+     - -35.81
+     - met in both modes at every corner
+     - 0
+     - not run
+     - not recorded
+     - r04_lane_copies_and_clean_signoff.rst
