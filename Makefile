@@ -152,17 +152,6 @@ $(BUILD)/final/hfu.gds: $(BUILD)/final/hfu.odb
 	cp $(BUILD)/final/6_final.gds $@
 gds: $(BUILD)/final/hfu.gds
 
-# Hand-off views: GDS, LEF, Liberty and SPEF at the slow and fast corners, netlists and SDC
-HANDOFF = $(BUILD)/handoff
-$(HANDOFF)/hfu_slow.lib $(HANDOFF)/hfu_fast.lib: $(HANDOFF)/hfu_%.lib: $(BUILD)/final/hfu.odb flow/handoff.tcl $(SDC_FILE)
-	@mkdir -p $(HANDOFF)
-	STAGE_INPUT=$< STAGE_REPORT=$(HANDOFF)/handoff_$*.rpt HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
-	  $(OPENROAD) -no_init -exit flow/handoff.tcl > $(HANDOFF)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF)/handoff_$*.log; exit 1; }
-handoff: $(BUILD)/final/hfu.gds $(HANDOFF)/hfu_slow.lib $(HANDOFF)/hfu_fast.lib
-	cp $(BUILD)/final/hfu.gds $(HANDOFF)/
-	cp constraints/hfu_func.sdc constraints/hfu_shift.sdc $(HANDOFF)/
-	@ls -l $(HANDOFF)
-
 # Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/hfu
 SIGNOFF_CHECKS = handoff scan-shift scan-shift-final scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure
@@ -214,4 +203,5 @@ clean:
 	  $(BUILD)/place $(BUILD)/scan $(BUILD)/resize $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/final \
 	  $(BUILD)/report $(BUILD)/check_bad
 include tb/checks.mk
+include flow/handoff.mk
 include flow/reports.mk

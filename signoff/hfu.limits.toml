@@ -83,3 +83,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline frozen at RTL freeze: 3,243.84 x 831.60 um die, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2697600
