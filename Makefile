@@ -102,10 +102,10 @@ synth: $(BUILD)/synth/1_synth.odb
 
 # Floorplan, macros, pins and power grid
 LIBRARIES = $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-$(eval $(call inputs,floorplan,$(BUILD)/synth/1_synth.odb flow/floorplan.tcl $(STAGE_TCL),LIBRARIES REMOVE_ABC_BUFFERS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE TRACK_PITCH_X TRACK_PITCH_Y TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT))
+$(eval $(call inputs,floorplan,$(BUILD)/synth/1_synth.odb flow/floorplan.tcl $(STAGE_TCL),LIBRARIES REMOVE_ABC_BUFFERS DIE_AREA CORE_AREA PLACE_SITE TRACK_PITCH_X TRACK_PITCH_Y TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT))
 $(eval $(call stage,floorplan,floorplan.tcl,$(BUILD)/synth/1_synth.odb))
 
-$(eval $(call inputs,macros,$(BUILD)/floorplan/hfu.odb flow/macros.tcl $(STAGE_TCL),LIBRARIES MACRO_HALO STACK_CHANNEL STACK_B_PIN_STRIP CAL_MACRO LB_MACRO))
+$(eval $(call inputs,macros,$(BUILD)/floorplan/hfu.odb flow/macros.tcl $(STAGE_TCL),LIBRARIES MACRO_HALO STACK_CHANNEL STACK_PIN_STRIP CAL_MACRO LB_MACRO))
 $(eval $(call stage,macros,macros.tcl,$(BUILD)/floorplan/hfu.odb))
 
 $(eval $(call inputs,pins,$(BUILD)/macros/hfu.odb flow/pins.tcl $(STAGE_TCL),LIBRARIES LANES PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST CAL_MACRO LB_MACRO MACRO_HALO))
@@ -115,10 +115,10 @@ $(eval $(call inputs,power,$(BUILD)/pins/hfu.odb flow/power.tcl $(STAGE_TCL),LIB
 $(eval $(call stage,power,power.tcl,$(BUILD)/pins/hfu.odb))
 
 # Slices, placement and scan chains
-$(eval $(call inputs,slices,$(BUILD)/power/hfu.odb flow/slices.tcl $(STAGE_TCL),LIBRARIES LANES CAL_MACRO LB_MACRO MACRO_HALO SLICE_ROW_PITCH CHANNEL_ROW_BITS))
+$(eval $(call inputs,slices,$(BUILD)/power/hfu.odb flow/slices.tcl $(STAGE_TCL),LIBRARIES LANES CAL_MACRO LB_MACRO MACRO_HALO SLICE_ROW_PITCH CHANNEL_ROW_BITS CAPTURE_LONG_WIRE CAPTURE_STRONG_FLOP))
 $(eval $(call stage,slices,slices.tcl,$(BUILD)/power/hfu.odb))
 
-$(eval $(call inputs,place,$(BUILD)/slices/hfu.odb flow/place.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call inputs,place,$(BUILD)/slices/hfu.odb flow/place.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CENTRE_UNITS MACRO_HALO CAL_MACRO LB_MACRO PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stage,place,place.tcl,$(BUILD)/slices/hfu.odb))
 
 $(eval $(call inputs,scan,$(BUILD)/place/hfu.odb flow/scan_chains.tcl $(STAGE_TCL),LIBRARIES SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SCAN_OUT_BUFFER))
@@ -128,7 +128,7 @@ $(eval $(call inputs,resize,$(BUILD)/scan/hfu.odb flow/resize.tcl $(STAGE_TCL) $
 $(eval $(call stage,resize,resize.tcl,$(BUILD)/scan/hfu.odb))
 
 # Clock tree, routing and fill
-$(eval $(call inputs,cts,$(BUILD)/resize/hfu.odb flow/cts.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MACRO_HALO CTS_TRUNK_BUFFER CTS_TAPS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_MACRO_BUFFER SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call inputs,cts,$(BUILD)/resize/hfu.odb flow/cts.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MACRO_HALO CTS_TRUNK_BUFFER CTS_TAPS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_MACRO_BUFFER CTS_MACRO_CLOCK_LEVELS SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,cts,cts.tcl,$(BUILD)/resize/hfu.odb))
 
 $(eval $(call inputs,groute,$(BUILD)/cts/hfu.odb flow/groute.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS SETUP_MARGIN HOLD_MARGIN ANTENNA_MARGIN))
@@ -137,7 +137,7 @@ $(eval $(call stage,groute,groute.tcl,$(BUILD)/cts/hfu.odb))
 $(eval $(call inputs,droute,$(BUILD)/groute/hfu.odb flow/droute.tcl $(STAGE_TCL),LIBRARIES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED ROUTE_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS))
 $(eval $(call stage,droute,droute.tcl,$(BUILD)/groute/hfu.odb))
 
-$(eval $(call inputs,eco,$(BUILD)/droute/hfu.odb flow/eco.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_SEED ROUTE_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS RCX_RULES))
+$(eval $(call inputs,eco,$(BUILD)/droute/hfu.odb flow/eco.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_SEED ROUTE_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS ECO_ROUNDS RCX_RULES))
 $(eval $(call stage,eco,eco.tcl,$(BUILD)/droute/hfu.odb))
 
 $(eval $(call inputs,final,$(BUILD)/eco/hfu.odb flow/final.tcl $(STAGE_TCL),LIBRARIES FILL_CELLS))
@@ -154,7 +154,7 @@ gds: $(BUILD)/final/hfu.gds
 
 # Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/hfu
-SIGNOFF_CHECKS = handoff scan-shift scan-shift-final scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure
+SIGNOFF_CHECKS = handoff scan-shift scan-shift-final scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure measure-bad
 signoff: $(BUILD)/final/hfu.gds
 	@passed=0; failed=0; \
 	echo "== signoff run"; \

@@ -33,12 +33,27 @@ foreach instance [$floorplan_block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set core [$floorplan_block getCoreArea]
+set die [$floorplan_block getDieArea]
+set floorplan_micron [$floorplan_block getDbUnitsPerMicron]
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set problems {}
-if {abs($utilization - $::env(CORE_UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
-  lappend problems [format "%.2f %% against %s %%" $utilization $::env(CORE_UTILIZATION)]
+if {$utilization < $::env(CORE_UTILIZATION) - $::env(UTILIZATION_TOLERANCE)} {
+  lappend problems [format "%.2f %% is below the starting %s %%, so the outline is too large" $utilization $::env(CORE_UTILIZATION)]
 }
-result [format "utilization %.2f %%" $utilization] $problems
+set outline {}
+foreach box [list $die $core] {
+  foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    lappend outline [format "%.2f" [expr {double($value) / $floorplan_micron}]]
+  }
+}
+set frozen {}
+foreach value [concat $::env(DIE_AREA) $::env(CORE_AREA)] {
+  lappend frozen [format "%.2f" $value]
+}
+if {$outline ne $frozen} {
+  lappend problems "die and core {$outline} differ from the frozen outline {$frozen}"
+}
+result [format "utilization %.2f %% in the frozen outline" $utilization] $problems
 
 # Macros: R0 or MX only, in their stacks, flush with the south core edge, pin edges facing the stack channel
 puts "check: macros in $::env(STAGE_INPUT)"

@@ -38,10 +38,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 7300
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
+# Outline frozen at the RTL freeze (run 04): 54% of the scan netlist then, a 4:1 core, a 10 um margin on the site grid
+export DIE_AREA = 0 0 3243.84 831.60
+export CORE_AREA = 10.08 11.34 3233.76 820.26
 export CORE_UTILIZATION = 54
 export UTILIZATION_TOLERANCE = 0.5
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN = 10
 export PLACE_SITE = CoreSite
 export TRACK_PITCH_X = 0.48
 export TRACK_PITCH_Y = 0.42
@@ -49,7 +50,7 @@ export TRACK_PITCH_Y = 0.42
 # Macros
 export MACRO_HALO = 10 5
 export STACK_CHANNEL = 100
-export STACK_B_PIN_STRIP = 20
+export STACK_PIN_STRIP = 20
 
 # Pins
 export PIN_LAYER_NORTH_SOUTH = Metal2
@@ -75,8 +76,13 @@ export STRAP_OFFSET = 5.0
 # Slices
 export SLICE_ROW_PITCH = 3
 export CHANNEL_ROW_BITS = 6
+# Read registers whose wire to the lane is planned longer than this get the stronger flip-flop (300 and 600 fF)
+export CAPTURE_LONG_WIRE = 500
+export CAPTURE_STRONG_FLOP = sg13g2_sdfrbpq_2
 
 # Placement
+# Shared units bounded to the centre band above stack B, by instance name prefix
+export CENTRE_UNITS = u_accum. u_divider. u_offsets. u_beat_ctrl. u_regs.offset_value_q u_regs.offset_clear_q
 export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export GPL_TIMING_DRIVEN = 0
@@ -97,10 +103,15 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_MACRO_BUFFER = sg13g2_buf_8
+# Tree levels between a macro's clock buffer and the clock gate of its capture rows
+export CTS_MACRO_CLOCK_LEVELS = 2
 
 # Timing repair after the tree and after global routing
 export SETUP_MARGIN = 0.0
 export HOLD_MARGIN = 0.05
+
+# ECO on the routed database: rounds of repair, incremental routing and extraction
+export ECO_ROUNDS = 3
 
 # Antennas
 export ANTENNA_MARGIN = 20

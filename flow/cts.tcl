@@ -151,11 +151,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
-# Clock each macro from a buffer beside its pins, fed from the leaf net of its capture rows' clock gate
-# The macro is then clocked one buffer after the gate's input and one gate and leaf buffer ahead of the capture
-# registers: the read gains that time, and the write into the macro gains it as hold margin. The leaf buffers stand
-# above the stacks, and their wires reach the pins in the channel only round the stack's end. Driven straight from
-# the leaf, the macro clock pins had 0.55 ns of slew at global route (run 04b).
+# Clock each macro from a buffer beside its pins, fed from the tree some levels above its capture rows' clock gate
+# The macro is then clocked ahead of its capture registers by those levels, the gate and the leaf buffer. The macro
+# holds its data and address inputs for up to 1 ns after its clock, so the specification asks for the macro clock
+# 0.73 ns ahead of its capture rows at the slow corner, and from the gate's own leaf net the line buffers were only
+# 0.62 ns ahead (run 04d). Driven straight from the tree, without the buffer beside the pins, the macro clock pins
+# had 0.55 ns of slew at global route (run 04b).
 set macro_pins {}
 foreach item $macro_clocks {
   lassign $item macro pin_name
@@ -172,6 +173,13 @@ dict for {macro pin_names} $macro_pins {
   }
   if {$leaf eq ""} {
     error "no capture clock gate found in $wrapper"
+  }
+  for {set level 0} {$level < $::env(CTS_MACRO_CLOCK_LEVELS)} {incr level} {
+    set driver [[$leaf getFirstOutput] getInst]
+    if {[$driver findITerm A] eq "NULL"} {
+      error "clock net [$leaf getName] of $wrapper has no buffer above it"
+    }
+    set leaf [[$driver findITerm A] getNet]
   }
   set loads [expr {[llength [$leaf getITerms]] - 1}]
   if {$loads >= 8} {

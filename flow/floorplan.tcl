@@ -60,34 +60,16 @@ foreach instance [$block getInsts] {
 report_line [format "scan flip-flops %d" $flops]
 lassign [count_netlist scan] cell_area macro_area
 
-# Size the core from the utilization and the aspect ratio
-foreach library [[ord::get_db] getLibs] {
-  set found [$library findSite $::env(PLACE_SITE)]
-  if {$found ne "NULL"} {
-    set site $found
-  }
-}
-set site_width [expr {double([$site getWidth]) / $micron}]
-set row_height [expr {double([$site getHeight]) / $micron}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_height [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-
-# Keep the core corner on the site grid
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
-  -site $::env(PLACE_SITE)
+# Lay out the frozen outline
+# The outline was sized at the RTL freeze from the scan netlist at 54% utilization and a 4:1 core, and it stays
+# fixed, so that cells added for closure raise the utilization instead of growing the block.
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
+set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_width [expr {double([$core dx]) / $micron}]
 set core_height [expr {double([$core dy]) / $micron}]
 report_line [format "core           %8.2f x %.2f um" $core_width $core_height]
-report_line [format "die            %8.2f x %.2f um" $die_width $die_height]
+report_line [format "die            %8.2f x %.2f um" [expr {double([$die dx]) / $micron}] [expr {double([$die dy]) / $micron}]]
 report_line [format "utilization    %8.2f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Align the lower metal tracks with the cell grid

@@ -36,15 +36,18 @@ foreach {stack upper lower} $stacks {
 lassign $::env(MACRO_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Keep the middle of stack B's channel free of cells
-# Only the line buffers' capture rows and pin buffers belong between LB1 and LB0. Other logic placed there has its
-# nets cross LB1, where Metal2 to Metal4 are blocked, and global routing overflowed by 2,656 over stack B (run 03a).
-lassign [lrange $stacks 3 5] stack upper lower
-lassign [outline $lower] x0 y0 x1 lower_top
-lassign [outline $upper] x0 upper_bottom x1 y1
-set strip $::env(STACK_B_PIN_STRIP)
-odb::dbBlockage_create $block [expr {round($x0 * $micron)}] [expr {round(($lower_top + $strip) * $micron)}] \
-  [expr {round($x1 * $micron)}] [expr {round(($upper_bottom - $strip) * $micron)}]
-report_line [format "stack B channel kept free from y %.2f to %.2f um" [expr {$lower_top + $strip}] [expr {$upper_bottom - $strip}]]
+# Keep the middle of every stack's channel free of cells
+# Only the capture rows, the address and staging registers and their buffers belong in a stack's channel, in the
+# strips along the two pin edges. Other logic placed there has its nets leave the channel round the stack's end,
+# since the macros block Metal2 to Metal4: global routing overflowed over stack B (run 03a), and in stacks A and C
+# the accumulator, offset and register file flip-flops there set the worst setup and clock slew of run 04d.
+set strip $::env(STACK_PIN_STRIP)
+foreach {stack upper lower} $stacks {
+  lassign [outline $lower] x0 y0 x1 lower_top
+  lassign [outline $upper] x0 upper_bottom x1 y1
+  odb::dbBlockage_create $block [expr {round($x0 * $micron)}] [expr {round(($lower_top + $strip) * $micron)}] \
+    [expr {round($x1 * $micron)}] [expr {round(($upper_bottom - $strip) * $micron)}]
+  report_line [format "stack %s channel kept free from y %.2f to %.2f um" $stack [expr {$lower_top + $strip}] [expr {$upper_bottom - $strip}]]
+}
 
 save_stage

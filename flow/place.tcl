@@ -5,6 +5,85 @@ open_stage $::env(STAGE_INPUT)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
+# Bound the shared units to the centre band above stack B
+# The placer pulled the accumulator's gather registers towards the lanes, so its first sum spread over 1.5 mm and
+# into the stack channels (run 04d). The units' flip-flops are found by name and their logic by the input cones of
+# those flip-flops, up to the next flip-flop, port or macro.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+# The band reaches over the upper parts of the lane 1 and 2 channels, as the floorplan gives them to the centre.
+lassign [stack_plan] - stack_a - - stack_b - - stack_c -
+lassign [core_outline] core_x0 core_y0 core_x1 core_y1
+lassign $::env(MACRO_HALO) halo_x halo_y
+set band_x0 [expr {[lindex [outline $stack_a] 2] + $halo_x}]
+set band_x1 [expr {[lindex [outline $stack_c] 0] - $halo_x}]
+set band_y0 [expr {[lindex [outline $stack_b] 3] + $halo_y}]
+set region [odb::dbRegion_create $block centre_units]
+odb::dbBox_create $region [expr {round($band_x0 * $micron)}] [expr {round($band_y0 * $micron)}] \
+  [expr {round($band_x1 * $micron)}] [expr {round($core_y1 * $micron)}]
+set group [odb::dbGroup_create $region centre_units]
+
+proc is_register {instance} {
+  return [expr {[$instance findITerm CLK] ne "NULL" || [[$instance getMaster] isBlock]}]
+}
+
+# Leave out the registers that belong in the stack channels: those that drive macro pins and the stack copies
+proc drives_macro {instance} {
+  set output [$instance findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach pin [[$output getNet] getITerms] {
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set members {}
+set pending {}
+foreach instance [$block getInsts] {
+  set name [plain_name $instance]
+  if {![is_register $instance] || [string match *gen_stack* $name] || [drives_macro $instance]} {
+    continue
+  }
+  foreach unit $::env(CENTRE_UNITS) {
+    if {[string first $unit $name] == 0} {
+      dict set members [$instance getName] $instance
+      lappend pending $instance
+    }
+  }
+}
+set registers [dict size $members]
+while {[llength $pending]} {
+  set instance [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach pin [$instance getITerms] {
+    set net [$pin getNet]
+    if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      set driver [$source getInst]
+      if {![$source isOutputSignal] || [is_register $driver] || [dict exists $members [$driver getName]]} {
+        continue
+      }
+      dict set members [$driver getName] $driver
+      lappend pending $driver
+    }
+  }
+}
+set area 0.0
+dict for {name instance} $members {
+  $group addInst $instance
+  set area [expr {$area + [instance_area $instance]}]
+}
+set band_area [expr {($band_x1 - $band_x0) * ($core_y1 - $band_y0)}]
+report_line [format "centre units %s: %d flip-flops and %d cells of logic, %.0f um2 in %.0f x %.0f um (%.0f%%)" \
+  $::env(CENTRE_UNITS) $registers [expr {[dict size $members] - $registers}] $area [expr {$band_x1 - $band_x0}] \
+  [expr {$core_y1 - $band_y0}] [expr {100.0 * $area / $band_area}]]
+
 # Place the logic around the slices, the pins and the macros
 set options {}
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
@@ -15,6 +94,12 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) {*}$options
+
+# Release the band once the units stand in it
+# The detailed placer keeps every cell outside a group out of the group's region, so buffers that repair adds
+# among the units could not be legalized (DPL-0036 on 236 fanout buffers in the resize stage).
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # Report the spread
 set placed 0

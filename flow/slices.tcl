@@ -212,10 +212,39 @@ foreach {stack upper lower} [stack_plan] {
     }
     set captures [lsort -integer -index 0 $captures]
 
+    # Size each read register for the wire to its lane
+    # The read words run up to a millimetre from the stack channel to the lanes' XF registers, which stand in their
+    # slices already. A register whose planned wire is long gets the stronger flip-flop here, with room for it in its
+    # row, since a repair that upsizes it later overlaps its neighbour (runs 04b to 04d).
+    lassign [outline $macro] macro_x0 macro_y0 macro_x1 macro_y1
+    set channel_y [expr {[$macro getOrient] eq "R0" ? $macro_y0 : $macro_y1}]
+    set strong [[ord::get_db] findMaster $::env(CAPTURE_STRONG_FLOP)]
+    set strong_count 0
+    set longest 0.0
+    foreach capture $captures {
+      lassign $capture macro_bit pin_x register bit instance
+      set length 0.0
+      foreach pin [[[$instance findITerm Q] getNet] getITerms] {
+        set load [$pin getInst]
+        if {$load eq $instance || [$load getPlacementStatus] ne "FIRM"} {
+          continue
+        }
+        lassign [outline $load] load_x0 load_y0 load_x1 load_y1
+        set length [expr {max($length, abs(($load_x0 + $load_x1) / 2 - $pin_x) + abs(($load_y0 + $load_y1) / 2 - $channel_y))}]
+      }
+      set longest [expr {max($longest, $length)}]
+      if {$length > $::env(CAPTURE_LONG_WIRE)} {
+        $instance swapMaster $strong
+        incr strong_count
+      }
+    }
+    set flop [expr {max([flop_width], $strong_count ? double([$strong getWidth]) / $micron : 0.0)}]
+    report_line [format "stack %s %-32s longest read wire %.0f um, %d of %d read registers on %s" $stack \
+      [plain_name $macro] $longest $strong_count [llength $captures] $::env(CAPTURE_STRONG_FLOP)]
+
     # Use as many rows as the pin pitch needs, the first one next to the pins
     set pitch [expr {([lindex $captures end 1] - [lindex $captures 0 1]) / max(1, [llength $captures] - 1)}]
     set rows [expr {int(ceil($flop / $pitch))}]
-    lassign [outline $macro] macro_x0 macro_y0 macro_x1 macro_y1
     if {[$macro getOrient] eq "R0"} {
       set first [expr {int(floor(($macro_y0 - $halo_y - $core_y0) / $row_height)) - 1}]
       set row_step -1
