@@ -154,7 +154,7 @@ gds: $(BUILD)/final/hfu.gds
 
 # Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/hfu
-SIGNOFF_CHECKS = handoff scan-shift scan-shift-final scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure measure-bad
+SIGNOFF_CHECKS = handoff lef-check lef-check-bad liberty-check liberty-check-bad scan-shift scan-shift-final scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure measure-bad
 signoff: $(BUILD)/final/hfu.gds
 	@passed=0; failed=0; \
 	echo "== signoff run"; \
@@ -201,7 +201,7 @@ early: $(BUILD)/resize/hfu.odb
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/power $(BUILD)/slices \
 	  $(BUILD)/place $(BUILD)/scan $(BUILD)/resize $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/final \
-	  $(BUILD)/report $(BUILD)/check_bad
+	  $(BUILD)/report $(BUILD)/check_bad $(BUILD)/handoff
 include tb/checks.mk
 include flow/handoff.mk
 include flow/reports.mk

@@ -8,7 +8,7 @@ and the height-map packer on its south edge. The APB port and the scan ports are
 has no pins.
 
 The function, the registers and the reasons behind the rules below are given in the HFU specification and the HFU
-interface.
+interface. Figures measured on the layout come from run 04d, the sign-off of commit fba6f77.
 
 Outline and pins
 ----------------
@@ -22,11 +22,11 @@ layout. The LEF of the hand-off is the reference for every shape.
    * - Figure
      - Value
    * - die size
-     - 3,243.84 x 831.60 um (2.698 mm2), from run 04
+     - 3,243.84 x 831.60 um (2.698 mm2), run 04d
    * - core size
-     - 3,223.68 x 808.92 um, four times as wide as tall, from run 04
+     - 3,223.68 x 808.92 um, four times as wide as tall, run 04d
    * - SRAM macros
-     - 6, in three stacks along the south core edge, 565,254 um2 together
+     - 6, in three stacks along the south core edge, 565,255 um2 together
    * - north edge
      - 371 signal pins on Metal2
    * - south edge
@@ -35,16 +35,10 @@ layout. The LEF of the hand-off is the reference for every shape.
      - 105 signal pins on Metal3
    * - east edge
      - no pins
-   * - signal routing
-     - Metal1 to Metal5
    * - supply pins
      - ``VDD`` and ``VSS`` stripes on TopMetal1
    * - TopMetal2
      - not used by the block
-   * - power at the workload
-     - 61.9 mW at the typical corner, from the sign-off run of run 04
-   * - scan chain lengths
-     - chains 0 to 7 on ``clk`` with 1,026 or 1,027 flip-flops each, chain 8 on ``pclk`` with 88, from run 04
 
 The link pins of each lane sit above that lane's slices, and ``clk``, ``rst_n``, ``in_valid``, ``in_sol``,
 ``in_sof``, ``in_eof`` and ``in_ready`` are placed together at the middle of the north edge. The ``clk`` tree of the
@@ -52,13 +46,31 @@ block starts there. On the south edge the results of each lane leave from its la
 ``out_sol``, ``out_sof`` and ``out_eof`` follow the pins of lane 1. Place the phase-extraction block and the packer
 so that their registers for each lane face these pins.
 
+Pin order
+---------
+
+The north and south tables below give every pin of the two neighbours' edges from west to east, with its centre.
+The west edge holds, from north to south, ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``,
+``apb_addr[0]`` to ``apb_addr[13]``, ``apb_wdata[0]`` to ``apb_wdata[31]``, ``apb_rdata[0]`` to ``apb_rdata[31]``,
+``apb_ready``, ``apb_slverr``, ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[8]`` and ``scan_out[0]`` to
+``scan_out[8]``, spread evenly over the core height.
+
+.. csv-table:: North edge
+   :file: pins/north.csv
+   :header-rows: 1
+
+.. csv-table:: South edge
+   :file: pins/south.csv
+   :header-rows: 1
+
 Pixel link and latency
 ----------------------
 
 The north link is a valid and ready interface. A beat of four pixels is accepted at a rising ``clk`` edge at which
 ``in_valid`` and ``in_ready`` are both 1. ``in_ready`` is low only while the core is in reset, until the first edge
 after it leaves reset, and for one cycle of each APB access to a calibration word, so the phase-extraction block
-must hold its beat while ``in_ready`` is low.
+must hold its beat while ``in_ready`` is low. How long an APB access takes is given in the HFU interface, section
+APB.
 
 The latency ``LAT`` is fixed at 12 cycles. A beat accepted at edge ``n`` is on the south pins with ``out_valid`` = 1
 at edge ``n + 12``, where the packer samples it. The south link has no ready, so the packer must take a result beat
@@ -115,9 +127,26 @@ Clocks
      - 0.6 ns
      - 0.05 ns
 
-``pclk`` is asynchronous to ``clk`` and may have any phase and a different source. Every crossing between the two
-is made inside the block, so you need no constraint between them at the chip level other than treating them as
-asynchronous. The jitter of the clocks that you deliver must fit within the uncertainty above.
+Both clocks are constrained with a duty cycle of 50%. ``pclk`` is asynchronous to ``clk`` and may have any phase and
+a different source. Every crossing between the two is made inside the block, so you need no constraint between them
+at the chip level other than treating them as asynchronous. The jitter of the clocks that you deliver must fit within
+the uncertainty above.
+
+The clock enters at its pin and is distributed by the block's own tree. Its insertion delay from the pin to the
+registers, as the timing models give it (run 04d), is the figure that your clock tree allows for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner, earliest to latest
+     - Fast corner, earliest to latest
+   * - ``clk``
+     - 1.334 to 2.574 ns
+     - 0.619 to 1.240 ns
+   * - ``pclk``
+     - 0.390 to 0.417 ns
+     - 0.181 to 0.195 ns
 
 Resets
 ------
@@ -194,11 +223,104 @@ inputs must not change before that edge and that outputs do not change before it
      - 10 ns of 40 ns
      - 0 ns
 
-Every input is timed as driven by an sg13g2_buf_4, and every output with a load of 20 fF. Drive each input at least
+Every input is timed as driven by an sg13g2_buf_4, and every port with a load of 20 fF. Drive each input at least
 that strongly, and keep the load on each output within 20 fF.
 
-What the chip supplies
-----------------------
+Constraints by mode
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 48
+
+   * - Mode
+     - SDC
+     - ``scan_en``, ``scan_mode``
+     - Exceptions
+   * - function
+     - ``hfu_func.sdc``
+     - 0, 0
+     - ``rst_n`` and ``presetn`` bounded to 7.30 ns with no hold check. Paths between ``clk`` and ``pclk`` bounded to
+       7.30 ns with no hold check
+   * - shift
+     - ``hfu_shift.sdc``
+     - 1, 1
+     - paths between ``clk`` and ``pclk`` bounded to 40 ns with no hold check
+
+Both files set the clocks, uncertainties, 5% derates early and late on cells and nets, drivers, loads and the port
+budgets above. They take the budgets from the mean register clock arrival through ``at_mean_arrival``, a helper of
+the sign-off command that each file sources from that command's installation, so read them where it is installed.
+
+Scan chains
+-----------
+
+Test mode is ``scan_en`` = 1 and ``scan_mode`` = 1, with both clocks at 25 MHz. ``scan_in[i]`` shifts through chain
+``i`` to ``scan_out[i]`` on the rising edge of the chain's clock. ``scan_mode`` = 1 bypasses the reset
+synchronizers and drives both resets straight from their pins, so the tester controls ``rst_n`` and ``presetn``
+directly. No chain mixes the two clocks, so the chains need no lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each (run 04d)
+   * - 0, 1, 2, 4, 5, 6
+     - ``clk``
+     - 1,026
+   * - 3, 7
+     - ``clk``
+     - 1,027
+   * - 8
+     - ``pclk``
+     - 88
+
+``make scan-shift-final`` shifts a pattern through all nine chains of the final netlist, which is the netlist of the
+hand-off.
+
+Supplies and power
+------------------
+
+``VDD`` and ``VSS`` are TopMetal1 stripes 2.2 um wide that run over the core height, 42 of ``VDD`` and 43 of
+``VSS``, alternating at 37.8 um. The block's grid runs from these stripes through via stacks to the Metal1 rails
+and through Metal5 straps to the SRAM macros. Connect each stripe to your TopMetal2 straps where they cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (run 04d)
+   * - power at the workload
+     - 61.9 mW at the typical corner
+   * - static drop, ``VDD``
+     - 0.110% of the supply, fed over all its TopMetal1 stripes
+   * - static drop, ``VSS``
+     - 0.122% of the supply, fed over all its TopMetal1 stripes
+   * - block's drop budget
+     - 2% per rail
+
+Your chip grid must deliver the supply to the stripes within the drop that remains in the chip's budget.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+   * - Metal1 to Metal5
+     - signal routing, Metal1 rails, Metal5 straps over the macros, signal pins on Metal2 and Metal3
+   * - TopMetal1
+     - supply stripes and pins
+   * - TopVia2, TopMetal2
+     - free over the whole block for the chip's supply straps and feed-through routes
+
+The LEF abstract covers each layer from Metal1 to TopMetal1 with one obstruction from x = 0 to 3,233.76 um over the
+full height, so the chip routes across the block on TopMetal2 alone. The east 10.08 um of the die hold no shapes.
+
+What the chip must do
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -214,59 +336,156 @@ What the chip supplies
      - asynchronous, active low, each held low for at least 80 ns
    * - ``scan_en``, ``scan_mode``
      - both 0 in function mode, both 1 in shift mode
-   * - ``scan_in``, ``scan_out``
-     - nine chains shifted at 25 MHz, chains 0 to 7 on ``clk`` and chain 8 on ``pclk``
    * - power
-     - ``VDD`` and ``VSS`` connected to the TopMetal1 stripes of the block
-   * - TopMetal2
-     - free over the whole block for the chip's supply straps and feed-through routes
+     - ``VDD`` and ``VSS`` joined to the TopMetal1 stripes from TopMetal2
+   * - fill and density
+     - metal and active fill over the block and its surroundings, and the density rules checked at the chip level.
+       The block's DRC run (run 04d, 862 rules, no violation) did not check density
+   * - antennas
+     - a diode (sg13g2_antennanp) on each net across the block's edge, beside the block's input pin and beside each
+       gate that a block output drives. The LEF carries no antenna figures, so the chip's antenna repair cannot see
+       the gates behind the block's pins
+   * - timing models
+     - your own drivers, loads, derates and clock uncertainty on the HFU instance, since the models carry none
 
-``scan_mode`` = 1 bypasses the reset synchronizers and drives both resets straight from their pins, so the tester
-controls ``rst_n`` and ``presetn`` directly in shift mode. No chain mixes the two clocks, so the chains need no
-lockup latch.
+Timing models
+-------------
 
-The block's grid runs from the TopMetal1 stripes through via stacks to the Metal1 rails and through Metal5 straps
-to the SRAM macros. The block is held to a static drop of at most 2% of the supply per rail, measured from
-its TopMetal1 stripes at the power of the workload. Your chip grid must therefore deliver the supply to those
-stripes within the drop that remains in the chip's budget. Connect each TopMetal1 stripe to your TopMetal2 straps
-where they cross it.
+The models are written by OpenROAD's ``write_timing_model`` from the function mode's SDC, one corner in each session,
+with the extracted parasitics of that corner. Before they are written, the SDC loses its ``set_driving_cell``,
+``set_load`` and ``set_timing_derate`` lines. The tool counts a port's driving cell and load into its arcs (the 20 fF
+on each output came out twice in a first trial, 31 ps at the slow corner), and it derates only the last cell of a
+clock-to-output arc. A session holds one corner alone, because with several corners loaded the fast model gets the
+slow clock-to-output and hides hold misses at the chip level.
 
-Pin order
----------
-
-The west edge holds, from north to south, ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``,
-``apb_addr[0]`` to ``apb_addr[13]``, ``apb_wdata[0]`` to ``apb_wdata[31]``, ``apb_rdata[0]`` to ``apb_rdata[31]``,
-``apb_ready``, ``apb_slverr``, ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[8]`` and ``scan_out[0]`` to
-``scan_out[8]``, spread evenly over the core height. The north and south edges are listed below.
-
-.. csv-table:: North edge
-   :file: pins/north.csv
+.. list-table::
    :header-rows: 1
 
-.. csv-table:: South edge
-   :file: pins/south.csv
+   * - Model
+     - Cell libraries
+     - SRAM libraries
+   * - ``hfu_slow``
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+   * - ``hfu_fast``
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+
+Every input has a setup and a hold arc against its clock (``in_*`` and ``scan_in[0]`` to ``scan_in[7]`` against
+``clk``, ``apb_*`` and ``scan_in[8]`` against ``pclk``), and every output a clock-to-output table over loads from
+1 fF to 1.2 pF. ``rst_n`` has setup arcs against ``clk`` and ``pclk`` and ``presetn`` against ``pclk``, from their
+bound of 7.30 ns, and neither has a hold arc. ``scan_en`` and ``scan_mode``, held at 0, and ``apb_addr[1:0]``, which
+are ignored, have no arcs. The models describe the function mode, and the shift mode is met through the budgets of
+the shift SDC.
+
+The block's 5% derates are left out of the models. Clock-to-output and insertion arcs are cell delays and take your
+``set_timing_derate -cell_delay``. Setup and hold arcs are checks, which that derate leaves alone. The block's
+derates would raise them as follows (run 04d), and the block's sign-off covers this share as long as each port is
+kept within its budget:
+
+.. list-table::
    :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - setup
+     - up to 0.240 ns (``in_valid``)
+     - up to 0.102 ns
+   * - hold
+     - up to 0.147 ns (``scan_in[3]``)
+     - up to 0.066 ns
+   * - clock-to-output
+     - up to 0.207 ns (``scan_out[3]``)
+     - up to 0.082 ns
+   * - ``clk`` insertion
+     - up to 0.129 ns
+     - up to 0.062 ns
+
+``make liberty-check`` compares every arc of each model with a full timing run of the block at its corner, with the
+same SDC and SPEF and a load of 20 fF on each output. For an input the full run gives the data delay from the pin to
+each register, less the register's clock latency, plus its setup or hold time. For an output it gives the latest
+arrival at the pin, and for a clock the earliest and latest arrival at the registers. The check fails on any
+difference above 10 ps and on any arc that one side has and the other lacks.
+
+Setup, hold and insertion figures agree to the models' five decimals. Clock-to-output differs because the model
+puts the table of each output's last buffer behind a fixed delay, at the input slew that the buffer had in the full
+run, so the wire between buffer and pin is only approximated. The largest difference is -4.3 ps at the slow corner
+and -2.2 ps at the fast corner, both at ``apb_rdata[23]`` (run 04d). The earliest clock-to-output lies within 0.3 ps
+of the latest, so one table serves both setup and hold. The tolerance of 10 ps leaves room for that lookup error
+and is a fifth of the 50 ps hold uncertainty, which the chip's hold checks on these ports carry.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/handoff/`` from the final run.
+``make handoff`` writes the views to ``build/handoff/`` from the final routed database, each one only when its
+inputs have changed. None of them is committed. The build times are those of run 04d on 3 threads, 75 s for the
+whole set.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 18 22 46 14
 
    * - View
+     - File
      - Contents
+     - Build time
    * - GDS
-     - the layout of the block
+     - ``hfu.gds``
+     - the layout of the block, with the SRAMs
+     - under 1 s
    * - LEF
-     - the abstract with outline, pins and blockages, for placement and routing at the chip level
-   * - Liberty
-     - the timing model at the slow corner (1.08 V, 125 C) and at the fast corner
+     - ``hfu.lef``
+     - the abstract with size, pins and obstructions
+     - 6 s
    * - netlist
-     - the scan-inserted gate-level netlist, for chip-level simulation, equivalence and test patterns
-   * - SPEF
-     - the parasitics extracted from the final layout
+     - ``hfu.v``, ``hfu_power.v``
+     - the scan-inserted final netlist, without and with supply connections
+     - 3 s
+   * - Liberty and SPEF, slow
+     - ``hfu_slow.lib``, ``hfu_slow.spef``
+     - timing model and parasitics at the slow corner, with maximum RC
+     - 32 s
+   * - Liberty and SPEF, fast
+     - ``hfu_fast.lib``, ``hfu_fast.spef``
+     - timing model and parasitics at the fast corner, with minimum RC
+     - 31 s
    * - SDC
+     - ``hfu_func.sdc``, ``hfu_shift.sdc``
      - the constraints of the function and shift modes
+     - under 1 s
+   * - slice report
+     - ``slices.rpt``
+     - every lane register in its slice and in order, and the capture rows along their macros
+     - 3 s
+
+The SPEF files hold the parasitics of one extraction from the final layout with the kit's RC rules, the
+capacitance raised by 12% at the slow corner and lowered by 12% at the fast corner. These are the maximum and
+minimum RC of the block's sign-off timing, and the files equal its parasitics net for net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - Check
+     - What it shows (run 04d)
+     - Run time
+   * - ``make lef-check``
+     - the LEF has the die's size, every signal pin on its edge, layer and place in the pin order, ``VDD`` and
+       ``VSS`` with the database's TopMetal1 shapes, obstructions over the block's shapes on Metal1 to Metal5 and
+       nothing on TopVia2 or TopMetal2. All six pass
+     - 18 s
+   * - ``make lef-check-bad``
+     - the check fails all six on a copy that is smaller, has ``apb_sel`` on Metal4, ``in_valid`` and ``in_sol``
+       swapped, ``VSS`` on Metal5, no Metal3 obstruction and an obstruction on TopMetal2
+     - 16 s
+   * - ``make liberty-check``
+     - 1,955 arcs of each model within 10 ps of the full run
+     - 123 s slow, 133 s fast
+   * - ``make liberty-check-bad``
+     - the comparison fails on a copy of the slow model whose rising clock-to-output table of ``out_height[0]`` is
+       scaled by 1.02 (43 ps), and on that arc alone
+     - 123 s
+   * - ``make slice-report``
+     - 4,252 of 4,252 register bits pass, 320 of them in capture rows
+     - 3 s
