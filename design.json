@@ -58,6 +58,7 @@
       "+test=offsets",
       "+test=arithmetic",
       "+test=malformed",
+      "+test=registers",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

@@ -1,9 +1,10 @@
 HFU design review
 =================
 
-The plan was reviewed twice against the statement of work by reviewers who had no part in it, by working concrete
-cases through it. Each row below is a fault that was shown by such a case, the fix now in the HFU specification, and
-the test or run that covers it. No requirement was eased. Testbench runs are named by their plusargs.
+The plan was reviewed three times against the statement of work by working concrete cases through it. Each row below
+is a fault that was shown by such a case, the fix now in the HFU specification or the HFU interface (or the reason for
+none), and the test or run that covers it. No requirement was eased, apart from the die outline of R19. Testbench runs
+are named by their plusargs.
 
 First review
 ------------
@@ -148,7 +149,8 @@ Second review
 Changes after the reviews
 -------------------------
 
-These changes were found by flow runs, not by a review, and have not been reviewed independently.
+These changes were found by flow runs, not by a review. F1 was worked through in the third review below, and F2 and F3
+have not been reviewed independently.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +162,9 @@ These changes were found by flow runs, not by a review, and have not been review
      - Fix
      - Covered by
    * - F1
-     - With a stack channel of about 50 um, the calibration read words, the shared address, data and mask buses and
-       the capture rows of two macros share about 157 horizontal tracks a layer. Global routing after the first
-       placement overflowed by 2,236, most of it over the macros.
+     - With a stack channel of about 50 um, the calibration read words, the shared address, data and mask buses and the
+       capture rows of two macros share 117 horizontal tracks a layer (49.14 um on Metal3 and Metal5 at a 0.42 um
+       pitch). Global routing after the first placement overflowed by 2,236, most of it over the macros.
      - serious
      - The stack channel is about 100 um. The core keeps its 54% utilization, so the lane channels become narrower.
      - run 02 (overflow before and after), and the floorplan check
@@ -182,3 +184,138 @@ These changes were found by flow runs, not by a review, and have not been review
      - A placement blockage keeps the middle of stack B's channel free and leaves a 20 um strip along each pin edge for
        the capture rows and pin buffers.
      - run 03 (overflow before and after)
+
+Third review
+------------
+
+These rows come from a review of the changed plan, in which concrete cases were worked through the HFU specification
+and the HFU interface alone. Each case was then checked against the RTL, in a short simulation where that helped, and
+the Fix column says whether the design or only the plan was at fault. F1 is the stack channel change listed above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A stack channel of 49.14 um, with 117 tracks a layer on Metal3 and Metal5, overflowed at the first placement. The
+       channel must hold the capture rows and the address registers of two macros in its cells and carry their read bits
+       and the shared buses to its ends.
+     - serious
+     - The fix holds. The channel is 98.28 um, with 234 tracks a layer, 138 of them over its free middle. The macros
+       block Metal2 to Metal4 and Metal5 over them runs along the stack, so every channel net leaves at an end, where
+       the 237.60 um lane channel has 495 vertical tracks on each of Metal2 and Metal4. Each 20 um strip holds three
+       full rows beyond the 5 um halo, so a calibration channel has 4,707 um of rows, of which its capture rows, address
+       and enable registers and tie cells take 3,070 to 3,420 um (run 05 placement). A line buffer channel has 4,217 um
+       and uses about 2,500 um. The staging and read-select registers of a calibration stack, which the plan also puts
+       in its channel, need about 1,430 um more (76 flip-flops, their tie cells and a clock gate) before their select
+       logic, and do not fit. In the run 05 placement they stand outside the channels, and stack 1's read register lies
+       more than 1 mm west of its macros. This part is open.
+     - run 02 (overflow before and after), the floorplan check, and the detailed routing of run 05, in which 271 nets
+       cross the busiest channel end (west end of stack A) against 468 tracks
+   * - R12
+     - If the staged start were loaded from the held request, it would stay 1 from edge 6 until the access ends. The
+       macros would then be accessed with column ``k`` at edges 8 to 12, and the four beats accepted at edges 9 to 12
+       would read column ``k``'s word, or no word at all after a write.
+     - serious, plan text only
+     - Not a fault of the design. The start register of each stack takes a one-cycle pulse as the sequencer leaves IDLE,
+       so it is 1 only in the STAGE cycle, and the address and write-enable registers take the staged values only at
+       edge 7. The specification and the Access timing table now say so. A simulation of a calibration write under
+       continuous traffic showed start high only before edge 7, the write enable only between edges 7 and 8, and a beat
+       accepted at every other edge.
+     - ``test=calibration`` (every word rewritten and read back under traffic without gaps) and ``test=stalls``, with
+       every beat after each stall checked against the reference model
+   * - R13
+     - The catcher of each reset synchronizer has to take a 1 before its two flip-flops pass the release, so the core
+       leaves reset at the third or fourth ``clk`` edge after ``rst_n`` rises, not the second or third. ``in_ready``
+       then rises at the fourth or fifth edge, and the pclk-domain flag clears at the third or fourth ``pclk`` edge.
+     - moderate, plan text only
+     - The synchronizers are kept, and the specification and interface now give these counts. In simulation the core
+       reset ends after ``clk`` edge 3 with ``in_ready`` high from edge 4, and the flag clears after ``pclk`` edge 3,
+       each one edge later when the catcher's recovery time is violated. The finding's third case does not hold. The
+       flag refuses an access only at an access edge, so one whose setup edge is the fourth ``pclk`` edge after the rise
+       starts at its first access edge and completes with one wait state more (in simulation, setup edge 2 was refused,
+       3 took five wait states and 4 took four).
+     - ``test=reset_core`` and ``test=reset_both``, which check ``in_ready`` and an access in the first ``pclk`` cycle
+       after every release. The simulation never shows the late release, which needs a metastable catcher.
+   * - R14
+     - An 80 ns ``presetn`` pulse clears the request of an access that the core has copied. If the old acknowledge were
+       still high when the front end raised its next request, that access would complete with the old answer. The plan
+       derived the minimum from the length of a calibration access (6 cycles from ``E``, though it runs 8 from the
+       copy), not from this.
+     - moderate, plan text only
+     - Not a fault of the design. In the worked case the core sees the request fall by edge 5 and raises no acknowledge
+       at all. A raised acknowledge falls within three ``clk`` periods of the request, 22.3 ns with its clock-to-output.
+       ``presetn`` clears the request at the fourth ``pclk`` edge after its fall at the latest, and the front end's
+       first new request depends on the acknowledge sampled at the second ``pclk`` edge after the rise, 40 ns later for
+       an 80 ns pulse. The specification now derives the minimum this way. A simulation that cut a calibration read at 6
+       points and 30 clock phases, with 60 and 80 ns pulses, and read ``TOLERANCE`` at once found the acknowledge low at
+       most 21.9 ns after the request fell and every read correct.
+     - ``test=reset_apb`` cuts background accesses and reads ``STATUS`` at the first possible edge, and
+       ``test=reset_sweep`` steps the pulse across calibration accesses. The worst case needs a late metastable sample
+       in the APB reset synchronizer, which no simulation shows, so it is covered by the count only.
+   * - R15
+     - A beat without ``in_sol`` at counter 0, or an ``in_sol`` beat at counter 1, leaves the counter on its own entry,
+       so the line buffer's write and read would address one entry in one cycle, which the kit's macros leave undefined.
+       The plan said that the ports never meet.
+     - minor, plan text only
+     - Not a fault of the design. The RTL skips the read in that cycle, and the beat that would use it is masked,
+       because the unaligned beat made the line buffer invalid. The specification and the interface now state this rule.
+       A simulation of both cases showed the read enable low in the cycle of each such write.
+     - the line buffer wrapper's assertion that the ports never address one entry in a cycle, active in every run, and
+       ``test=malformed`` (a line without ``in_sol`` after a complete line, and runs of one-beat lines)
+   * - R16
+     - The macro clock window applied the 5% derate to the data path only, while sign-off derates the clock paths below
+       the branch point too. A macro 0.75 ns ahead at the slow corner, with 0.16 ns in its buffer and 0.91 ns in its
+       capture rows' path, passed the -0.73 ns bound with a write hold slack of -0.03 ns.
+     - minor, plan and flow figures
+     - The bounds now take ``D`` from late arrivals, as the flow measures it, with the macro's path below the branch
+       point as its buffer (``Lm``, now in the Liberty table) and the capture rows' path as ``1.05*Lm - D``. The window
+       is -4.98 to -0.83 ns at the slow corner and -1.80 to -0.35 ns at the fast corner (was -5.00 to -0.73 and -1.81 to
+       -0.31), in the specification and in the flow's measurement. The calibration macros of run 04d (-0.735 to
+       -0.757 ns slow, -0.322 to -0.332 ns fast) would now fail. Sign-off still times every macro pin.
+     - the flow's macro clock measurement of run 05 at both corners, not yet run with the new window, and the sign-off
+       hold and setup checks at every macro pin
+   * - R17
+     - A calibration macro's 64 capture flip-flops (16.80 um wide) cannot stand in one row over read pins 11.24 um
+       apart, and the plan gave no row count for the 20 um strips.
+     - minor, plan text only
+     - Not a fault of the design. The flow already places a calibration macro's capture row as two rows, even bits next
+       to the pins and odd bits behind, and a line buffer's as one row (pins 22.5 um apart). Each strip holds three full
+       rows beyond the 5 um halo, not the four of the finding. The specification now gives these counts.
+     - the slice placement of run 05 (two rows per calibration macro, one per line buffer)
+   * - R18
+     - The plan gave a 50 um channel about 157 horizontal tracks a layer, which needs a 0.32 um pitch. At the kit's
+       0.42 um pitch it has 119.
+     - minor, plan text only
+     - Corrected in the specification, with the demand at each channel end. In the detailed routing of run 05, 271 nets
+       cross the west end of stack A on Metal3 and Metal5 (144 over the free middle) against 468 tracks (276), and 99 to
+       178 nets cross the other ends.
+     - the detailed routing of run 05, counted on its database. The routed sign-off of run 05 is not yet done.
+   * - R19
+     - The statement of work asks for a 4:1 outline. The die is 3,243.84 um by 831.60 um (3.90:1), and only the core is
+       close to 4:1 (3.99:1).
+     - minor
+     - No change. The outline was fixed at the RTL freeze as figures in the flow and in the die area goal of the limits,
+       and the pin order and integration notes are written for it. The core was sized at 4:1, and the margin of about
+       10 um on every side adds relatively more to the height. A 4:1 die at the same height (3,326.40 um wide) would
+       reopen the frozen outline. The die stays at 3.90:1 unless the limits record a tolerance or the outline is
+       reopened, and neither is done here.
+     - no test or run. The floorplan check holds the outline to its frozen figures, and no check compares it with 4:1.
+   * - R20
+     - With ``ACCUM_EN`` written from 1 to 0 at ``E`` and the ``in_eof`` beat accepted between ``E - 7`` and ``E``, the
+       division becomes pending but the beat's own residuals are not added, while the plan started the divider only once
+       that beat had been accumulated. The plan also let a pending division's offsets become active at the next
+       ``in_sof`` beat whatever the blanking.
+     - minor, plan text only
+     - Not a fault of the design. The accumulator signals the ``in_eof`` beat 13 cycles after its acceptance whether or
+       not its residuals were added, and the divider starts then. The specification now says so, and the ``ACCUM_EN``
+       row makes the swap subject to the vertical blanking rule, under which a division that has not finished when the
+       ``in_sof`` beat reaches offset selection is cancelled and sets OFFSET_LATE.
+     - ``test=registers`` (``ACCUM_EN`` writes of 0 with the ``in_eof`` beat accepted at ``E``, ``E + 1`` and around
+       them). A cancellation by short blanking is run by ``test=offsets`` and ``test=registers``, but never together
+       with an ``ACCUM_EN`` write.

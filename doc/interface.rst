@@ -198,8 +198,105 @@ The APB port follows the APB protocol without ``PSTRB`` and ``PPROT``. An access
 in the last cycle of an access, and low at every other time. ``apb_slverr`` is high only in that cycle, for an access
 that fails. ``apb_rdata`` holds the read data in that cycle of a read and is 0 in every other cycle.
 
-Every access crosses to the core clock and back, so it takes about six ``pclk`` cycles. A calibration access also
-takes one stall cycle of the pixel link.
+Access timing
+~~~~~~~~~~~~~
+
+Every access crosses to the core clock and back through two-flop synchronizers, a request into ``clk`` and an
+acknowledge back into ``pclk``. The front end raises the request at the first edge of the access, setup or access
+phase, at which it sees the acknowledge of the previous access low and the core-reset flag clear. Core edges are
+counted from edge 1, the first ``clk`` edge that samples the raised request:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - ``clk`` edge
+     - Register file (``hfu_regs``) and calibration sequencer (``hfu_beat_ctrl``)
+   * - 1, 2
+     - request synchronized
+   * - 3
+     - request copied (state IDLE to LOOKUP)
+   * - 4
+     - address decoded (LOOKUP to ACCESS)
+   * - 5 (``E``)
+     - end of the ACCESS cycle. A register is written, or a register read word and the error are held, and the
+       acknowledge rises. A calibration access passes to the sequencer instead (ACCESS to CALIBRATION).
+   * - 6
+     - sequencer IDLE to STAGE, start pulse and held request in the staging registers of both calibration stacks
+   * - 7
+     - STAGE to ACCESS, start back to 0, staged address and write enable at the macro pins (the only edge at which
+       they are taken), ``in_ready`` low until edge 8
+   * - 8
+     - macro clocked for the access, no beat accepted (ACCESS to CAPTURE)
+   * - 9
+     - read word in the capture row (CAPTURE to SELECT)
+   * - 10
+     - read word in the stack's read register (SELECT to DONE)
+   * - 11
+     - calibration read word held and acknowledge raised (CALIBRATION to RESPOND)
+
+The first ``pclk`` edge after the acknowledge rises samples it, the next one completes its synchronization,
+``apb_ready`` rises at the edge after that, and the access completes at the fourth ``pclk`` edge counted from the
+sampling edge. The wait states are the access-phase cycles with ``apb_ready`` low, at a ``clk`` period of 7.30 ns and
+a ``pclk`` period of 20 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Access
+     - Request to acknowledge
+     - Wait states
+   * - register read or write
+     - 4 ``clk`` cycles
+     - 4
+   * - unmapped address, or write to a read-only register
+     - 4 ``clk`` cycles
+     - 4, ending with ``apb_slverr``
+   * - calibration read or write
+     - 10 ``clk`` cycles
+     - 6 or 7, by ``t1`` as below
+   * - any access while the core-reset flag is set
+     - none
+     - 1, ending with ``apb_slverr``
+
+``t1`` is the time from the ``pclk`` edge that raises the request to core edge 1. It lies between 0 and 7.30 ns, or a
+little beyond when the request changes in the sampling window of the synchronizer. The acknowledge of a register
+access rises 29.2 ns + ``t1`` after the raising edge, well clear of the second ``pclk`` edge at 40 ns, so its count is
+the same at every phase. That of a calibration access rises at 73.0 ns + ``t1``, next to the fourth edge at 80 ns,
+so its count is 6 for ``t1`` < 7.0 ns and 7 otherwise in a simulation without delays. In the layout the boundary moves
+earlier by the acknowledge register's clock-to-output and the synchronizer's setup time, and near it either count may
+occur.
+
+The figures hold when the request is raised at the setup edge, which is the case after two idle ``pclk`` cycles. The
+front end raises no new request until its synchronizer shows the previous acknowledge low, and the core drops that
+acknowledge two ``clk`` cycles after the first edge that samples the fallen request. If ``C`` is the edge at which an
+access completes, the next request can be raised from edge ``C + 2`` if that acknowledge fell before ``C``, and from
+edge ``C + 3`` otherwise. Each edge by which this delays the request past the setup edge adds one wait state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup edge of the next access
+     - Register access
+     - Calibration access
+   * - ``C + 1`` (no idle cycle)
+     - 5 or 6
+     - 7 to 9
+   * - ``C + 2`` (one idle cycle)
+     - 4 or 5
+     - 6 to 8
+   * - ``C + 3`` or later
+     - 4
+     - 6 or 7
+
+The core-reset flag refuses an access in one wait state when it is set at the setup edge and at the first access
+edge. An access whose setup edge sees the flag set and whose first access edge sees it clear raises its request at
+that access edge and takes one wait state more than the tables give. When the flag rises during an access whose
+request is already raised, the access ends with ``apb_slverr`` one ``pclk`` cycle after the first edge that sees the
+flag.
+
+A calibration access also takes one stall cycle of the pixel link, in which ``in_ready`` is low (edge 7 to edge 8).
 
 Registers
 ---------
@@ -276,9 +373,47 @@ them between frames if every beat of a frame must use one value.
 A status bit is cleared by writing 1 to it. If an event sets a bit in the cycle in which a write clears it, the bit
 stays set.
 
-``CTRL.OFFSET_CLEAR`` sets the active and shadow offsets to 0 and stops a pending division without result.
-``CTRL.ACCUM_EN`` = 0 stops accumulation and divisions, so the active offsets stay as they are. ``CTRL.OFFSET_EN`` = 0
-applies offset 0 to every height, while residuals are still formed from the height before the offset.
+``CTRL.OFFSET_CLEAR`` sets the active offsets to 0, discards a ready shadow set and stops a pending division without
+result. ``CTRL.ACCUM_EN`` = 0 stops accumulation and new divisions, so the active offsets stay as they are once a
+division that is already pending has ended. ``CTRL.OFFSET_EN`` = 0 applies offset 0 to every height, while residuals
+are still formed from the height before the offset.
+
+Register writes during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register write takes effect at edge ``E``, the end of its ACCESS cycle (see Access timing). A ``CTRL`` write always
+writes OFFSET_EN and ACCUM_EN, and OFFSET_CLEAR acts in the cycle after ``E``. A beat accepted at edge ``n`` meets
+the write as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Write
+     - Effect on beats and frames
+   * - ACCUM_EN
+     - A beat accepted at ``E - 7`` or later adds its residuals under the new value, one accepted at ``E - 8`` or
+       earlier under the old value. An ``in_eof`` beat accepted at ``E + 1`` or later makes a division pending only if
+       the new value is 1, one accepted at ``E`` or earlier follows the old value. The division starts 13 cycles after
+       the ``in_eof`` beat is accepted, even when that beat's own residuals were not added (a write of 0 that meets
+       the beat between ``E - 7`` and ``E``). A pending division runs on whatever the new value. As for any frame,
+       its offsets become active at the next ``in_sof`` beat only if it has finished when that beat reaches offset
+       selection (see the vertical blanking under Pixel link). Otherwise it is cancelled, the old offsets stay and
+       OFFSET_LATE is set.
+   * - OFFSET_EN
+     - A beat accepted at ``E - 4`` or later takes the new value, one accepted at ``E - 5`` or earlier the old value.
+   * - OFFSET_CLEAR
+     - Beats accepted at ``E - 3`` or later get offset 0 in every region until the next swap. Beats accepted at
+       ``E - 4`` or earlier keep the offsets that they would have had without the clear, including a swap made by an
+       ``in_sof`` beat accepted at ``E - 4``. A ready shadow set, and a division pending for an ``in_eof`` beat
+       accepted at ``E - 1`` or earlier, are discarded, so the next ``in_sof`` beat makes no swap and sets no
+       OFFSET_LATE. A division for an ``in_eof`` beat accepted at ``E`` or later runs normally. The region sums of
+       the frame in progress are kept.
+   * - ``STATUS`` write of 1
+     - The bit is cleared at ``E`` unless its event is registered in the ACCESS cycle. The bit therefore stays set
+       for UNALIGNED, FRAME_LONG or MARKER caused by a beat accepted at ``E - 1`` or later, and for OFFSET_LATE caused
+       by an ``in_sof`` beat accepted at ``E - 6`` or later. Events of earlier beats are cleared. The write has no
+       effect on beats, frames, offsets or ``FRAMES``.
 
 Where requests meet
 -------------------
@@ -295,26 +430,29 @@ Where requests meet
    * - APB calibration read during traffic
      - returns the word as it is after every write that completed before the read started
    * - line buffer read and write of one entry
-     - never in the same cycle at ``LANES`` = 4. A beat uses the coarse phase that the previous write of its entry
-       stored, which is the previous line's beat of the same column.
+     - never in the same cycle. The read is skipped when it would meet the write of the same entry, which happens
+       only after an unaligned beat (a beat without ``in_sol`` at counter 0, or an ``in_sol`` beat at counter 1). The
+       beat that would have used that read is masked, because the unaligned beat made the line buffer invalid.
+       Otherwise a beat uses the coarse phase that the previous write of its entry stored, which is the previous
+       line's beat of the same column.
    * - division against the next frame
      - new offsets apply from the next ``in_sof`` beat if the vertical blanking is at least 768 cycles. With less
        than 16 cycles the division is cancelled, the old offsets stay for the whole frame and OFFSET_LATE is set. In
        between, either outcome may occur, and OFFSET_LATE tells which.
-   * - configuration write in mid-line
+   * - ``THRESHOLD`` or ``TOLERANCE`` write in mid-line
      - each beat uses either the old or the new value of each field. Beats accepted after the access ends use the new
        value, and beats whose results left before the access started used the old one.
    * - status write and a status event in one cycle
      - the event wins, and the bit stays set
    * - ``OFFSET_CLEAR`` and a swap or division end in one cycle
-     - the clear wins, and both sets are 0
+     - the clear wins, as given under Register writes during traffic
    * - APB access during a core reset
      - ends at once with ``apb_slverr`` and no effect. This holds from at most three ``pclk`` edges after ``rst_n``
-       falls until at most three ``pclk`` edges after it rises. An access that started just before is either done
+       falls until at most four ``pclk`` edges after it rises. An access that started just before is either done
        or ends with ``apb_slverr``.
    * - APB access in the first cycle after ``rst_n`` rises
-     - ends with ``apb_slverr`` and no effect, or completes normally, if it starts within three ``pclk`` cycles of the
-       rise. Later accesses complete normally.
+     - ends with ``apb_slverr`` and no effect, or completes normally, if its first access edge is at most the fourth
+       ``pclk`` edge after the rise. An access whose setup edge is the fourth edge or later completes normally.
    * - APB access during and just after ``presetn``
      - the front end enters reset at the second or third ``pclk`` edge after ``presetn`` falls, so an access can
        still complete in that time. From then on ``apb_ready`` stays low while the front end is in reset, and an
@@ -322,7 +460,7 @@ Where requests meet
        may or may not take effect in the core.
    * - pixel beats around ``rst_n``
      - beats accepted at the first three or four edges after ``rst_n`` falls are lost with the pipeline, and no
-       result appears for them. ``in_ready`` is low after the third or fourth edge, and rises at the third or fourth
+       result appears for them. ``in_ready`` is low after the third or fourth edge, and rises at the fourth or fifth
        edge after ``rst_n`` rises. A beat accepted at the first edge with ``in_ready`` high is handled normally.
    * - calibration write under way at a reset
      - the word is either old or new, and no other word changes

@@ -113,10 +113,11 @@ region is a whole number of beats. The accumulator holds 32 pairs of a 36-bit si
 of 4,096 lines gives at most 262,144 residuals of at most 65,535 in magnitude per region, which needs 35 bits of
 magnitude and 19 bits of count. The pairs are cleared when the ``in_sof`` beat reaches the accumulator.
 
-When the ``in_eof`` beat of an open frame of at most 4,096 lines is accepted, a division becomes pending. Once that
-beat has been accumulated, one serial restoring divider computes the 32 new offsets, one quotient bit a cycle, into a
-shadow set. The quotient magnitude is at most 65,536 (17 bits) after rounding, so each division takes 17 bit steps
-plus its load and store. All 32 are finished within 700 cycles of the acceptance of the ``in_eof`` beat.
+When the ``in_eof`` beat of an open frame of at most 4,096 lines is accepted while ``ACCUM_EN`` is 1, a division becomes
+pending. When that beat has passed the accumulator, 13 cycles after its acceptance, one serial restoring divider
+computes the 32 new offsets, one quotient bit a cycle, into a shadow set. It starts whether or not the beat's own
+residuals were added. The quotient magnitude is at most 65,536 (17 bits) after rounding, so each division takes 17 bit
+steps plus its load and store. All 32 are finished within 700 cycles of the acceptance of the ``in_eof`` beat.
 
 The shadow set becomes active when the next ``in_sof`` beat reaches offset selection (stage U2), and that beat already
 uses it. If the division is still pending then, it is cancelled, the old offsets stay active for the whole frame, and
@@ -202,7 +203,7 @@ full add behind the 16-way row selection does not fit one period. The offsets se
 broadcast stages, the last of which is a register copy in each lane. ``THRESHOLD`` and ``TOLERANCE`` are also copied
 into a register in each lane. Synthesis keeps these copies, and each lane's own valid bits, with a keep attribute on
 every lane register, because flat synthesis would otherwise merge the four equal copies into one register that drives
-all lanes across the strip.
+all lanes across the strip. The staging registers of the two calibration stacks (see Memories) are kept the same way.
 
 Memories
 --------
@@ -226,23 +227,128 @@ All six macros sit behind wrappers (``hfu_lb_ram``, ``hfu_cal_ram``) that tie th
      - calibration of 256 columns each, projector 0 in ``[31:0]``, projector 1 in ``[63:32]``
      - macro = column mod 4, entry = column >> 2
 
-Both memories are clocked on the acceptance edge with the entry of the next expected beat, taken from the counter
-before that edge. The word for a beat is at the macro output during the next cycle and is registered at the pins on
-the edge after. Port B of each line buffer reads every cycle, and port A writes the beat's coarse phases one cycle
-after acceptance. At ``LANES`` = 4 the write of an entry trails its read by one cycle, and the next read of that entry
-is a line later, so the two ports never address one entry in the same cycle.
+Both memories are clocked on the acceptance edge with the entry of the next expected beat, taken from the counter before
+that edge. The word for a beat is at the macro output during the next cycle and is registered at the pins on the edge
+after. Port A of each line buffer writes the beat's coarse phases one cycle after acceptance. Port B reads in every
+cycle except one in which it would address the entry that port A writes, because the kit's two-port macros do not handle
+that conflict. Among aligned beats this never happens at ``LANES`` = 4, since the write of an entry trails its read by
+one cycle and the next read of that entry is a line later. It happens only when an unaligned beat leaves the counter on
+the entry that the beat writes (a beat without ``in_sol`` at counter 0, or an ``in_sol`` beat at counter 1). That beat
+has made the line buffer invalid, so the beat that would have used the skipped read is masked in any case.
 
 The calibration macros are read by the pipeline every cycle. An APB access uses the port in a cycle in which
 ``in_ready`` is low, with the bit mask selecting the projector half for a write. No beat is accepted at that edge, so
 the pipeline loses no read.
 
-The macros' clock-to-output is 5.15 to 5.4 ns at the slow corner, so their outputs feed registers and nothing else.
-Registers that drive macro pins have no reset. Enables are cleared synchronously, so a reset can never move an address
-or an enable inside a macro's hold window.
+The register file hands a calibration access to a sequencer in ``hfu_beat_ctrl``, which steps through STAGE, ACCESS,
+CAPTURE, SELECT and DONE, one core cycle each. Macros 0 and 1 form calibration stack 0 and macros 2 and 3 stack 1, and
+each stack has its own staging registers. The start register of each stack takes a one-cycle pulse that the sequencer
+makes as it leaves IDLE, so it is 1 only in the STAGE cycle, and reset clears it synchronously. Start is not taken from
+the held request, which stays unchanged from its copy until the access is done. The other staging registers are loaded
+in every cycle from that request: write for this stack, the macro within the stack, the projector, the entry
+(column >> 2) and the 32-bit write word. The staged write word and projector drive the data and bit-mask pins of the
+stack's two macros directly. Only at the end of the STAGE cycle do the address and write-enable registers of each macro
+take the staged entry and write enable. At every other edge they take the pipeline's next read entry and a write enable
+of 0, so the macro is accessed once, at the end of the ACCESS cycle, the only cycle with ``in_ready`` low. The capture
+row takes the read word at the end of the CAPTURE cycle. In the SELECT cycle each stack registers the 32 bits of the
+addressed macro and projector half in a read register behind its own clock gate, and the register file's read
+multiplexer then chooses between the two stack registers. The acknowledge of a calibration access therefore rises six
+core cycles after the register file's ACCESS cycle ends (HFU interface, Access timing).
+
+The staging and select cycles keep every path of the access within one part of the strip. In the routed sign-off of
+run 04d the start of an access fanned out from the register file at the west edge to the address and write-enable
+registers of all four calibration macros in one cycle (setup missed by 1.515 ns), and the read multiplexer gathered
+256 capture-row bits of four macros spread over 3 mm in one cycle (missed by 1.111 ns).
+
+The macros' clock-to-output takes most of the period (see Memory timing), so their outputs feed registers and nothing
+else. Registers that drive macro pins have no reset. Enables are cleared synchronously, so a reset can never move an
+address or an enable inside a macro's hold window.
 
 At ``LANES`` = 2 a line buffer word holds two beats, so the coarse phases of the even beat are held and the whole word
 is written one cycle after the odd beat. The calibration macro is then ``2*(column mod 2) + ((column >> 1) mod 2)``, so
 that each lane reads only the two macros of one stack.
+
+Memory timing
+~~~~~~~~~~~~~
+
+The macros are clocked ahead of their capture rows. The offset ``D`` is the late arrival at the macro clock pin less the
+mean late arrival at its capture rows, as the flow measures it, and the setup and hold of two paths bound it. The read
+path runs from the macro clock pin through the access time to a capture register, and the write path from the address,
+data, mask and enable registers to the macro pins. The bounds take these registers as clocked with the capture rows, and
+leave out the wires, which are short beside the pins. Each bound uses the clock uncertainty of the constraints (0.22 ns
+for setup, 0.05 ns for hold) and their 5% derate, which sign-off applies to the data path and also to the clock paths
+below the point where the two clocks part. The macro's clock leaves the tree two buffer levels above the clock gate of
+its capture rows, and below that point the macro's path is only its clock buffer, of nominal delay ``Lm``. The capture
+rows' path there has a late delay of ``1.05*Lm - D``, and its early delay is 0.95/1.05 of that. For the write hold, for
+example, the early launch clock ``0.905*(1.05*Lm - D)`` plus ``0.95*tq`` must cover the late macro clock ``1.05*Lm``,
+``hm`` and 0.05 ns. A register that is clocked earlier than the capture rows, such as a lane register that drives a line
+buffer's data pins, takes the difference from its hold margin, and hold repair has to make it good on the routed wires.
+
+The figures are read from the Liberty files of the kit at a macro clock slew of 0.06 ns (slow) and 0.03 ns (fast), a
+register clock slew of 0.10 and 0.05 ns, a data slew of 0.08 and 0.04 ns and a load of 5 fF, with the worst of the
+rising and falling tables. The macro clock buffer is taken at an input slew of 0.10 to 0.17 ns (slow) and 0.05 to
+0.10 ns (fast), driving one or two macro clock pins (4 to 8 fF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (ns)
+     - Slow, 1.08 V, 125 C
+     - Fast, 1.32 V, -55 C (macros), -40 C (cells)
+   * - access time ``ta``, clock to ``A_DOUT``/``B_DOUT`` (1P 256x64, 2P 256x32)
+     - 5.08 to 5.29
+     - 1.86 to 1.92
+   * - macro setup ``sm``, worst pin (``A_MEN``)
+     - 0.47
+     - 0.21
+   * - macro hold ``hm``, worst pin (``A_DIN``, ``A_BM``)
+     - 1.00
+     - 0.39
+   * - sg13g2_sdfrbpq_1 clock to ``Q`` ``tq``
+     - 0.34 to 0.35
+     - 0.14
+   * - sg13g2_sdfrbpq_1 setup ``sf`` and hold ``hf``
+     - 0.34 and -0.23
+     - 0.13 and -0.09
+   * - macro clock buffer sg13g2_buf_8, rising ``A`` to ``X``, ``Lm``
+     - 0.13 to 0.17
+     - 0.05 to 0.07
+
+The bounds use the larger ``Lm`` and are rounded towards the inside of the window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 19 19
+
+   * - Path
+     - Bound on ``D``
+     - Slow
+     - Fast
+   * - read, setup
+     - ``D <= 1.105*(7.30 - 1.05*ta - sf - 0.22 - 0.10*Lm)``
+     - +1.29
+     - +5.44
+   * - read, hold
+     - ``D >= hf + 0.05 - 0.95*ta + 0.10*Lm``
+     - -4.98
+     - -1.80
+   * - write, setup
+     - ``D >= 1.05*tq + sm + 0.22 - 7.30 + 0.10*Lm``
+     - -6.22
+     - -6.71
+   * - write, hold
+     - ``D <= 1.105*(0.95*tq - hm - 0.05 - 0.10*Lm)``
+     - -0.83
+     - -0.35
+
+The macro hold sets the later end, because the kit's macros hold their address and data inputs for up to 1 ns after the
+clock. A macro clock pin therefore arrives between 4.98 ns and 0.83 ns before the mean of its capture rows at the slow
+corner, and between 1.80 ns and 0.35 ns before it at the fast corner. Most of the 0.10 ns and 0.04 ns by which the clock
+derate moves the later end comes from the capture rows' own path below the branch point, about 1 ns long at the slow
+corner. Balancing the macro clock with its capture rows would break the write hold at both corners. The routed sign-off
+times every macro pin with the same derates, and the window is the flow's check that the macro clocks were built as
+planned.
 
 Clocks and resets
 -----------------
@@ -271,10 +377,11 @@ acknowledge is low.
 
 Both resets are active low and asserted asynchronously at the pins. Each is caught by a flip-flop that it clears
 asynchronously, followed by two plain flip-flops, and every register of the domain uses the result as a synchronous
-reset. The assertion is therefore timed like any other path, and no register that drives a macro pin can see its
-input move near a clock edge. The core enters reset at the second or third ``clk`` edge after ``rst_n`` falls and
-leaves it at the second or third edge after ``rst_n`` rises. In scan mode (``scan_mode`` = 1) the synchronizers are
-bypassed.
+reset. The assertion is therefore timed like any other path, and no register that drives a macro pin can see its input
+move near a clock edge. The core enters reset at the second or third ``clk`` edge after ``rst_n`` falls, and its
+registers are cleared at the next edge. It leaves reset at the third or fourth edge after ``rst_n`` rises, because the
+catcher first has to take a 1 (at the first edge, or the second if the rise violates its recovery time). In scan mode
+(``scan_mode`` = 1) the synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -288,30 +395,39 @@ bypassed.
        ``apb_slverr``. After the reset the core ignores a request until it has seen the request low.
    * - ``presetn``
      - clears the APB front end only. ``apb_ready`` is low while it is in reset. An access that the core has already
-       copied is completed by the core, which drops its acknowledge when it sees the request low.
+       copied is completed by the core. If the core has seen the request fall by then, it raises no acknowledge,
+       and otherwise it drops the acknowledge when it sees the request low.
 
 The calibration memories keep their contents through either reset. A calibration write under way when a reset
 asserts is either done or not done, and no other word changes.
 
-Each reset must be held low for at least 80 ns (four ``pclk`` periods). The figure follows from the APB reset, which
-must hold the request low until the core has seen it low:
+Each reset must be held low for at least 80 ns (four ``pclk`` periods). The figure follows from the APB reset. It clears
+the request of an access that the core may already have copied, and the front end must not take the old acknowledge as
+the answer to its next request. The core raises no acknowledge for a request that it has seen fall, and drops a raised
+one within three ``clk`` periods of the fall, so the old acknowledge is low 22.3 ns after the request falls (three
+periods and the clock-to-output of its register). The front end raises its first request after the reset at the fourth
+or fifth ``pclk`` edge after ``presetn`` rises, and only if the acknowledge that its synchronizer sampled two edges
+earlier was low:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Worst case
-   * - core finishes a copied calibration access (stall cycle, macro read, data register)
-     - 4 ``clk`` cycles
-   * - request low seen through the core's synchronizer, acknowledge dropped
-     - 3 ``clk`` cycles
-   * - margin for the request synchronizer's metastable sample
-     - 1 ``clk`` cycle
-   * - total
-     - 8 ``clk`` cycles, 58.4 ns
+   * - request cleared by the front end's reset
+     - fourth ``pclk`` edge after ``presetn`` falls
+   * - acknowledge sampled for the first new request
+     - second ``pclk`` edge after ``presetn`` rises
+   * - time between the two for a pulse of four ``pclk`` periods
+     - two ``pclk`` periods, 40 ns
+   * - request low to acknowledge low
+     - 22.3 ns
 
-80 ns covers this, and it also gives the core reset at least ten ``clk`` edges, against the three that its
-synchronizer needs. The catchers make a shorter pulse visible in both domains. Its outcome is not specified beyond
+A pulse of four ``pclk`` periods leaves 17.7 ns for the wires and the synchronizer's setup time. A pulse of three
+periods would leave 20 ns against the 22.3 ns, so four is the minimum. ``rst_n`` has the same minimum, which gives the
+core reset at least ten ``clk`` edges.
+
+The catchers make a shorter pulse visible in both domains. Its outcome is not specified beyond
 two rules: no access hangs, and an access whose request rises after ``rst_n`` has been low for three ``clk`` cycles
 never takes effect, because the core acts on a request only after it has seen the request low since its reset.
 
@@ -342,16 +458,26 @@ clocks, so no lockup latch is needed.
 Floorplan
 ---------
 
-The outline follows from utilization. The cell area of the scan-inserted netlist plus the 565,254 um2 of the six
-macros, divided by 0.54, gives the core area, and the core is four times as wide as it is tall. The plan's estimate
-of 0.75 mm2 of cells gives a core of about 3,120 um by 780 um. The flow computes the outline from the netlist that it
-places, and the run records give the figure.
+The outline was sized once, at the RTL freeze, from utilization. The cell area of the scan-inserted netlist plus the
+565,254 um2 of the six macros, divided by 0.54, gave the core area, and the core is four times as wide as it is tall.
+With the lane copies kept (run 04) this gave a core of 3,223.68 um by 808.92 um inside a 10 um margin, and a die of
+3,243.84 um by 831.60 um (2.698 mm2). The core is 3.99:1, and the margin of about 10 um on every side makes the die
+3.90:1. The outline is now fixed at these figures, so that cells added for closure raise the utilization instead of
+growing the block. The README gives the utilization of the latest run.
 
-The macros are placed R0 and MX only, in three stacks flush with the south core edge. Each stack holds two macros
-whose pin edges face a shared channel of about 100 um, where the capture rows and address registers are placed. The
-channel carries the 128 read bits of two calibration macros, their shared address, data and mask buses, and the
-capture rows. A channel of 50 um holds about 157 horizontal tracks a layer, and the first trial placement overflowed
-there (run 02), so the channel is twice as high.
+The macros are placed R0 and MX only, in three stacks flush with the south core edge. Each stack holds two macros whose
+pin edges face a shared channel of about 100 um, where the capture rows and address registers are placed, and in a
+calibration stack also the stack's staging registers and its read-select register. The channel carries the 128 read bits
+of two calibration macros, the address, data and mask buses driven from the staging registers, and the capture rows.
+Signals cross it horizontally on Metal3 and Metal5, at a pitch of 0.42 um. A channel of 49.14 um, with 117 tracks a
+layer, overflowed at the first trial placement (run 02), so the channel is twice as high. At 98.28 um on the row grid it
+has 234 tracks a layer, 138 of them over its free middle. In the detailed routing of run 05 the nets that cross a
+channel end on these two layers number 271 at the west end of stack A (144 of them over the middle) and 162 at its east
+end, 178 and 135 at stack B, and 144 and 99 at stack C, against 468 tracks (276 over the middle). Cells are placed in a
+channel only in the 20 um strips along its two pin edges, which hold three full rows each beyond the macros' 5 um halo.
+Its middle is kept free of cells, because the macros block Metal2 to Metal4, so any other logic placed there has its
+nets leave the channel round the stack's end (run 04d). A read register whose planned wire to its lane is longer than
+500 um is placed as the stronger flip-flop (``sg13g2_sdfrbpq_2``, 600 fF against 300 fF), with room for it in its row.
 
 .. list-table::
    :header-rows: 1
@@ -373,11 +499,23 @@ there (run 02), so the channel is twice as high.
    * - lane 3 channel
      - lane 3 narrow stages
 
-Each lane's registers form two bit slices, one per projector, from its input pins on the north edge to its output
-pins on the south edge. A slice is wide in the band above the stacks, where IN to H2 stand, and narrow in the lane
-channel, where the 16-bit stages from H3 to OUT run down to the south pins. Within a slice each stage register fills
-rows of a fixed number of bits in ascending order from west to east, and stages follow in pipeline order from north
-to south. The RD registers form capture rows along each macro's pin edge in the macro's bit order.
+The column counter, the calibration sequencer, the accumulator, the divider and the offsets stand in the centre band,
+which reaches from the east end of stack A to the west end of stack C above the stacks (1,158 um by 432 um). The
+placer keeps them there, with the logic that feeds their flip-flops, the register file's offset read register and
+its offset clear pulse, but not the registers that drive macro pins or the stacks' staging and read-select registers,
+which belong in the channels. Left free, the placer drew the accumulator's gather registers towards the lanes and
+spread its first sum over 1.5 mm (run 04d), and a band for the accumulator and divider alone pushed the counter and
+the offsets out of the centre (run 05).
+
+Each lane's registers form two bit slices, one per projector, from its input pins on the north edge to its output pins
+on the south edge. A slice is wide in the band above the stacks, where IN to H2 stand, and narrow in the lane channel,
+where the 16-bit stages from H3 to OUT run down to the south pins. Within a slice each stage register fills rows of a
+fixed number of bits in ascending order from west to east, and stages follow in pipeline order from north to south. The
+RD registers of each macro stand along its pin edge in the macro's bit order. The 32 read pins of a line buffer are
+22.5 um apart, wider than a flip-flop, so its capture row is one row next to the pins. The 64 read pins of a calibration
+macro are 11.24 um apart within each half of the word, closer than the width of a flip-flop (16.80 um for
+``sg13g2_sdfrbpq_1``, 17.28 um for ``_2``). Its capture row is therefore two rows, the even bits next to the pins and
+the odd bits behind them, each about 550 um long, and it takes two of the three rows of its strip.
 
 Signals use Metal1 to Metal5. The power grid uses Metal1 rails joined by via stacks to TopMetal1 stripes, which are
 the block's supply pins, and horizontal Metal5 straps over each macro across its Metal4 supply pins. TopMetal2 belongs
@@ -392,9 +530,69 @@ clock buffer that is left with more than 8 loads, the kit's fanout limit, drives
 instead, each with at most 8 of its loads.
 
 The macro clock pins are taken off ``clk`` before the tree is built. Afterwards each macro gets a clock buffer of its
-own beside its pins, fed from the leaf net that clocks the clock gate of its capture rows. A macro is therefore
-clocked one buffer after the gate's input and one gate and one leaf buffer ahead of its capture registers. The read
-from the macro gains that time, and the write into it gains it as hold margin.
+own beside its pins, fed from the clock tree two buffer levels above the clock gate of its capture rows. A macro is
+therefore clocked ahead of its capture registers by those two levels, the gate and the leaf buffer. This offset must
+lie within the window given under Memory timing, and the flow measures it on the final database at both corners.
+With the macro buffer on the gate's own input net, the line buffers were only 0.62 ns ahead at the slow corner
+(run 04d).
+
+Verification
+------------
+
+The testbench (``hfu_tb``) checks every result beat, register read and APB response against the reference model,
+which follows every outcome that these rules leave open. Its runs are chosen with ``+test=NAME``. The reset tests
+that the statement of work asks for are covered as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Reset test
+     - Run
+     - How
+   * - ``rst_n`` alone, in mid-traffic
+     - ``reset_core``
+     - six 80 ns pulses under pixel traffic, every second one with background APB accesses left running, and
+       non-default configuration written before each
+   * - ``presetn`` alone, in mid-traffic
+     - ``reset_apb``
+     - six 80 ns pulses under the same traffic, and an access held through a longer pulse
+   * - APB access in the first cycle after each reset ends
+     - ``reset_core``, ``reset_apb``, ``reset_both``
+     - each pulse ends just before a ``pclk`` fall, and a ``STATUS`` read is driven at that fall, so that its setup
+       cycle is the first ``pclk`` cycle after the reset
+   * - pixel beat in the first cycle after ``rst_n`` ends
+     - ``reset_core``, ``reset_both``
+     - a beat that the link holds through the reset is taken at the first edge with ``in_ready`` high
+   * - both resets at the minimum length, together
+     - ``reset_both``
+     - eight 80 ns pulses, every second one with the two resets up to 50 ns apart, then one pulse of each kind
+       with ``scan_mode`` set
+   * - each reset at the minimum length in each cycle of a transfer between the clocks
+     - ``reset_sweep``
+     - the start of an 80 ns ``rst_n``, ``presetn`` and joint pulse is stepped by 2.93 ns from the setup cycle to
+       20 ns past the end of a calibration write, a calibration read and a ``CTRL`` write
+   * - resets shorter than the minimum
+     - ``reset_short``
+     - 40 pulses of 0.2 to 75 ns under traffic, checked for hangs and for writes that must not take effect
+
+The run ``registers`` writes ``CTRL`` (``ACCUM_EN``, ``OFFSET_EN`` and ``OFFSET_CLEAR``) and ``STATUS`` on exact edges
+in mid-traffic and in mid-frame, on both sides of every boundary that the interface description gives for them, and
+the model applies each write at the stated edge. Every APB access is held to the wait states of the interface
+description's Access timing section, exactly where it gives an exact count and within its range otherwise.
+
+The first reset of ``reset_core``, ``reset_apb`` and ``reset_both`` is of the minimum length, alone in each order or
+together, and a pixel beat is held on the link through every ``rst_n`` pulse, so that it is taken at the first edge
+with ``in_ready`` high. Two cases remain partly covered. The RTL simulation starts from zeros, so a reset from a
+random start state is seen only in the gate-level runs of the sign-off command, which start each run from random
+states and from all ones. The worst case of the minimum APB reset, in which the front end clears the request at the
+fourth edge and samples the acknowledge at the second, needs the APB reset synchronizer to resolve a metastable sample
+late, which the simulation does not model, so the 80 ns figure rests on the count under Clocks and resets.
+
+The mutants drawn by the sign-off command at the default seed and at seeds 4, 5 and 6 are all caught. At seed 7, four
+survive: two in the divider's fetch flag (``hfu_divider.sv`` lines 64 and 70), which change no output that any run
+shows, since the next division sets the flag again, and two in bit 6 of the accumulator's high count (``hfu_accum.sv``
+lines 192 and 280), which only a region with 262,144 residuals in one frame reaches, about a million beats.
 
 Budgets
 -------

@@ -154,7 +154,7 @@ detailed_placement
 # Clock each macro from a buffer beside its pins, fed from the tree some levels above its capture rows' clock gate
 # The macro is then clocked ahead of its capture registers by those levels, the gate and the leaf buffer. The macro
 # holds its data and address inputs for up to 1 ns after its clock, so the specification asks for the macro clock
-# 0.73 ns ahead of its capture rows at the slow corner, and from the gate's own leaf net the line buffers were only
+# 0.83 ns ahead of its capture rows at the slow corner, and from the gate's own leaf net the line buffers were only
 # 0.62 ns ahead (run 04d). Driven straight from the tree, without the buffer beside the pins, the macro clock pins
 # had 0.55 ns of slew at global route (run 04b).
 set macro_pins {}

@@ -187,12 +187,59 @@ foreach line $extremes {
   report_line $line
 }
 
-# Compare each macro clock pin with the capture rows of its wrapper
+# Find the registers whose outputs reach a pin through combinational cells
+proc launch_registers {pin} {
+  set found {}
+  set seen {}
+  set pending [list [$pin getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach source [$net getITerms] {
+      set driver [$source getInst]
+      if {![$source isOutputSignal] || [[$driver getMaster] isBlock]} {
+        continue
+      }
+      if {[$driver findITerm CLK] ne "NULL"} {
+        dict set found [plain_name $driver] 1
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Judge each macro clock pin against the mean of its capture rows
+# The window takes the registers that drive the macro's address, data, mask and enable pins as clocked with the
+# capture rows. Their earliest arrival is only reported, since the hold at those pins is closed on the routed wires.
+# The ends include the 5% derate on the clock paths below the point where the macro clock branches off, because the
+# arrivals measured here are late ones.
+set windows {slow {-4.98 -0.83} fast {-1.80 -0.35}}
+if {![dict exists $windows $corner]} {
+  give_up "no macro clock window for the $corner corner"
+}
+lassign [dict get $windows $corner] window_low window_high
 report_line ""
-report_line "Macro clock pins against their capture rows (macro pin arrival less capture register arrival), in ns"
-set line_format "%-34s %7s %5s %7s %7s %7s %7s"
-report_line [format $line_format pin arrival rows mean "vs min" "vs mean" "vs max"]
+report_line [format "Macro clock pins against their capture rows (macro pin arrival less register arrival, window %+.2f to\
+  %+.2f ns from the mean) and against the earliest register that drives their port, in ns" $window_low $window_high]
+set line_format "%-34s %7s %5s %7s %7s %7s %7s %7s %8s %7s"
+report_line [format $line_format pin arrival rows mean "vs min" "vs mean" "vs max" drivers "vs first" verdict]
+set macros {}
+foreach {stack upper lower} [stack_plan] {
+  dict set macros [plain_name $upper] $upper
+  dict set macros [plain_name $lower] $lower
+}
 set capture_lines {}
+set failures {}
 dict for {name macro_arrival} $macro_arrivals {
   set wrapper [regsub {\.[^.]*/.*$} $name ""]
   set captures [dict filter $register_arrivals(clk) script {instance time} {expr {[string first $wrapper.rd_ $instance] == 0}}]
@@ -200,11 +247,42 @@ dict for {name macro_arrival} $macro_arrivals {
     give_up "no capture register of $wrapper on clk"
   }
   lassign [spread $captures] count earliest mean latest
+  set offset [expr {$macro_arrival - $mean}]
+
+  # Find the registers that drive the pins of the clock's port
+  lassign [split $name /] macro_name clock_pin
+  set port [string index $clock_pin 0]
+  set drivers {}
+  foreach pin [[dict get $macros $macro_name] getITerms] {
+    set pin_name [[$pin getMTerm] getName]
+    if {![$pin isInputSignal] || ![string match ${port}_* $pin_name] || [regexp {_(CLK|DLY|BIST)} $pin_name]} {
+      continue
+    }
+    foreach register [launch_registers $pin] {
+      if {[dict exists $register_arrivals(clk) $register]} {
+        dict set drivers $register [dict get $register_arrivals(clk) $register]
+      }
+    }
+  }
+  if {![dict size $drivers]} {
+    give_up "no clk register drives the port of $name"
+  }
+  lassign [spread $drivers] driver_count first_launch
+
+  # Compare with the window
+  set verdict pass
+  if {$offset < $window_low || $offset > $window_high} {
+    set verdict FAIL
+    lappend failures [format "%s %+.3f ns from its capture rows, outside %+.2f to %+.2f ns" $name $offset \
+      $window_low $window_high]
+  }
+  set launch_offset [expr {$macro_arrival - $first_launch}]
   report_line [format $line_format $name [format %.3f $macro_arrival] $count [format %.3f $mean] \
-    [format %+.3f [expr {$macro_arrival - $earliest}]] [format %+.3f [expr {$macro_arrival - $mean}]] \
-    [format %+.3f [expr {$macro_arrival - $latest}]]]
-  lappend capture_lines [format "measure %s: %-34s %.3f ns, capture rows %.3f to %.3f ns, difference %+.3f ns from their mean" \
-    $corner $name $macro_arrival $earliest $latest [expr {$macro_arrival - $mean}]]
+    [format %+.3f [expr {$macro_arrival - $earliest}]] [format %+.3f $offset] \
+    [format %+.3f [expr {$macro_arrival - $latest}]] $driver_count [format %+.3f $launch_offset] $verdict]
+  lappend capture_lines [format "measure %s: %-34s %.3f ns, %+.3f ns from its capture rows (%s),\
+    %+.3f ns from the first of %d driving registers" $corner $name $macro_arrival $offset $verdict $launch_offset \
+    $driver_count]
 }
 close $::stage_report
 
@@ -218,3 +296,12 @@ foreach {group arrivals} $groups {
 foreach line $capture_lines {
   puts $line
 }
+
+# Fail on a macro clock pin outside its window
+foreach failure $failures {
+  puts "measure $corner: FAIL macro clock $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "measure $corner: every macro clock pin within its window"

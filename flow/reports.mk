@@ -58,3 +58,28 @@ $(MEASURE_TARGETS): measure-%:
 	  grep -E "^(measure|Error)" $(REPORTS)/measure_$*.log; echo "measure: $* failed"; exit 1; fi; \
 	grep "^measure $*:" $(REPORTS)/measure_$*.log; \
 	echo "measure $*: $$(( $$(date +%s) - start )) s"
+
+# The measurements must fail on a copy in which one calibration macro is clocked from its capture row's net.
+# Pins that already fail on the original are expected to fail on the copy as well, and no others.
+BAD_MEASURE = $(REPORTS)/measure_bad
+.PHONY: measure-bad
+measure-bad:
+	@test -f $(MEASURE_DB) || { echo "measure-bad: no database $(MEASURE_DB)"; exit 1; }
+	@mkdir -p $(BAD_MEASURE)
+	STAGE_INPUT=$(MEASURE_DB) STAGE_OUTPUT=$(BAD_MEASURE)/hfu.odb $(OPENROAD) -no_init -exit tests/cases/bad_macro_clock.tcl
+	@STAGE_INPUT=$(MEASURE_DB) STAGE_REPORT=$(BAD_MEASURE)/original.rpt MEASURE_CORNER=slow MEASURE_SPEF=$(MEASURE_SPEF) \
+	  $(OPENROAD) -no_init -exit flow/measure.tcl > $(BAD_MEASURE)/original.log 2>&1 || true
+	@grep "^measure slow: utilization" $(BAD_MEASURE)/original.log || { cat $(BAD_MEASURE)/original.log; \
+	  echo "measure-bad: the measurement did not run on the original"; exit 1; }
+	@if STAGE_INPUT=$(BAD_MEASURE)/hfu.odb STAGE_REPORT=$(BAD_MEASURE)/measure.rpt MEASURE_CORNER=slow \
+	  MEASURE_SPEF=$(MEASURE_SPEF) $(OPENROAD) -no_init -exit flow/measure.tcl > $(BAD_MEASURE)/measure.log 2>&1; then \
+	  cat $(BAD_MEASURE)/measure.log; echo "measure-bad: the measurement passed a bad database"; exit 1; fi
+	@grep "^measure slow: utilization" $(BAD_MEASURE)/measure.log || { cat $(BAD_MEASURE)/measure.log; \
+	  echo "measure-bad: the measurement did not run on the copy"; exit 1; }
+	@sed -n 's/^measure slow: FAIL macro clock \([^ ]*\) .*/\1/p' $(BAD_MEASURE)/original.log | sort > $(BAD_MEASURE)/original_failures.txt
+	@sed -n 's/^measure slow: FAIL macro clock \([^ ]*\) .*/\1/p' $(BAD_MEASURE)/measure.log | sort > $(BAD_MEASURE)/failures.txt
+	@if sort $(BAD_MEASURE)/expected.txt | comm -12 - $(BAD_MEASURE)/original_failures.txt | grep .; then \
+	  echo "measure-bad: the damaged pin fails on the original already"; exit 1; fi
+	@sort -u $(BAD_MEASURE)/original_failures.txt $(BAD_MEASURE)/expected.txt | diff - $(BAD_MEASURE)/failures.txt || { \
+	  echo "measure-bad: the measurement did not fail on exactly the damaged pin (< missed, > extra)"; exit 1; }
+	@echo "measure-bad: the measurement failed on $$(cat $(BAD_MEASURE)/expected.txt) as expected"

@@ -193,8 +193,8 @@ module hfu #(
   logic [3:0]           cal_enable;
   logic [3:0]           cal_write_enable;
   logic [31:0]          cal_address;
-  logic [63:0]          cal_write_data;
-  logic [63:0]          cal_write_mask;
+  logic [255:0]         cal_write_data;
+  logic [255:0]         cal_write_mask;
   logic                 cal_capture;
   logic [255:0]         cal_rd_word;
 
@@ -203,6 +203,7 @@ module hfu #(
   ) u_beat_ctrl (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_sol          (in_sol),
     .in_sof          (in_sof),
@@ -291,8 +292,8 @@ module hfu #(
       .enable      (cal_enable[m]),
       .write_enable(cal_write_enable[m]),
       .address     (cal_address[8*m +: 8]),
-      .write_data  (cal_write_data),
-      .write_mask  (cal_write_mask),
+      .write_data  (cal_write_data[64*m +: 64]),
+      .write_mask  (cal_write_mask[64*m +: 64]),
       .capture     (cal_capture),
       .rd_word     (cal_rd_word[64*m +: 64])
     );

@@ -4,6 +4,7 @@ module hfu_beat_ctrl #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   // North link markers
   input  logic                  in_valid,
@@ -70,8 +71,8 @@ module hfu_beat_ctrl #(
   output logic [3:0]            cal_enable,
   output logic [3:0]            cal_write_enable,
   output logic [31:0]           cal_address,
-  output logic [63:0]           cal_write_data,
-  output logic [63:0]           cal_write_mask,
+  output logic [255:0]          cal_write_data,
+  output logic [255:0]          cal_write_mask,
   output logic                  cal_capture,
   input  logic [255:0]          cal_rd_word
 );
@@ -87,10 +88,12 @@ module hfu_beat_ctrl #(
     logic eof;
   } beat_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     CAL_IDLE,
+    CAL_STAGE,
     CAL_ACCESS,
     CAL_CAPTURE,
+    CAL_SELECT,
     CAL_DONE
   } cal_state_t;
 
@@ -331,6 +334,8 @@ module hfu_beat_ctrl #(
   assign beat_odd = in_odd_q;
 
   // Sequence a calibration access around one stall cycle
+  // The access is staged at each calibration stack in the cycle before the stall, and the read word is selected at
+  // each stack in the cycle after its capture, so that no path of the access crosses the strip in one cycle.
   logic cal_start;
 
   assign cal_start = cal_state_q == CAL_IDLE && cal_req;
@@ -340,15 +345,17 @@ module hfu_beat_ctrl #(
       cal_state_q <= CAL_IDLE;
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= !cal_start;
+      in_ready_q <= cal_state_q != CAL_STAGE;
       case (cal_state_q)
         CAL_IDLE: begin
           if (cal_req) begin
-            cal_state_q <= CAL_ACCESS;
+            cal_state_q <= CAL_STAGE;
           end
         end
+        CAL_STAGE: cal_state_q <= CAL_ACCESS;
         CAL_ACCESS: cal_state_q <= CAL_CAPTURE;
-        CAL_CAPTURE: cal_state_q <= CAL_DONE;
+        CAL_CAPTURE: cal_state_q <= CAL_SELECT;
+        CAL_SELECT: cal_state_q <= CAL_DONE;
         default: cal_state_q <= CAL_IDLE;
       endcase
     end
@@ -356,9 +363,9 @@ module hfu_beat_ctrl #(
 
   assign cal_done = cal_state_q == CAL_DONE;
 
-  // Select the calibration word read in the stall cycle
-  logic [1:0]  cal_macro;
-  logic [63:0] cal_word;
+  // Find the macro of the column
+  // Macros 0 and 1 form stack 0 and macros 2 and 3 stack 1, so bit 1 is the stack and bit 0 the macro in it.
+  logic [1:0] cal_macro;
 
   if (LANES == 2) begin : gen_cal_map2
     assign cal_macro = {cal_column[0], cal_column[1]};
@@ -366,42 +373,94 @@ module hfu_beat_ctrl #(
     assign cal_macro = cal_column[1:0];
   end
 
-  assign cal_word = cal_rd_word[64*cal_macro +: 64];
-  assign cal_rdata = cal_proj ? cal_word[63:32] : cal_word[31:0];
-
-  // Drive the calibration macros
+  // Stage the access at each stack
+  // The held request is copied every cycle, since the register file keeps it stable from before the request until
+  // the access is done. The copies drive the macros' data and mask pins directly.
   logic [7:0] read_entry;
 
   assign read_entry = counter_d[CW-1 -: 8];
 
+  logic [1:0]  stage_start;
+  logic [1:0]  stage_write;
+  logic [1:0]  stage_upper;
+  logic [1:0]  stage_proj;
+  logic [15:0] stage_entry;
+  logic [63:0] stage_wdata;
+  logic [63:0] stack_rdata;
+
+  for (genvar s = 0; s < 2; s++) begin : gen_stack
+    logic        start_q;
+    logic        write_q;
+    logic        upper_q;
+    logic        proj_q;
+    logic [7:0]  entry_q;
+    logic [31:0] wdata_q;
+    logic [63:0] stack_word;
+    logic        read_clk;
+    logic [31:0] read_q;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        start_q <= 1'b0;
+      end else begin
+        start_q <= cal_start;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      write_q <= cal_write && cal_macro[1] == 1'(s);
+      upper_q <= cal_macro[0];
+      proj_q <= cal_proj;
+      entry_q <= cal_column[9:2];
+      wdata_q <= cal_wdata;
+    end
+
+    // Select the read word at the stack
+    assign stack_word = upper_q ? cal_rd_word[64*(2*s+1) +: 64] : cal_rd_word[64*(2*s) +: 64];
+
+    hfu_clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     (cal_state_q == CAL_SELECT),
+      .test_enable(scan_en),
+      .gclk       (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_q <= proj_q ? stack_word[63:32] : stack_word[31:0];
+    end
+
+    assign stage_start[s] = start_q;
+    assign stage_write[s] = write_q;
+    assign stage_upper[s] = upper_q;
+    assign stage_proj[s] = proj_q;
+    assign stage_entry[8*s +: 8] = entry_q;
+    assign stage_wdata[32*s +: 32] = wdata_q;
+    assign stack_rdata[32*s +: 32] = read_q;
+  end
+
+  assign cal_rdata = cal_macro[1] ? stack_rdata[63:32] : stack_rdata[31:0];
+
+  // Drive the calibration macros
   logic [3:0]  cal_enable_q;
   logic [3:0]  cal_write_enable_q;
   logic [31:0] cal_address_q;
-  logic [31:0] cal_wdata_q;
-  logic        cal_mask_low_q;
-  logic        cal_mask_high_q;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       cal_enable_q[m] <= !reset;
-      cal_write_enable_q[m] <= !reset && cal_start && cal_write && cal_macro == 2'(m);
-      cal_address_q[8*m +: 8] <= cal_start ? cal_column[9:2] : read_entry;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cal_start) begin
-      cal_wdata_q <= cal_wdata;
-      cal_mask_low_q <= !cal_proj;
-      cal_mask_high_q <= cal_proj;
+      cal_write_enable_q[m] <= !reset && stage_start[m/2] && stage_write[m/2] && stage_upper[m/2] == 1'(m % 2);
+      cal_address_q[8*m +: 8] <= stage_start[m/2] ? stage_entry[8*(m/2) +: 8] : read_entry;
     end
   end
 
   assign cal_enable = cal_enable_q;
   assign cal_write_enable = cal_write_enable_q;
   assign cal_address = cal_address_q;
-  assign cal_write_data = {cal_wdata_q, cal_wdata_q};
-  assign cal_write_mask = {{32{cal_mask_high_q}}, {32{cal_mask_low_q}}};
+
+  for (genvar m = 0; m < 4; m++) begin : gen_cal_pins
+    assign cal_write_data[64*m +: 64] = {stage_wdata[32*(m/2) +: 32], stage_wdata[32*(m/2) +: 32]};
+    assign cal_write_mask[64*m +: 64] = {{32{stage_proj[m/2]}}, {32{!stage_proj[m/2]}}};
+  end
   assign cal_capture = in_beat_q.valid || cal_state_q == CAL_CAPTURE;
 
   // Drive the line buffer macros

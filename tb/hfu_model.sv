@@ -97,6 +97,19 @@ package hfu_model_pkg;
     bit optional;
   } cal_access_t;
 
+  // Residuals of one accepted beat on their way to the region sums
+  typedef struct packed {
+    longint accept_edge;
+    logic sof_start;
+    logic eof_close;
+    logic [3:0] region;
+    logic [1:0][LANES-1:0] add;
+    logic [1:0][LANES-1:0][16:0] residual;
+  } commit_t;
+
+  // A beat adds its residuals under the ACCUM_EN value in force this many edges after its acceptance
+  localparam int COMMIT_DELAY = 8;
+
   // Decode a register address
   function automatic reg_kind_e decode(logic [13:0] addr);
     logic [13:0] word_addr = {addr[13:2], 2'b00};
@@ -241,6 +254,12 @@ package hfu_model_pkg;
     // Accumulator
     longint sum [2][REGIONS];
     int count [2][REGIONS];
+    commit_t commit_q [$];
+
+    // Accept edge of the last beat that raised each status event
+    longint event_edge [4];
+    longint late_edge;
+    logic late_before;
 
     // Pipeline and south registers
     flight_t flight [$];
@@ -253,6 +272,10 @@ package hfu_model_pkg;
     cal_access_t cal_queue [$];
     bit acc_active;
     int acc_id;
+    longint acc_edge;
+    bit acc_applied;
+    bit acc_void;
+    int applied_ids [$];
     logic [13:0] acc_addr;
     bit acc_write;
     logic [31:0] acc_wdata;
@@ -277,6 +300,9 @@ package hfu_model_pkg;
       reason = "";
       acc_active = 0;
       acc_id = -1;
+      acc_edge = -1;
+      acc_applied = 0;
+      acc_void = 0;
       for (int p = 0; p < 2; p++) begin
         for (int k = 0; k < COLUMNS; k++) begin
           calibration[p][k] = '0;
@@ -322,6 +348,10 @@ package hfu_model_pkg;
       pending = 0;
       eof_edge = 0;
       flight.delete();
+      commit_q.delete();
+      for (int b = 0; b < 4; b++) event_edge[b] = -1000;
+      late_edge = -1000;
+      late_before = 0;
       out_q = '0;
       out_alt = '0;
       ready_q = 0;
@@ -516,8 +546,9 @@ package hfu_model_pkg;
         rstate = ST_HELD;
 
         // The access may still reach the core again after the reset
+        if (!acc_applied) acc_edge = -1;
         foreach (lost[i]) begin
-          if (acc_active && lost[i].id == acc_id) begin
+          if (acc_active && !acc_void && lost[i].id == acc_id) begin
             cal_access_t again = lost[i];
             again.optional = 1;
             cal_queue.push_back(again);
@@ -525,7 +556,14 @@ package hfu_model_pkg;
           end
         end
       end else if (normal_edge) begin
+        commit_beats(n);
         if (accept && known) take_beat(n, beat, extra);
+
+        // Apply a register write at the end of its ACCESS cycle
+        if (known && acc_active && acc_write && !acc_applied && acc_edge == n) begin
+          write_at_edge(decode(acc_addr), acc_wdata, n);
+          acc_applied = 1;
+        end
         if (flight.size() > 0 && flight[0].accept_edge + LATENCY - 1 == n) begin
           flight_t head = flight.pop_front();
           out_q = head.primary;
@@ -567,6 +605,7 @@ package hfu_model_pkg;
             hfu_model other = variants[v].clone();
             other.calibration[p][k] = lost[i].wdata;
             other.cal_known[p][k] = 1;
+            other.applied_ids.push_back(lost[i].id);
             variants.push_back(other);
           end
         end
@@ -585,6 +624,7 @@ package hfu_model_pkg;
       bit eof_close;
       context_t ctx;
       flight_t entry;
+      commit_t commit;
 
       c = counter;
       region = (c * LANES) / 64;
@@ -602,6 +642,7 @@ package hfu_model_pkg;
         lb_valid = 0;
         line_ok = 0;
         status[STATUS_UNALIGNED] = 1;
+        event_edge[STATUS_UNALIGNED] = n;
       end else begin
         if (beat.sol) line_ok = 1;
         if (c == BEATS - 1 && line_ok && !beat.eof) lb_valid = 1;
@@ -611,7 +652,10 @@ package hfu_model_pkg;
       // Frame state
       sof_start = 0;
       if (beat.sof) begin
-        if (frame_open) status[STATUS_MARKER] = 1;
+        if (frame_open) begin
+          status[STATUS_MARKER] = 1;
+          event_edge[STATUS_MARKER] = n;
+        end
         frame_open = 1;
         frame_long = 0;
         line_count = 0;
@@ -622,6 +666,7 @@ package hfu_model_pkg;
         if (line_count == 4097) begin
           frame_long = 1;
           status[STATUS_FRAME_LONG] = 1;
+          event_edge[STATUS_FRAME_LONG] = n;
         end
       end
       in_frame = frame_open && !frame_long;
@@ -633,6 +678,7 @@ package hfu_model_pkg;
           if (!frame_long && accum_en) eof_close = 1;
         end else begin
           status[STATUS_MARKER] = 1;
+          event_edge[STATUS_MARKER] = n;
         end
       end
 
@@ -644,7 +690,10 @@ package hfu_model_pkg;
           if (apply) begin
             active = result;
           end else begin
+            late_before = status[STATUS_OFFSET_LATE];
+            late_edge = n;
             status[STATUS_OFFSET_LATE] = 1;
+            event_edge[STATUS_OFFSET_LATE] = n;
           end
           pending = 0;
           shadow_ready = 0;
@@ -660,14 +709,11 @@ package hfu_model_pkg;
       ctx.sol = beat.sol;
       ctx.sof = beat.sof;
       ctx.eof = beat.eof;
-      if (sof_start) begin
-        for (int p = 0; p < 2; p++) begin
-          for (int g = 0; g < REGIONS; g++) begin
-            sum[p][g] = 0;
-            count[p][g] = 0;
-          end
-        end
-      end
+      commit = '0;
+      commit.accept_edge = n;
+      commit.sof_start = sof_start;
+      commit.eof_close = eof_close;
+      commit.region = 4'(region);
       for (int p = 0; p < 2; p++) begin
         ctx.offset[p] = active[p][region];
         for (int l = 0; l < LANES; l++) begin
@@ -686,23 +732,19 @@ package hfu_model_pkg;
           if (alt_on && ctx.accumulable[p][l] && ctx.base_valid[p][l]
               && ((beat.modulation[p][l] >= alt_cfg.threshold[p]) != valid))
             $error("hfu_model: residual depends on a threshold write in progress");
-          if (valid && ctx.accumulable[p][l]) begin
-            sum[p][region] = sum[p][region] + (longint'(signed'(beat.laser[l])) - height);
-            count[p][region] = (count[p][region] + 1) % (1 << 19);
+          if (valid && beat.laser_valid[l] && !clipped && in_frame) begin
+            commit.add[p][l] = 1'b1;
+            commit.residual[p][l] = 17'(int'(signed'(beat.laser[l])) - height);
           end
           line_buffer[p][column] = beat.coarse[p][l];
         end
       end
+      commit_q.push_back(commit);
 
       // Division at the end of a frame
       if (eof_close) begin
         pending = 1;
         eof_edge = n;
-        for (int p = 0; p < 2; p++) begin
-          for (int g = 0; g < REGIONS; g++) begin
-            result[p][g] = (count[p][g] == 0) ? active[p][g] : 16'(region_mean(sum[p][g], count[p][g]));
-          end
-        end
       end
 
       entry.accept_edge = n;
@@ -710,6 +752,100 @@ package hfu_model_pkg;
       entry.primary = fuse(ctx, cfg);
       entry.alternate = alt_on ? fuse(ctx, alt_cfg) : entry.primary;
       flight.push_back(entry);
+    endfunction
+
+    // Add the residuals of beats accepted COMMIT_DELAY edges ago
+    function void commit_beats(longint n);
+      while (commit_q.size() > 0 && commit_q[0].accept_edge <= n - COMMIT_DELAY) begin
+        commit_t beat = commit_q.pop_front();
+        if (beat.sof_start) begin
+          for (int p = 0; p < 2; p++) begin
+            for (int g = 0; g < REGIONS; g++) begin
+              sum[p][g] = 0;
+              count[p][g] = 0;
+            end
+          end
+        end
+        for (int p = 0; p < 2; p++) begin
+          for (int l = 0; l < LANES; l++) begin
+            if (accum_en && beat.add[p][l]) begin
+              sum[p][beat.region] = sum[p][beat.region] + longint'(signed'(beat.residual[p][l]));
+              count[p][beat.region] = (count[p][beat.region] + 1) % (1 << 19);
+            end
+          end
+        end
+        if (beat.eof_close) begin
+          for (int p = 0; p < 2; p++) begin
+            for (int g = 0; g < REGIONS; g++) begin
+              result[p][g] = (count[p][g] == 0) ? active[p][g] : 16'(region_mean(sum[p][g], count[p][g]));
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Register write at edge E, the end of its ACCESS cycle
+    function void write_at_edge(reg_kind_e kind, logic [31:0] wdata, longint edge_e);
+      case (kind)
+        KIND_CTRL: begin
+          cfg.offset_en = wdata[0];
+          accum_en = wdata[1];
+          if (wdata[2]) begin
+            for (int p = 0; p < 2; p++) begin
+              for (int g = 0; g < REGIONS; g++) begin
+                active[p][g] = '0;
+                shadow[p][g] = '0;
+              end
+            end
+            shadow_ready = 0;
+            if (pending && eof_edge <= edge_e - 1) pending = 0;
+
+            // An in_sof beat that meets the clear at offset selection sets no OFFSET_LATE
+            if (late_edge >= edge_e - 3) status[STATUS_OFFSET_LATE] = late_before;
+          end
+          foreach (flight[i]) begin
+            if (wdata[2] && flight[i].accept_edge >= edge_e - 3) flight[i].ctx.offset = '0;
+            if (flight[i].accept_edge >= edge_e - 4) begin
+              flight[i].primary = fuse(flight[i].ctx, cfg);
+              flight[i].alternate = alt_on ? fuse(flight[i].ctx, alt_cfg) : flight[i].primary;
+            end
+          end
+        end
+        KIND_STATUS: begin
+          for (int b = 0; b < 4; b++) begin
+            longint first_kept = (b == STATUS_OFFSET_LATE) ? edge_e - 6 : edge_e - 1;
+            if (wdata[b] && event_edge[b] < first_kept) status[b] = 0;
+          end
+        end
+        default: write_register(kind, wdata, edge_e);
+      endcase
+    endfunction
+
+    // Edge E of a register write whose request rose at a known pclk edge
+    function void set_access_edge(int id, longint edge_e);
+      reg_kind_e kind = decode(acc_addr);
+      if (!acc_active || acc_id != id || !acc_write) return;
+      if (kind != KIND_CTRL && kind != KIND_STATUS) return;
+      acc_edge = edge_e;
+      if (alt_on) begin
+        alt_on = 0;
+        foreach (flight[i]) flight[i].alternate = flight[i].primary;
+      end
+    endfunction
+
+    // A request raised after rst_n has been low for three clk cycles never takes effect
+    function bit request_in_reset(int id);
+      foreach (applied_ids[i]) begin
+        if (applied_ids[i] == id) begin
+          reason = $sformatf("APB %0d: write taken although its request rose inside a core reset", id);
+          return 0;
+        end
+      end
+      for (int i = cal_queue.size() - 1; i >= 0; i--) begin
+        if (cal_queue[i].id == id) cal_queue.delete(i);
+      end
+      if (acc_active && acc_id == id) acc_void = 1;
+      return 1;
     endfunction
 
     function void add_read_value(logic [31:0] value);
@@ -726,6 +862,9 @@ package hfu_model_pkg;
       acc_write = write;
       acc_wdata = wdata;
       acc_start_edge = n;
+      acc_edge = -1;
+      acc_applied = 0;
+      acc_void = 0;
       acc_stalled = 0;
       acc_cal_known = 0;
       acc_read_set.delete();
@@ -770,7 +909,7 @@ package hfu_model_pkg;
 
     function bit completion_forks(bit slverr, zone_e zone);
       reg_kind_e kind = decode(acc_addr);
-      if (!known || !acc_active) return 0;
+      if (!known || !acc_active || acc_applied) return 0;
       if (!acc_write || slverr || zone != ZONE_FREE) return 0;
       return kind == KIND_CTRL || kind == KIND_THRESHOLD || kind == KIND_TOLERANCE || kind == KIND_STATUS;
     endfunction
@@ -787,10 +926,13 @@ package hfu_model_pkg;
         while (cal_queue.size() > 0 && cal_queue[0].optional) void'(cal_queue.pop_front());
       end
 
+      applied_ids.delete();
       if (!known || !was_active || id != acc_id) begin
         foreach (cal_queue[i]) if (cal_queue[i].id == id) cal_queue[i].optional = 1;
         return 1;
       end
+
+      if (acc_void && !slverr) return refuse("ended without apb_slverr although its request rose inside a core reset", slverr, rdata);
 
       if (zone == ZONE_FLAGGED && !slverr) begin
         reason = $sformatf("APB access to 0x%04h during core reset completed without apb_slverr", acc_addr);
@@ -820,7 +962,7 @@ package hfu_model_pkg;
             if (!slverr || rdata != 0) return refuse("write to a read-only register expects apb_slverr", slverr, rdata);
           end else if (acc_write) begin
             if (slverr || rdata != 0) return refuse("register write expects no error and apb_rdata 0", slverr, rdata);
-            if (!skip_effect) write_register(kind, acc_wdata, n);
+            if (!skip_effect && !acc_applied) write_register(kind, acc_wdata, n);
           end else begin
             bit found = 0;
             if (slverr) return refuse("unexpected apb_slverr", slverr, rdata);
@@ -881,18 +1023,21 @@ package hfu_model_pkg;
     // Drop an access abandoned at an APB reset; skip_effect as above
     function void apb_abort(int id, bit skip_effect, longint n);
       reg_kind_e kind = decode(acc_addr);
-      if (acc_active && acc_id == id && known && acc_write && !skip_effect
+      if (acc_active && acc_id == id && known && acc_write && !skip_effect && !acc_applied && !acc_void
           && (kind == KIND_CTRL || kind == KIND_THRESHOLD || kind == KIND_TOLERANCE || kind == KIND_STATUS))
         write_register(kind, acc_wdata, n);
       foreach (cal_queue[i]) if (cal_queue[i].id == id) cal_queue[i].optional = 1;
       acc_active = 0;
       alt_on = 0;
+      applied_ids.delete();
     endfunction
 
     // Allow a second request when the master holds an access across an APB reset
     function void apb_restart(int id);
       cal_access_t again;
-      if (!acc_active || acc_id != id || decode(acc_addr) != KIND_CAL) return;
+      if (!acc_active || acc_id != id) return;
+      acc_void = 0;
+      if (decode(acc_addr) != KIND_CAL) return;
       foreach (cal_queue[i]) if (cal_queue[i].id == id) cal_queue[i].optional = 1;
       again.id = id;
       again.word = cal_word_index(acc_addr);
@@ -904,7 +1049,7 @@ package hfu_model_pkg;
 
     function bit abort_forks();
       reg_kind_e kind = decode(acc_addr);
-      return known && acc_active && acc_write
+      return known && acc_active && acc_write && !acc_applied && !acc_void
              && (kind == KIND_CTRL || kind == KIND_THRESHOLD || kind == KIND_TOLERANCE || kind == KIND_STATUS);
     endfunction
 
@@ -918,6 +1063,12 @@ package hfu_model_pkg;
       if (out_q != o.out_q || out_alt != o.out_alt || ready_q != o.ready_q) return 0;
       if (acc_active != o.acc_active || acc_stalled != o.acc_stalled || acc_cal_rdata != o.acc_cal_rdata) return 0;
       if (alt_on != o.alt_on || alt_cfg != o.alt_cfg) return 0;
+      if (acc_edge != o.acc_edge || acc_applied != o.acc_applied || acc_void != o.acc_void) return 0;
+      if (late_edge != o.late_edge || late_before != o.late_before) return 0;
+      if (commit_q.size() != o.commit_q.size() || applied_ids.size() != o.applied_ids.size()) return 0;
+      foreach (event_edge[b]) if (event_edge[b] != o.event_edge[b]) return 0;
+      foreach (commit_q[i]) if (commit_q[i] != o.commit_q[i]) return 0;
+      foreach (applied_ids[i]) if (applied_ids[i] != o.applied_ids[i]) return 0;
       if (flight.size() != o.flight.size() || cal_queue.size() != o.cal_queue.size()) return 0;
       if (acc_read_set.size() != o.acc_read_set.size()) return 0;
       foreach (flight[i]) begin

@@ -140,6 +140,10 @@ module hfu_tb;
   bit apb_checking;
   longint clk_edges;
   longint pclk_edges;
+  real last_clk_rise;
+  real last_pclk_fall;
+  int aimed_ticket;
+  longint aimed_edge;
 
   function automatic void merge(ref hfu_model list [$]);
     if (list.size() < 2) return;
@@ -162,10 +166,17 @@ module hfu_tb;
   int apb_high_edges;
   int apb_last_low;
 
+  real core_fall_time;
+  longint core_fall_edge;
+  int apb_fall_edges;
+  bit apb_cut;
+
   // Count pclk edges from each reset edge
   always @(negedge rst_n) begin
     core_fell_clk = 1;
     core_low_edges = 0;
+    core_fall_time = $realtime;
+    core_fall_edge = pclk_edges;
   end
 
   always @(posedge rst_n) begin
@@ -177,6 +188,8 @@ module hfu_tb;
   // An access held across an APB reset may reach the core twice
   always @(negedge presetn) begin
     apb_low_edges = 0;
+    apb_fall_edges = 0;
+    if (master == M_SETUP || master == M_ACCESS) apb_cut = 1;
     if (model_on && (master == M_SETUP || master == M_ACCESS)) foreach (cands[i]) cands[i].apb_restart(current.ticket);
   end
 
@@ -227,8 +240,13 @@ module hfu_tb;
   beat_t driven;
   bit last_accept;
   bit traffic_pause;
+  bit gap_skip;
   longint accepted_beats;
   longint low_ready_edges;
+  int ready_low_run;
+  int first_edge_beats;
+  longint last_sof_edge;
+  int sof_seen;
 
   function automatic beat_t junk_beat();
     /*verilator no_inline_task*/
@@ -268,7 +286,7 @@ module hfu_tb;
         gap_left = item.gap;
       end
       if (have_item) begin
-        if (gap_left == 0) begin
+        if (gap_left == 0 || gap_skip) begin
           presenting = 1;
           have_item = 0;
           driven = item.beat;
@@ -362,6 +380,7 @@ module hfu_tb;
     bit counted;
 
     clk_edges++;
+    last_clk_rise = $realtime;
     ready_seen = in_ready;
     seen.valid = out_valid;
     seen.sol = out_sol;
@@ -381,6 +400,19 @@ module hfu_tb;
     if (!ready_seen && rst_n) low_ready_edges++;
     else low_ready_edges = 0;
     if (low_ready_edges > 16) fail("in_ready stuck low with rst_n high");
+
+    // Count beats taken at the first edge after a core reset
+    if (ready_seen && ready_low_run >= 3 && rst_n && in_valid) begin
+      first_edge_beats++;
+      gap_skip = 0;
+      if (trace) note($sformatf("edge %0d: beat taken at the first edge after a core reset", clk_edges));
+    end
+    if (!ready_seen) ready_low_run++;
+    else ready_low_run = 0;
+    if (accept && driven.sof) begin
+      last_sof_edge = clk_edges;
+      sof_seen++;
+    end
 
     if (model_on) begin
       first_reason = "";
@@ -424,6 +456,7 @@ module hfu_tb;
     bit write;
     logic [31:0] wdata;
     bit hold;
+    bit drop;
     int ticket;
   } request_t;
 
@@ -447,6 +480,20 @@ module hfu_tb;
   bit zone_normal;
   bit apb_pause;
   event setup_driven;
+
+  // Wait-state bookkeeping
+  longint setup_edge;
+  longint last_done_edge;
+  int setup_zone;
+  int first_access_zone;
+  int setup_gap;
+  real setup_t1;
+  bit setup_quiet;
+  bit prev_answered;
+  bit apb_live;
+  int waits_checked;
+  int refusals_checked;
+  int timed_writes;
 
   // Core reset flag as the front end sees it (0 clear, 1 either, 2 set)
   function automatic int core_flag_zone();
@@ -480,6 +527,7 @@ module hfu_tb;
     else core_high_edges++;
     if (!presetn) apb_low_edges++;
     else apb_high_edges++;
+    if (apb_fall_edges < 1000) apb_fall_edges++;
 
     if (master == M_SETUP || master == M_ACCESS) begin
       int zone = core_flag_zone();
@@ -487,6 +535,8 @@ module hfu_tb;
       if (zone == 1) zone_maybe = 1;
       if (zone == 0) zone_normal = 1;
       if (!apb_held_in_reset() && presetn) access_wait++;
+      if (master == M_SETUP) setup_access(zone);
+      else if (pclk_edges == setup_edge + 1) first_access_zone = zone;
     end
 
     if (apb_checking) begin
@@ -501,12 +551,89 @@ module hfu_tb;
       fail($sformatf("APB access to 0x%04h hung for %0d pclk cycles", current.addr, access_wait));
   endfunction
 
+  // Note the setup edge of an access and tell the model what it implies
+  function automatic void setup_access(int zone);
+    setup_edge = pclk_edges;
+    setup_zone = zone;
+    setup_gap = int'(pclk_edges - last_done_edge);
+    setup_t1 = last_clk_rise + period_ns - $realtime;
+    setup_quiet = presetn && apb_high_edges >= 12 && !scan_mode;
+    first_access_zone = -1;
+    apb_cut = 0;
+    if (current.ticket == aimed_ticket && clk_edges + 5 != aimed_edge)
+      fail($sformatf("APB %0d: setup edge gives core edge %0d for the end of its ACCESS cycle, planned %0d", current.ticket, clk_edges + 5, aimed_edge));
+    if (!model_on) return;
+
+    // Raised at this edge, the request reaches the end of its ACCESS cycle at core edge 5
+    if (setup_quiet && zone == 0 && setup_gap >= 3) begin
+      foreach (cands[i]) cands[i].set_access_edge(current.ticket, clk_edges + 5);
+      if (current.write && (decode(current.addr) == KIND_CTRL || decode(current.addr) == KIND_STATUS)) timed_writes++;
+    end
+
+    // A request raised after rst_n has been low for three clk cycles never takes effect
+    if (setup_quiet && setup_gap >= 6 && !rst_n && $realtime - core_fall_time >= 3.0 * period_ns) begin
+      hfu_model next [$];
+      string first_reason = "";
+      foreach (cands[i]) begin
+        if (cands[i].request_in_reset(current.ticket)) next.push_back(cands[i]);
+        else if (first_reason == "") first_reason = cands[i].reason;
+      end
+      if (next.size() == 0) fail(first_reason);
+      cands = next;
+      if (trace) note($sformatf("APB %0d raised inside a core reset", current.ticket));
+    end
+  endfunction
+
+  function automatic bit refused_kind(logic [13:0] addr, bit write);
+    reg_kind_e kind = decode(addr);
+    return kind == KIND_UNMAPPED || (write && (kind == KIND_FRAMES || kind == KIND_OFFSET));
+  endfunction
+
+  // Check the wait states of a completed access against the access timing of the interface
+  function automatic void check_waits(bit slverr, zone_e zone);
+    int waits = int'(pclk_edges - setup_edge) - 1;
+    bit calibration = decode(current.addr) == KIND_CAL;
+    int low = calibration ? 6 : 4;
+    int high = calibration ? 7 : 4;
+    string what = $sformatf("%s %s 0x%04h", calibration ? "calibration" : "register", direction(current.write), current.addr);
+
+    if (!setup_quiet || apb_cut || !presetn) return;
+    if (zone == ZONE_NORMAL) begin
+
+      // Count the pclk edges to the one that samples the acknowledge, at core edge 5 or 11 after the setup edge
+      if (setup_gap >= 3) begin
+        low = int'($ceil((setup_t1 + (calibration ? 10.0 : 4.0) * period_ns) / PCLK_PERIOD)) + 2;
+        high = low;
+      end
+      if (setup_gap == 2) high += 1;
+      if (setup_gap <= 1) begin
+        high += 2;
+        if (prev_answered) low += 1;
+      end
+      if (waits < low || waits > high)
+        fail($sformatf("%s with its setup %0d pclk edges after the previous access took %0d wait states, expected %0d to %0d",
+                       what, setup_gap, waits, low, high));
+      waits_checked++;
+    end
+    if (setup_zone == 2 && first_access_zone == 2) begin
+      if (waits != 1 || !slverr)
+        fail($sformatf("%s inside a core reset took %0d wait states with slverr %0b, expected 1 with apb_slverr", what, waits, slverr));
+      refusals_checked++;
+    end
+    if (slverr && zone_flag && setup_zone == 0 && !refused_kind(current.addr, current.write) && pclk_edges > core_fall_edge + 4)
+      fail($sformatf("%s refused at pclk edge %0d after rst_n fell, expected by edge 4", what, pclk_edges - core_fall_edge));
+  endfunction
+
   function automatic void complete_access(bit slverr, logic [31:0] rdata);
     zone_e zone;
     result_t outcome;
     if (zone_flag && !zone_maybe && !zone_normal) zone = ZONE_FLAGGED;
     else if (!zone_flag && !zone_maybe) zone = ZONE_NORMAL;
     else zone = ZONE_FREE;
+
+    // Hold the read data pins to the protocol at every reset length
+    if (apb_live && current.write && rdata != 0) fail($sformatf("apb_rdata 0x%08h at the end of a write to 0x%04h", rdata, current.addr));
+    if (apb_checking && !current.hold) check_waits(slverr, zone);
 
     if (model_on && apb_checking) begin
       hfu_model next [$];
@@ -534,6 +661,8 @@ module hfu_tb;
     outcome.duration = $realtime - access_start;
     results[current.ticket] = outcome;
     completed++;
+    last_done_edge = pclk_edges;
+    prev_answered = (zone == ZONE_NORMAL) && !apb_cut;
     master = M_DONE;
   endfunction
 
@@ -560,6 +689,8 @@ module hfu_tb;
     outcome.duration = $realtime - access_start;
     results[current.ticket] = outcome;
     completed++;
+    last_done_edge = pclk_edges;
+    prev_answered = 0;
     master = M_IDLE;
   endfunction
 
@@ -572,8 +703,11 @@ module hfu_tb;
   endfunction
 
   function automatic void pclk_drive();
+    last_pclk_fall = $realtime;
+
     // Abandon the access once the APB side is surely in reset
     if ((master == M_SETUP || master == M_ACCESS) && !current.hold && !presetn && apb_low_edges >= 4) abort_access();
+    else if ((master == M_SETUP || master == M_ACCESS) && current.drop && apb_cut && apb_fall_edges >= 3) abort_access();
     if (master == M_DONE) master = M_IDLE;
 
     if (master == M_IDLE) begin
@@ -602,12 +736,13 @@ module hfu_tb;
     end
   endfunction
 
-  function automatic int apb_post(logic [13:0] addr, bit write, logic [31:0] wdata, bit hold = 0);
+  function automatic int apb_post(logic [13:0] addr, bit write, logic [31:0] wdata, bit hold = 0, bit drop = 0);
     request_t request;
     request.addr = addr;
     request.write = write;
     request.wdata = wdata;
     request.hold = hold;
+    request.drop = drop;
     request.ticket = issued++;
     request_q.push_back(request);
     return request.ticket;
@@ -945,18 +1080,34 @@ module hfu_tb;
     #(PCLK_PERIOD - rand_ns(0.3, 9.0) + 0.0013);
   endtask
 
+  // Leave the power-up state; the reset runs do it with minimum-length pulses, alone or together
   task automatic initial_reset();
     rst_n = 1;
     presetn = 1;
     #(1.013);
-    rst_n = 0;
-    presetn = 0;
-    #(RESET_MIN + 20.0);
-    rst_n = 1;
-    presetn = 1;
+    case (test)
+      "reset_core": begin
+        pulse(1, 0, RESET_MIN);
+        #(rand_ns(10.0, 200.0));
+        pulse(0, 1, RESET_MIN);
+      end
+      "reset_apb": begin
+        pulse(0, 1, RESET_MIN);
+        #(rand_ns(10.0, 200.0));
+        pulse(1, 0, RESET_MIN);
+      end
+      "reset_both": pulse(1, 1, RESET_MIN);
+      default: pulse(1, 1, RESET_MIN + 20.0);
+    endcase
     repeat (8) @(posedge pclk);
     apb_checking = 1;
+    apb_live = 1;
     note("out of reset");
+  endtask
+
+  task automatic check_first_edge_beats();
+    if (first_edge_beats == 0) fail("no beat was taken at the first edge after a core reset");
+    note($sformatf("%0d beats taken at the first edge after a core reset", first_edge_beats));
   endtask
 
   // Check the core registers after a core reset
@@ -1304,6 +1455,177 @@ module hfu_tb;
     end
   endtask
 
+  // Register writes in mid-frame
+
+  localparam int TRIAL_OFFSET_EN = 0;
+  localparam int TRIAL_ACCUM_MID = 1;
+  localparam int TRIAL_CLEAR_SOF = 2;
+  localparam int TRIAL_CLEAR_MID = 3;
+  localparam int TRIAL_STATUS_MARKER = 4;
+  localparam int TRIAL_CLEAR_EOF = 5;
+  localparam int TRIAL_STATUS_UNALIGNED = 6;
+  localparam int TRIAL_STATUS_LATE = 7;
+  localparam int TRIAL_CLEAR_LATE = 8;
+  localparam int TRIAL_ACCUM_EOF = 9;
+  localparam int TRIALS = 10;
+  localparam int TRIAL_ROUNDS = 3;
+  localparam int TRIAL_COUNT = TRIAL_ROUNDS * TRIALS;
+  localparam int FRAME_BEATS = 3 * BEATS;
+
+  // Edge E of a register write posted at core edge post_edge, with the request raised at the setup edge
+  function automatic longint predict_access_edge(longint post_edge);
+    real post_time = last_clk_rise + real'(post_edge - clk_edges) * period_ns;
+    real fall = last_pclk_fall;
+    while (fall <= post_time) fall += PCLK_PERIOD;
+    return post_edge + longint'($floor((fall + PCLK_PERIOD / 2.0 - post_time) / period_ns)) + 5;
+  endfunction
+
+  // Queue the frame of one trial, with the events that its write is aimed at
+  function automatic void push_trial_frame(int kind, int frame, int blank);
+    gen.plan_regions(frame);
+    for (int g = 0; g < REGIONS; g++) begin
+      gen.region_mode[g] = MODE_DENSE;
+      gen.region_target[g] = rand_range(-2000, 2000);
+    end
+    if (kind == TRIAL_STATUS_MARKER) begin
+      gen.push_line(BEATS, 1, 1, 0, blank);
+      gen.push_line(BEATS, 1, 1, 0, 0);
+      gen.push_line(BEATS, 1, 0, 1, 0);
+    end else if (kind == TRIAL_STATUS_UNALIGNED) begin
+      gen.push_line(BEATS, 1, 1, 0, blank);
+      gen.push_line(BEATS, 0, 0, 0, 0);
+      gen.push_line(BEATS, 1, 0, 1, 0);
+    end else begin
+      gen.push_frame(3, blank);
+    end
+  endfunction
+
+  // Beat of a trial's frame and its distance before E: the pair of distances on either side of the rule
+  function automatic void trial_aim(int kind, int round, output int position, output int lead);
+    int pair [2];
+    position = 0;
+    pair = '{0, 0};
+    case (kind)
+      TRIAL_CLEAR_SOF: pair = '{4, 3};
+      TRIAL_CLEAR_LATE: pair = '{3, 4};
+      TRIAL_STATUS_LATE: pair = '{6, 7};
+      TRIAL_STATUS_MARKER: begin
+        position = BEATS;
+        pair = '{1, 2};
+      end
+      TRIAL_STATUS_UNALIGNED: begin
+        position = 2 * BEATS - 1;
+        pair = '{1, 2};
+      end
+      TRIAL_CLEAR_EOF: begin
+        position = FRAME_BEATS - 1;
+        pair = '{1, 0};
+      end
+      TRIAL_ACCUM_EOF: begin
+        position = FRAME_BEATS - 1;
+        pair = '{0, -1};
+      end
+      default: position = rand_range(BEATS + 8, FRAME_BEATS - 24);
+    endcase
+    if (round < 2) lead = pair[round];
+    else lead = rand_range((pair[0] < pair[1]) ? pair[0] - 1 : pair[1] - 1, (pair[0] < pair[1]) ? pair[1] + 1 : pair[0] + 1);
+  endfunction
+
+  task automatic run_registers();
+    logic [31:0] value;
+    int sofs;
+    longint sof_edge [TRIAL_COUNT];
+    longint post_edge [TRIAL_COUNT];
+    longint edge_e [TRIAL_COUNT];
+    int blank [TRIAL_COUNT];
+    int position [TRIAL_COUNT];
+    int lead [TRIAL_COUNT];
+    gen.style = STYLE_OFFSETS;
+    gen.projector_shift = 37;
+    load_calibration(STYLE_OFFSETS);
+    gen.gen_threshold = '{16, 16};
+    write_reg(ADDR_THRESHOLD, 32'h1010);
+
+    // Set FRAME_LONG with a frame of 4,097 one-beat lines
+    gen.laser_pct = 100;
+    gen.push_line(1, 1, 1, 0, 5);
+    for (int n = 2; n <= 4097; n++) gen.push_line(1, 1, 0, 0, 0, 0, 1);
+    gen.push_line(BEATS, 1, 0, 1, 0);
+    wait_drained();
+    note("long frame sent");
+
+    // Build offsets to clear
+    offsets_frame(0, BLANK_SAFE - 1);
+    offsets_frame(1, BLANK_SAFE - 1);
+    wait_drained();
+    read_registers();
+
+    // Start the first frame, then place every later frame and write around the edges of the writes.
+    // The frames follow without a stall or gap, so each beat's edge is known in advance.
+    for (int t = 0; t < TRIAL_COUNT; t++) trial_aim(t % TRIALS, t / TRIALS, position[t], lead[t]);
+    blank[0] = BLANK_SAFE;
+    push_trial_frame(0, 2, blank[0]);
+    sofs = sof_seen;
+    while (sof_seen == sofs) @(posedge clk);
+    sof_edge[0] = last_sof_edge;
+    for (int t = 0; t < TRIAL_COUNT; t++) begin
+      int kind = t % TRIALS;
+      longint aim;
+      if (t > 0) begin
+        blank[t] = (kind == TRIAL_STATUS_LATE || kind == TRIAL_CLEAR_LATE) ? rand_range(4, 12) : BLANK_SAFE + rand_range(0, 40);
+        sof_edge[t] = sof_edge[t - 1] + FRAME_BEATS + blank[t];
+      end
+      aim = sof_edge[t] + position[t] + lead[t];
+      post_edge[t] = aim - 12;
+      while (predict_access_edge(post_edge[t]) < aim - 2) post_edge[t]++;
+      edge_e[t] = predict_access_edge(post_edge[t]);
+
+      // Move the frame so that its beat lands exactly before E
+      if (t > 0) begin
+        blank[t] += int'(edge_e[t] - aim);
+        sof_edge[t] += edge_e[t] - aim;
+        push_trial_frame(kind, t + 2, blank[t]);
+      end
+      if (t > 0 && post_edge[t] < edge_e[t - 1] + 200) fail($sformatf("trial %0d planned too close to trial %0d", t, t - 1));
+    end
+
+    for (int t = 0; t < TRIAL_COUNT; t++) begin
+      int kind = t % TRIALS;
+      logic [13:0] addr = ADDR_CTRL;
+      logic [31:0] wdata = 32'h7;
+      case (kind)
+        TRIAL_OFFSET_EN: wdata = 32'h0;
+        TRIAL_ACCUM_MID: wdata = 32'h3;
+        TRIAL_ACCUM_EOF: wdata = 32'h1;
+        TRIAL_STATUS_MARKER, TRIAL_STATUS_UNALIGNED, TRIAL_STATUS_LATE: begin
+          addr = ADDR_STATUS;
+          wdata = 32'hF;
+          if (t >= TRIALS) wdata = 32'(rand_range(0, 15)) | ((kind == TRIAL_STATUS_MARKER) ? 32'h8 : ((kind == TRIAL_STATUS_LATE) ? 32'h4 : 32'h1));
+        end
+        default: ;
+      endcase
+      if (clk_edges >= post_edge[t]) fail($sformatf("trial %0d: core edge %0d passed before its write was posted", t, post_edge[t]));
+      while (clk_edges < post_edge[t]) @(posedge clk);
+      aimed_ticket = apb_post(addr, 1, wdata);
+      aimed_edge = edge_e[t];
+      while (completed <= aimed_ticket) @(negedge pclk);
+      note($sformatf("trial %0d: write 0x%0h to 0x%04h at edge %0d, %0d edges after beat %0d of frame %0d",
+                     t, wdata, addr, edge_e[t], lead[t], position[t], t + 2));
+      read_reg(ADDR_STATUS, value);
+      read_reg(ADDR_CTRL, value);
+      read_reg(ADDR_OFFSET + 14'(4 * rand_range(0, 31)), value);
+
+      // Clear OFFSET_LATE so that the next trial shows whether its in_sof beat sets it
+      if (kind == TRIAL_STATUS_LATE) begin
+        repeat (3) @(negedge pclk);
+        write_reg(ADDR_STATUS, 32'h4);
+      end
+    end
+    wait_drained();
+    wait_clk(BLANK_SAFE);
+    read_registers();
+  endtask
+
   // Put non-default values in the core registers
   task automatic set_configuration();
     pause_traffic();
@@ -1333,6 +1655,9 @@ module hfu_tb;
     int word;
     if (!during_access) hold_background();
     align_release();
+
+    // Offer a beat through the core reset so that the first edge with in_ready high takes it
+    if (core) gap_skip = 1;
     if (skew == 0.0) begin
       pulse(core, apb, RESET_MIN);
     end else begin
@@ -1355,6 +1680,7 @@ module hfu_tb;
     word = background_word;
     apb_access(cal_addr(word / COLUMNS, word % COLUMNS), 0, 0, outcome);
     if (core) check_defaults();
+    gap_skip = 0;
   endtask
 
   task automatic run_reset_core();
@@ -1389,6 +1715,7 @@ module hfu_tb;
     traffic_stop = 1;
     wait_drained();
     read_calibration();
+    check_first_edge_beats();
   endtask
 
   task automatic run_reset_apb();
@@ -1450,6 +1777,7 @@ module hfu_tb;
     traffic_stop = 1;
     wait_drained();
     read_calibration();
+    check_first_edge_beats();
   endtask
 
   task automatic set_bypass(bit on);
@@ -1527,6 +1855,7 @@ module hfu_tb;
     #(2000.0);
     background_stop = 1;
     while (master != M_IDLE || request_q.size() > 0) @(negedge pclk);
+    short_reset_answer_sweep();
     traffic_stop = 1;
     gen.beat_q.delete();
     have_item = 0;
@@ -1551,6 +1880,31 @@ module hfu_tb;
       short_reset_register((i % 2) ? ADDR_CTRL : ADDR_THRESHOLD, offset);
     end
     note("writes inside short core resets done");
+  endtask
+
+  // Cut a calibration read with a presetn pulse shorter than the minimum, stepped across the read's answer,
+  // and start a write as soon as the front end has reset. The write may then take the acknowledge that the
+  // core raised for the read, and must still end with apb_rdata 0.
+  task automatic short_reset_answer_sweep();
+    result_t outcome;
+    int read_ticket;
+    int write_ticket;
+    int cut = 0;
+    for (int i = 0; i < 26; i++) begin
+      real offset = 8.0 + 2.9 * i + rand_ns(0.0, 0.5);
+      repeat (6) @(negedge pclk);
+      read_ticket = apb_post(cal_addr($urandom % 2, $urandom % COLUMNS), 0, 0, 0, 1);
+      write_ticket = apb_post(ADDR_TOLERANCE, 1, 32'(rand_range(1, 32'hFFFF)), 1);
+      @(setup_driven);
+      #(0.5 * PCLK_PERIOD + offset + 0.0013);
+      presetn = 0;
+      #(rand_ns(0.2, 4.0));
+      presetn = 1;
+      apb_wait(read_ticket, outcome);
+      if (outcome.aborted) cut++;
+      apb_wait(write_ticket, outcome);
+    end
+    note($sformatf("short APB resets across a read answer done, %0d reads cut", cut));
   endtask
 
   // Write with the setup cycle ending offset ns after rst_n falls, in a core reset shorter than the minimum
@@ -1629,7 +1983,23 @@ module hfu_tb;
     drive_idle();
     model_on = 0;
     apb_checking = 0;
+    apb_live = 0;
+    waits_checked = 0;
+    refusals_checked = 0;
+    timed_writes = 0;
     latency_seen = -1;
+    last_done_edge = -1000;
+    prev_answered = 0;
+    apb_cut = 0;
+    apb_fall_edges = 1000;
+    core_fall_edge = -1000;
+    core_fall_time = -1.0e9;
+    gap_skip = 0;
+    ready_low_run = 0;
+    first_edge_beats = 0;
+    sof_seen = 0;
+    last_sof_edge = -1;
+    aimed_ticket = -1;
     gen = new();
     gen.laser_pct = 30;
     gen.sat_pct = 4;
@@ -1655,6 +2025,7 @@ module hfu_tb;
       "offsets": run_offsets();
       "arithmetic": run_arithmetic();
       "malformed": run_malformed();
+      "registers": run_registers();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
@@ -1665,6 +2036,8 @@ module hfu_tb;
 
     note($sformatf("%0d beats in, %0d beats out, %0d APB accesses", accepted_beats, out_beats, completed));
     note($sformatf("%0d pixels used, %0d fused, %0d in conflict, %0d at full scale", used_pixels, fused_pixels, conflict_pixels, clipped_pixels));
+    note($sformatf("%0d accesses held to their wait states, %0d refusals in one wait state, %0d register writes timed to their ACCESS cycle",
+                   waits_checked, refusals_checked, timed_writes));
     $display("BENCH PASS");
     $finish;
   end
