@@ -111,7 +111,7 @@ export SETUP_MARGIN = 0.0
 export HOLD_MARGIN = 0.05
 
 # ECO on the routed database: rounds of repair, incremental routing and extraction
-export ECO_ROUNDS = 3
+export ECO_ROUNDS = 2
 
 # Antennas
 export ANTENNA_MARGIN = 20

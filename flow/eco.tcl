@@ -9,104 +9,193 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set block [ord::get_db_block]
 set report_folder [file dirname $::env(STAGE_REPORT)]
-
-# Extract the routed wires
+set route_options [list -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file join $report_folder routed.spef]
-read_spef [file join $report_folder routed.spef]
-report_line [format "routed: setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
+set spef [file join $report_folder routed.spef]
 
-# Note where every instance stands and what it is, and the pins of every net
+# Extract the routed wires into timing
+# extract_parasitics rewrites every wire in the block in its own order, which ends paths on extension points at
+# pins, and the detailed router reads such a path back with a diagonal segment (DRT-1010 on unchanged nets,
+# run 03d). The wires are therefore copied before extraction and the copies put back afterwards.
+proc extract_routes {} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      dict set copies $net $copy
+    }
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::spef
+  read_spef $::spef
+  dict for {net copy} $copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net setWireOrdered 0
+  }
+}
+
+# Count the pins over their slew and capacitance limits at the slow corner
+proc slow_violations {report} {
+  report_check_types -scenes slow -max_slew -max_capacitance -violators > $report
+  set counts {slew 0 capacitance 0}
+  set check ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "max slew*" $line]} {
+      set check slew
+    } elseif {[string match "max capacitance*" $line]} {
+      set check capacitance
+    } elseif {$check ne "" && [string match "*VIOLATED*" $line]} {
+      dict incr counts $check
+    }
+  }
+  close $file
+  return $counts
+}
+
+# Print the timing and electrical figures on the extracted wires, and keep the worst paths
+proc report_figures {label suffix} {
+  set folder [file dirname $::env(STAGE_REPORT)]
+  report_checks -path_delay max -group_path_count 20 -format end -digits 3 > [file join $folder setup_paths_$suffix.rpt]
+  set counts [slow_violations [file join $folder electrical_$suffix.rpt]]
+  report_line [format "%s: setup %.3f ns (total %.3f ns), hold %.3f ns, slow slew %d and capacitance %d pins over" \
+    $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
+    [dict get $counts slew] [dict get $counts capacitance]]
+}
+
+# Count the markers of a detailed-routing report
+proc drc_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# List the pins and ports of a net
 proc net_pins {net} {
   set pins {}
   foreach pin [$net getITerms] {
     lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
   }
+  foreach port [$net getBTerms] {
+    lappend pins [$port getName]
+  }
   return [lsort $pins]
 }
-set before {}
-foreach instance [$block getInsts] {
-  dict set before [$instance getName] [list [$instance getLocation] [[$instance getMaster] getName]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
+
+# Describe an instance by its place, orientation and cell
+proc instance_state {instance} {
+  return [list [$instance getLocation] [$instance getOrient] [[$instance getMaster] getName]]
 }
 
-# Repair slew, capacitance and setup, then hold with the scan controls free
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -max_passes 4
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+extract_routes
+report_figures "routed" 0
 
-# Legalize with the slice and capture registers free to move, then fix them again
-# They stand FIRM in abutting rows, so a flip-flop that the repair made larger overlaps its neighbour
-# (u_lb0.rd_word_q[0] against bit 1, run 04d); legalizing moves the pair apart by the difference in width.
-set held {}
-foreach instance [$block getInsts] {
-  if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
-    $instance setPlacementStatus PLACED
-    lappend held $instance
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set start [clock seconds]
+
+  # Note where every instance stands and what it is, and the pins of every net
+  set before {}
+  foreach instance [$block getInsts] {
+    dict set before [$instance getName] [instance_state $instance]
   }
-}
-detailed_placement
-foreach instance $held {
-  $instance setPlacementStatus FIRM
-}
-report_line "slice and capture registers legalized with the rest: [llength $held]"
-check_placement -verbose
-
-# Count the nets of new, moved or resized instances and the nets whose pins changed
-set touched {}
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$instance getLocation] [[$instance getMaster] getName]]} {
-    continue
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
   }
-  foreach pin [$instance getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set touched [$net getName] $net
+
+  # Time the nets that the repair changes on placement estimates, and all others on the extracted wires
+  # Without an estimate the repair sees changed nets without wires, and its buffering fails (RSZ-0075).
+  estimate_parasitics -placement
+  read_spef $spef
+
+  # Repair slew, capacitance and setup, then hold with the scan controls free
+  repair_design
+  repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -max_passes 4
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  report_line [format "round %d repaired: setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
+
+  # Legalize with the slice and capture registers free to move, then fix them again
+  # They stand FIRM in abutting rows, so a flip-flop that the repair made larger overlaps its neighbour
+  # (u_lb0.rd_word_q[0] against bit 1, run 04d); legalizing moves the pair apart by the difference in width.
+  set held {}
+  foreach instance [$block getInsts] {
+    if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
+      $instance setPlacementStatus PLACED
+      lappend held $instance
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched $name]} {
-    continue
+  detailed_placement
+  foreach instance $held {
+    $instance setPlacementStatus FIRM
   }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
+  check_placement -verbose
+
+  # Take the wires off the nets of new, moved, flipped or resized instances and off the nets whose pins changed
+  set changed {}
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $instance]} {
+      continue
+    }
+    foreach pin [$instance getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
   }
-}
-report_line "nets changed by the repair: [dict size $touched]"
-
-# Take the wires off every signal net and route the whole block again on its global routes
-# Rerouting only the changed nets stopped on wires of unchanged nets that the router read back as non-orthogonal
-# (DRT-1010, run 03d). A full detailed route takes about 10 minutes here.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && ![dict exists $changed $name]
+        && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+      dict set changed $name $net
+    }
   }
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # Find the access points of new and moved pins, route every net globally, and route the changed nets in detail
+  # The detailed router routes only the nets without wires and keeps the wires of all others. Incremental global
+  # routing around the repair stopped it in its first round on run 05d (GRT-0703: a global route that misses a pin),
+  # so the global routes are made afresh in each round, after the detailed router has found the new access points.
+  pin_access
+  global_route -allow_congestion -congestion_report_file [file join $report_folder congestion_$round.rpt]
+  set drc_report [file join $report_folder drc_$round.rpt]
+  detailed_route -output_drc $drc_report {*}$route_options
+
+  # Repair the antennas that the new wires leave, in the last round only
+  set antenna_round 0
+  while {$round == $::env(ECO_ROUNDS) && [check_antennas] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
+    incr antenna_round
+    repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+    set drc_report [file join $report_folder drc_${round}_$antenna_round.rpt]
+    detailed_route -output_drc $drc_report {*}$route_options
+  }
+  set drc [drc_count $drc_report]
+
+  # Extract the new wires and judge the round on them
+  extract_routes
+  report_figures "round $round routed" $round
+  report_line "round $round: [dict size $changed] nets rerouted, $drc routing violations,\
+    $antenna_round antenna rounds, [expr {[clock seconds] - $start}] s"
 }
 
-# Route again
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $report_folder congestion.rpt]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set options [list -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
-detailed_route -output_drc [file join $report_folder drc.rpt] {*}$options
-
-# Repair the antennas that the new wires leave
-set round 0
-while {[check_antennas] && $round < $::env(ANTENNA_ROUNDS)} {
-  incr round
-  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc [file join $report_folder drc_$round.rpt] {*}$options
+# Check the final wires
+set antennas [check_antennas -report_file [file join $report_folder antennas.rpt]]
+report_line "antenna nets: $antennas"
+if {$drc > 0} {
+  error "detailed routing left $drc violations ($drc_report)"
 }
-report_line "antenna nets: [check_antennas -report_file [file join $report_folder antennas.rpt]]"
 
 save_stage
