@@ -149,3 +149,53 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - not run
      - not recorded
      - r04_lane_copies_and_clean_signoff.rst
+   * - 05a
+     - 00567af with a band for the accumulator and divider alone
+     - clock tree, stopped in global routing
+     - -2.218 after the tree
+     - not recorded
+     - +0.050 after the tree
+     - not reached
+     - not run
+     - not recorded
+     - r05_staged_calibration_and_centre_band.rst
+   * - 05b
+     - 00567af without the centre band
+     - global routing with repair
+     - -1.107 at global route
+     - not recorded
+     - -0.193 at global route
+     - 0
+     - not run
+     - not recorded
+     - r05_staged_calibration_and_centre_band.rst
+   * - 05c
+     - 00567af
+     - global routing with repair
+     - -0.054 at global route
+     - not recorded
+     - +0.023 at global route
+     - 0
+     - not run
+     - not recorded
+     - r05_staged_calibration_and_centre_band.rst
+   * - 05d
+     - 00567af, ECO of the previous commit (full reroute)
+     - ECO, sign-off stopped in DRC
+     - -2.016
+     - -576.8
+     - met
+     - 0
+     - 0 router markers, deck not finished
+     - not recorded
+     - r05_staged_calibration_and_centre_band.rst
+   * - 05e
+     - adf96db (ECO by hand), development build
+     - ECO in two rounds, sign-off
+     - -0.788
+     - -14.8
+     - met in both modes at every corner
+     - 0
+     - 0 router markers, deck running
+     - not recorded
+     - r05_staged_calibration_and_centre_band.rst

@@ -7,45 +7,46 @@ flat hard macro in IHP SG13G2 at 137 MHz (7.30 ns at the slow corner) with six S
 
 ![Routed HFU: SRAM macros in yellow, flip-flops in red, other cells in blue](doc/images/hfu_layout.png)
 
-The picture shows the final database of run 04d (three SRAM stacks on the south edge, the lane slices above stacks A
-and C, the centre above stack B, and the free middle of stack B's channel). It is made by `make picture`.
+The picture shows the final database of run 05e (three SRAM stacks on the south edge with the free middles of their
+channels, the lane slices above stacks A and C, and the centre band above stack B). It is made by `make picture`.
 
-**Status: not signed off.** `make signoff` has run from a clean checkout through every stage to a routed, filled
-GDS, the sign-off command and the project's own checks (run 04d, commit fba6f77). The sign-off command's verdict is
-FAIL on a single item, a pending row for DRC under which nothing failed any more (the deck ran 862 rules with no
-violation); the row is now removed, so every remaining miss is an open item. Setup at the slow corner misses by
-1.702 ns on 69 endpoints, slew and capacitance are over their limits on the nets into and out of the calibration
-stacks, and 33 clock pins are over the clock slew limit at the typical corner. Every miss is listed in
-`signoff/pending` with its figure and cause. The RTL is frozen at commit 3a544bf.
+**Status: not signed off.** Run 05 took the staged calibration access (commit 00567af) through every stage to a
+routed, filled GDS, the sign-off command and the project's own checks, in the development build folder (run 05e,
+flow of commit adf96db), not from a clean checkout. The sign-off command's verdict is FAIL on two antenna nets that
+the ECO left; every other miss is open in `signoff/pending`. Setup at the slow corner misses by 0.788 ns on 102
+endpoints (run 04d: 1.702 ns), 36 slew and 11 capacitance pins are over their limits at the slow corner only, and 12
+clock pins are over the clock slew limit at the typical corner. The RTL changed once since its freeze at 3a544bf, for
+the staged calibration access (commit 00567af, reason in the commit and in `runs/`).
 
 ## Targets and results
 
-Figures are from the sign-off run of run 04d unless the row says otherwise.
+Figures are from the sign-off run of run 05e unless the row says otherwise.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 7.30 ns at slow, 5% OCV, 0.22 ns uncertainty | WNS -1.702 ns, 69 of 17,473 endpoints, TNS -27.28 ns; typical +1.658 ns, fast +2.533 ns | open |
-| Hold | 50 ps uncertainty, every corner | met in both modes at every corner, worst +0.038 ns (fast) | closed |
-| Scan shift | 25 MHz, hold in shift mode | setup and hold met at every corner; 9 of 9 chains flushed on the scan-inserted netlist, and on the final netlist by `scan-shift-final`, run by hand on run 04d | closed |
-| Slew, capacitance, fanout | Liberty and SDC limits | at slow 47 slew and 74 capacitance pins over (worst 1.181 ns at a calibration macro data pin, 440.6 fF at a capture register); fanout met | open |
-| Clocks | built tree, clock slew at most 150 ps at typical | 33 of 8,298 clock pins at up to 258 ps | open |
-| Cells | about 33,000, at most 66,000 | 35,925 logic cells, 44,133 with buffers and ties (synthesis) | closed |
+| Core clock, setup | 7.30 ns at slow, 5% OCV, 0.22 ns uncertainty | WNS -0.788 ns, 102 of 17,729 endpoints, TNS -14.8 ns; typical +1.382 ns, fast +2.441 ns | open |
+| Hold | 50 ps uncertainty, every corner | met in both modes at every corner, worst +0.049 ns (fast) | closed |
+| Scan shift | 25 MHz, hold in shift mode | setup and hold met at every corner; 9 of 9 chains flushed on the scan-inserted and on the final netlist (`scan-shift`, `scan-shift-final`) | closed |
+| Slew, capacitance, fanout | Liberty and SDC limits | at slow 36 slew and 11 capacitance pins over (worst 2.764 ns at u_regs.rdata_q[4], 330.6 fF at a fanout buffer); typical and fast met; fanout met | open |
+| Clocks | built tree, clock slew at most 150 ps at typical | 12 of 8,425 clock pins at up to 267 ps, all on the stacks' staging registers | open |
+| Cells | about 33,000, at most 66,000 | 36,490 logic cells, 46,000 with buffers and ties (synthesis, run 05) | closed |
 | Throughput | 4.0 pixels per cycle within a line | 4.00 | closed |
 | Latency | at most 12 cycles, fixed | 12 for every beat | closed |
-| Utilization | 54% at the start | 53.99% at the floorplan, 50.36% of the core less the macros at the end (`measure`) | closed |
-| Outline | 4:1 | core 3,223.68 x 808.92 um, die 3,243.84 x 831.60 um | closed |
+| Utilization | 54% at the start | 54.44% at the floorplan of run 05 in the outline frozen at 54% (run 04) | closed |
+| Outline | 4:1, die area at most 2,697,600 um2 | core 3,223.68 x 808.92 um (3.99:1), die 3,243.84 x 831.60 um (3.90:1, 2,697,587 um2) | closed |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified; `routing` and the floorplan check pass | closed |
-| Routing | no overflow, no open or short | global-route overflow 23 after the tree; 0 router markers, no open or short | closed |
-| Antennas | no violation | none | closed |
-| IR drop | 2% per rail | 0.110% on VDD, 0.122% on VSS at 61.9 mW (workload, typical), fed over all TopMetal1 pins | closed |
-| DRC and LVS | the kit's decks, no waiver | LVS passes; the DRC deck ran 862 rules with no violation in 99 minutes (density not checked) | closed |
+| Routing | no overflow, no open or short | global-route overflow 0; 0 router markers, no open or short | closed |
+| Antennas | no violation | 2 nets over the ratio (355.45 and 215.08, at most 200) | open |
+| IR drop | 2% per rail | 0.09% on VDD, 0.10% on VSS (workload, typical), fed over all TopMetal1 pins | closed |
+| DRC and LVS | the kit's decks, no waiver | LVS passes; the DRC deck of run 05e was still running when this table was written (run 04d: 862 rules, no violation) | open |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | closed |
-| Gate-level simulation | every run on both netlists | 22 of 22 | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control (also at seeds 4, 5 and 6; 27 and 19 at seed 7) | closed |
+| Gate-level simulation | every run on both netlists | 24 of 24 | closed |
 | Equivalence, crossings, structure | proved, every crossing listed | pass | closed |
 | Slice report | every lane register in its slice and in order | 4,252 of 4,252 bits pass, with 320 capture row bits | closed |
-| Macro clocks | balanced with their read registers | 0.62 to 0.76 ns ahead of their capture rows at slow (`measure`) | open |
+| Macro clocks | within the window of the specification (Memory timing) | 1.01 to 1.13 ns ahead of their capture rows at slow (window 4.98 to 0.83), 0.45 to 0.52 ns at fast (window 1.80 to 0.35), `measure` | closed |
 | Reset | no control output unknown after reset | 3 of 3 release orders clean, RTL and netlist | closed |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, slice report | all built by `make handoff`; `lef-check` passes, `liberty-check` 1,955 arcs a corner within 10 ps (largest 3.2 ps) | closed |
 
 The design is flat, so there is no separate flat timing across a hierarchy: the sign-off timing is the flat timing.
 
@@ -67,8 +68,9 @@ OpenROAD-flow-scripts (IHP SG13G2 platform), Verilator, Icarus Verilog, KLayout,
 | `make report`, `check-floorplan`, `picture` | setup and congestion after placement, the floorplan and scan check, the layout picture |
 
 Each own check has a `-bad` target that shows it failing on a damaged input. Build results go to `build/`, which you
-can make a link to a scratch folder. A full `make signoff` takes about two and three quarter hours on 8 threads: about an
-hour to the GDS, and most of the rest in the kit's DRC deck, whose two longest rule sets run on one core each.
+can make a link to a scratch folder. A full `make signoff` takes about three hours on 8 threads: about an hour and a
+quarter to the GDS (the ECO's two rounds take half an hour of it), and most of the rest in the kit's DRC deck, whose
+two longest rule sets run on one core each. The project's own checks take about 25 minutes.
 
 ## Documents
 
@@ -81,12 +83,16 @@ hour to the GDS, and most of the rest in the kit's DRC deck, whose two longest r
 
 ## Open items
 
-- Setup at the slow corner, -1.702 ns. The worst paths run into the accumulator's first sum (`u_accum.f2_sum_q`),
-  whose input registers and adder cells the placer spread over 1.5 mm and partly into the stack channels, and into
-  flip-flops that stand in stack A's channel, whose routes go round the stack's end because the macros block Metal2
-  to Metal4.
-- Slew and capacitance on the calibration macros' data inputs and on the capture registers' read words.
-- Clock slew at the typical corner on 33 clock pins, on leaf nets that reach registers in a stack's channel from
-  above the stack.
-- The macro clock pins arrive 0.62 to 0.76 ns ahead of their capture rows at the slow corner, not balanced with them
-  as the plan asks.
+- Setup at the slow corner, -0.788 ns. The worst paths run from the column counter into the line buffer read enable,
+  from the register file's held request into its read data (the stacks' read-select registers stand outside their
+  full channel strips), and from the beat's region into the offset selection. The ECO repairs on the kit's nominal
+  extraction, while the sign-off's slow corner has 12% more capacitance, so its -0.291 ns reads -0.788 ns there.
+- Slew and capacitance at the slow corner (36 and 11 pins), for the same reason.
+- Clock slew at the typical corner on 12 clock pins of the stacks' staging registers, which the placer spread over
+  up to 2 mm because the channel strips have no room for them.
+- Two antenna nets that the ECO's last round left.
+- The die is 3.90:1 (the core 3.99:1), since the 10 um margin is added to a 4:1 core; the outline is frozen.
+- Testbench: two mutants at seed 7 in the divider's fetch flag and two in bit 6 of the accumulator's high count
+  survive (see the specification's verification section); the RTL bench starts from zeros, so a reset from a random
+  state is seen only in the gate-level runs.
+- The sign-off of run 05 ran in the development build folder, not from a clean checkout of the commit.
