@@ -196,6 +196,16 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - -14.8
      - met in both modes at every corner
      - 0
-     - 0 router markers, deck running
+     - 0 router markers, 8 of 9 deck rule sets clean, extra0 unfinished
+     - not recorded
+     - r05_staged_calibration_and_centre_band.rst
+   * - 05f
+     - adf96db with the ECO's extraction scaled per corner, not in the flow
+     - ECO in two rounds, own extraction only
+     - -1.331 on the ECO's scaled extraction
+     - -94.82
+     - +0.039
+     - 0
+     - 0 router markers
      - not recorded
      - r05_staged_calibration_and_centre_band.rst

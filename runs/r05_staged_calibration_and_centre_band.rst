@@ -155,7 +155,22 @@ The setup misses grouped by start and end (worst slack, endpoints)::
 The accumulator's first sum and the calibration write no longer miss. The ECO read -0.291 ns where the sign-off
 reads -0.788 ns: the ECO extracts with the kit's nominal rules, while the sign-off's slow corner takes 1.12 times
 their capacitance (its note on corners), so the ECO repairs against a faster design than the one judged. The
-hand-off views already extract each corner with that factor; the ECO should do the same.
+hand-off views already extract each corner with that factor.
+
+05f, a trial not in the flow, ran the same ECO (4 threads) on the routed database of 05d with the extraction scaled
+per corner (1.12 and 0.88 times the capacitance, read with ``read_spef -corner``). It read the routed wires close to
+the sign-off, but its reroute did not converge::
+
+   routed: setup -1.015 ns (total -34.570 ns), hold 0.030 ns, slow slew 96 and capacitance 51 pins over
+   round 1 repaired: setup -0.534 ns, hold 0.051 ns
+   round 1 routed: setup -2.112 ns (total -393.625 ns), hold 0.041 ns, slow slew 99 and capacitance 114 pins over
+   round 2 repaired: setup -0.759 ns, hold 0.051 ns
+   round 2 routed: setup -1.331 ns (total -94.823 ns), hold 0.039 ns, slow slew 34 and capacitance 73 pins over
+   round 2: 2619 nets rerouted, 0 routing violations, 2 antenna rounds, 2036 s
+
+The repair on the scaled wires touched more nets (1,496 and 2,619 against 1,360 and 215), and their new routes came
+out far longer than the placement estimate that the repair had judged them by. The cause is not found yet; it needs
+the rerouted paths read before the scaling can join the flow.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +196,12 @@ hand-off views already extract each corner with that factor; the ECO should do t
    * - hold, gate-level runs, mutants, LVS, IR drop
      - met, 22 of 22, pass, pass, pass
      - met, 24 of 24, pass, pass, pass
+
+Every other check passed, among them hold in both modes at every corner (worst +0.049 ns, fast), the bench (16 of
+16), gate-level simulation (24 of 24), mutants, LVS and static IR drop (0.09% on VDD, 0.10% on VSS). The DRC deck
+finished eight of its nine rule sets (front, back, wells and extra1 to extra5) with no violation; the last one
+(extra0, on one core) had not finished after 105 minutes when this record was written, and the session ended the
+run, so DRC is not judged for run 05.
 
 Not done in this run: the sign-off ran in the development build folder, not from a clean checkout, and without
 ``--record``. The stacks' staging and read-select registers are not placed by script: the channel strips are full

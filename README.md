@@ -12,8 +12,8 @@ channels, the lane slices above stacks A and C, and the centre band above stack 
 
 **Status: not signed off.** Run 05 took the staged calibration access (commit 00567af) through every stage to a
 routed, filled GDS, the sign-off command and the project's own checks, in the development build folder (run 05e,
-flow of commit adf96db), not from a clean checkout. The sign-off command's verdict is FAIL on two antenna nets that
-the ECO left; every other miss is open in `signoff/pending`. Setup at the slow corner misses by 0.788 ns on 102
+flow of commit adf96db), not from a clean checkout. The sign-off command had reported FAIL on two antenna nets that
+the ECO left when this was written, with its DRC deck still running; every other miss is open in `signoff/pending`. Setup at the slow corner misses by 0.788 ns on 102
 endpoints (run 04d: 1.702 ns), 36 slew and 11 capacitance pins are over their limits at the slow corner only, and 12
 clock pins are over the clock slew limit at the typical corner. The RTL changed once since its freeze at 3a544bf, for
 the staged calibration access (commit 00567af, reason in the commit and in `runs/`).
@@ -38,7 +38,7 @@ Figures are from the sign-off run of run 05e unless the row says otherwise.
 | Routing | no overflow, no open or short | global-route overflow 0; 0 router markers, no open or short | closed |
 | Antennas | no violation | 2 nets over the ratio (355.45 and 215.08, at most 200) | open |
 | IR drop | 2% per rail | 0.09% on VDD, 0.10% on VSS (workload, typical), fed over all TopMetal1 pins | closed |
-| DRC and LVS | the kit's decks, no waiver | LVS passes; the DRC deck of run 05e was still running when this table was written (run 04d: 862 rules, no violation) | open |
+| DRC and LVS | the kit's decks, no waiver | LVS passes; the DRC deck of run 05e finished eight of its nine rule sets with no violation, and its longest set (extra0, one core) had not finished after 105 minutes when this table was written, so DRC is not judged for run 05 (run 04d: 862 rules, no violation) | open |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control (also at seeds 4, 5 and 6; 27 and 19 at seed 7) | closed |
 | Gate-level simulation | every run on both netlists | 24 of 24 | closed |
