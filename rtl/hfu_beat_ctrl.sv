@@ -98,6 +98,7 @@ module hfu_beat_ctrl #(
   } cal_state_t;
 
   logic [CW-1:0]  counter_q;
+  logic [CW-1:0]  counter_plus_q;
   logic           synced_q;
   logic           line_ok_q;
   logic           lb_valid_q;
@@ -121,15 +122,20 @@ module hfu_beat_ctrl #(
 
   assign counter_zero = counter_q == '0;
   assign aligned = in_sol ? counter_zero : synced_q && !counter_zero;
-  assign counter_next = in_sol ? CW'(1) : (aligned ? counter_q + CW'(1) : '0);
+  assign counter_next = in_sol ? CW'(1) : (aligned ? counter_plus_q : '0);
   assign counter_d = reset ? '0 : (accept ? counter_next : counter_q);
 
+  // Keep the counter plus one in a register of its own
+  // The next column then reaches the macro address registers through selects alone. Computed from the counter in
+  // the same cycle, the increment took in_valid as its carry input and missed setup there by 0.4 ns (run 06e).
   always_ff @(posedge clk) begin
     if (reset) begin
       counter_q <= '0;
+      counter_plus_q <= CW'(1);
       synced_q <= 1'b0;
     end else if (accept) begin
       counter_q <= counter_next;
+      counter_plus_q <= counter_next + CW'(1);
       synced_q <= in_sol || aligned;
     end
   end
@@ -466,6 +472,7 @@ module hfu_beat_ctrl #(
   // Drive the line buffer macros
   logic       write_next;
   logic [7:0] write_entry;
+  logic       read_meets_write;
 
   if (LANES == 2) begin : gen_lb_pair
     logic [15:0] rd_coarse_hold_p0_q;
@@ -481,10 +488,14 @@ module hfu_beat_ctrl #(
     end
 
     assign write_next = accept && counter_q[0];
+    assign read_meets_write = write_next && write_entry == read_entry;
     assign lb_write_data_p0 = {lb_coarse_p0, rd_coarse_hold_p0_q};
     assign lb_write_data_p1 = {lb_coarse_p1, rd_coarse_hold_p1_q};
   end else begin : gen_lb_single
+    // Compare the counter with the column that it moves to, without the next column itself
+    // The write entry is the counter, so the two meet only where the next column is 1 or 0.
     assign write_next = accept;
+    assign read_meets_write = accept && (in_sol ? counter_q == CW'(1) : counter_zero);
     assign lb_write_data_p0 = lb_coarse_p0;
     assign lb_write_data_p1 = lb_coarse_p1;
   end
@@ -500,7 +511,7 @@ module hfu_beat_ctrl #(
   // This happens only after an unaligned beat, which clears lb_valid, so the word is unused.
   always_ff @(posedge clk) begin
     lb_write_enable_q <= !reset && write_next;
-    lb_read_enable_q <= !reset && !(write_next && write_entry == read_entry);
+    lb_read_enable_q <= !reset && !read_meets_write;
     lb_read_address_q <= read_entry;
     if (accept) begin
       lb_write_address_q <= write_entry;
