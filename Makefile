@@ -124,20 +124,20 @@ $(eval $(call stage,place,place.tcl,$(BUILD)/slices/hfu.odb))
 $(eval $(call inputs,scan,$(BUILD)/place/hfu.odb flow/scan_chains.tcl $(STAGE_TCL),LIBRARIES SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SCAN_OUT_BUFFER))
 $(eval $(call stage,scan,scan_chains.tcl,$(BUILD)/place/hfu.odb))
 
-$(eval $(call inputs,resize,$(BUILD)/scan/hfu.odb flow/resize.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES PORT_BUFFER))
+$(eval $(call inputs,resize,$(BUILD)/scan/hfu.odb flow/resize.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CORNER_CAP_SCALE DONT_USE_CELLS REPAIR_DONT_USE PORT_BUFFER))
 $(eval $(call stage,resize,resize.tcl,$(BUILD)/scan/hfu.odb))
 
 # Clock tree, routing and fill
-$(eval $(call inputs,cts,$(BUILD)/resize/hfu.odb flow/cts.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MACRO_HALO CTS_TRUNK_BUFFER CTS_TAPS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_MACRO_BUFFER CTS_MACRO_CLOCK_LEVELS SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call inputs,cts,$(BUILD)/resize/hfu.odb flow/cts.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CORNER_CAP_SCALE DONT_USE_CELLS REPAIR_DONT_USE MACRO_HALO CTS_TRUNK_BUFFER CTS_TAPS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_MACRO_BUFFER CTS_MACRO_CLOCK_LEVELS SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stage,cts,cts.tcl,$(BUILD)/resize/hfu.odb))
 
-$(eval $(call inputs,groute,$(BUILD)/cts/hfu.odb flow/groute.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS SETUP_MARGIN HOLD_MARGIN ANTENNA_MARGIN))
+$(eval $(call inputs,groute,$(BUILD)/cts/hfu.odb flow/groute.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CORNER_CAP_SCALE DONT_USE_CELLS REPAIR_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS SETUP_MARGIN HOLD_MARGIN ANTENNA_MARGIN))
 $(eval $(call stage,groute,groute.tcl,$(BUILD)/cts/hfu.odb))
 
 $(eval $(call inputs,droute,$(BUILD)/groute/hfu.odb flow/droute.tcl $(STAGE_TCL),LIBRARIES MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED ROUTE_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS))
 $(eval $(call stage,droute,droute.tcl,$(BUILD)/groute/hfu.odb))
 
-$(eval $(call inputs,eco,$(BUILD)/droute/hfu.odb flow/eco.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_SEED ROUTE_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS ECO_ROUNDS RCX_RULES))
+$(eval $(call inputs,eco,$(BUILD)/droute/hfu.odb flow/eco.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CORNER_CAP_SCALE DONT_USE_CELLS REPAIR_DONT_USE REPAIR_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_SEED ROUTE_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS ECO_ROUNDS RCX_RULES))
 $(eval $(call stage,eco,eco.tcl,$(BUILD)/droute/hfu.odb))
 
 $(eval $(call inputs,final,$(BUILD)/eco/hfu.odb flow/final.tcl $(STAGE_TCL),LIBRARIES FILL_CELLS))
@@ -169,7 +169,7 @@ signoff: $(BUILD)/final/hfu.gds
 	test $$failed -eq 0
 
 # Timing and congestion after placement
-$(eval $(call inputs,report,$(BUILD)/resize/hfu.odb flow/report.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS))
+$(eval $(call inputs,report,$(BUILD)/resize/hfu.odb flow/report.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CORNER_CAP_SCALE MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS))
 $(BUILD)/report/report.rpt: $(BUILD)/report/inputs.sha256
 	@echo "== report"
 	@start=$$(date +%s); \

@@ -88,8 +88,15 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Wire capacitance of each corner against the nominal extraction, as the sign-off extracts them
+export CORNER_CAP_SCALE = slow 1.12 fast 0.88
+
 # Repair after placement
 export PORT_BUFFER = sg13g2_buf_4
+# Cells that the repairs must not add
+# Fanout trees of the smallest buffer took 0.8 ns a stage on a staging register's select net (run 06d), and the core
+# reset's trees of them drove up to 332 fF once routed (run 05d).
+export REPAIR_DONT_USE = sg13g2_buf_1
 
 # Global routing estimate and global routing
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -111,11 +118,11 @@ export SETUP_MARGIN = 0.0
 export HOLD_MARGIN = 0.05
 
 # ECO on the routed database: rounds of repair, incremental routing and extraction
-export ECO_ROUNDS = 2
+export ECO_ROUNDS = 3
 
 # Antennas
 export ANTENNA_MARGIN = 20
-export ANTENNA_ROUNDS = 2
+export ANTENNA_ROUNDS = 4
 
 # Detailed routing
 export ROUTE_SEED = 42

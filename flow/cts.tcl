@@ -143,7 +143,7 @@ report_line "nets given a tree: [llength $tree_nets], of which $gated behind clo
 # Build the trees within the fanout limit of 8
 # Clock nets keep the default width and spacing. With the doubled rule, global routing could not clear the overflow
 # around the accumulator above stack B and dropped the rule net by net, 20 iterations at a time (run 03a).
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUF_LIST) -repair_clock_nets -dont_use_dummy_load -apply_ndr none

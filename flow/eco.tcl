@@ -5,7 +5,7 @@ open_stage $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set block [ord::get_db_block]
 set report_folder [file dirname $::env(STAGE_REPORT)]
@@ -30,11 +30,21 @@ proc extract_routes {} {
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::spef
-  read_spef $::spef
+  read_corner_spefs
   dict for {net copy} $copies {
     odb::dbWire_destroy [$net getWire]
     $copy attach $net
     $net setWireOrdered 0
+  }
+}
+
+# Read the extracted wires into each corner with its capacitance scaled as the sign-off scales it
+# The sign-off changes only the capacitance unit of the nominal extraction, so the copies do the same.
+proc read_corner_spefs {} {
+  dict for {corner scale} $::env(CORNER_CAP_SCALE) {
+    set copy [file rootname $::spef]_$corner.spef
+    exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $::spef > $copy
+    read_spef -corner $corner $copy
   }
 }
 
@@ -111,30 +121,41 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Time the nets that the repair changes on placement estimates, and all others on the extracted wires
   # Without an estimate the repair sees changed nets without wires, and its buffering fails (RSZ-0075).
   estimate_parasitics -placement
-  read_spef $spef
+  read_corner_spefs
 
   # Repair slew, capacitance and setup, then hold with the scan controls free
   repair_design
-  repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -max_passes 4
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -max_passes 4
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   report_line [format "round %d repaired: setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
 
-  # Legalize with the slice and capture registers free to move, then fix them again
-  # They stand FIRM in abutting rows, so a flip-flop that the repair made larger overlaps its neighbour
-  # (u_lb0.rd_word_q[0] against bit 1, run 04d); legalizing moves the pair apart by the difference in width.
+  # Legalize the new and resized cells alone
+  # Every other cell is locked, so that its wires stay valid. In run 05d legalizing moved 1,360 nets' cells, whose
+  # new routes came out longer than the repair had estimated; locked, run 06h rerouted 312 nets in its first round.
+  # A resized slice or capture register is freed, since it overlaps its neighbour in its row (u_lb0.rd_word_q[0]
+  # against bit 1, run 04d).
   set held {}
   foreach instance [$block getInsts] {
-    if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
+    set status [$instance getPlacementStatus]
+    if {[[$instance getMaster] isBlock] || $status ni {PLACED FIRM}} {
+      continue
+    }
+    set name [$instance getName]
+    set unchanged [expr {[dict exists $before $name] && [dict get $before $name] eq [instance_state $instance]}]
+    if {$unchanged && $status eq "PLACED"} {
+      $instance setPlacementStatus LOCKED
+      lappend held $instance $status
+    } elseif {!$unchanged && $status eq "FIRM"} {
       $instance setPlacementStatus PLACED
-      lappend held $instance
+      lappend held $instance $status
     }
   }
   detailed_placement
-  foreach instance $held {
-    $instance setPlacementStatus FIRM
+  foreach {instance status} $held {
+    $instance setPlacementStatus $status
   }
   check_placement -verbose
 

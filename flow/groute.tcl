@@ -5,7 +5,7 @@ open_stage $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set report_folder [file dirname $::env(STAGE_REPORT)]
 

@@ -6,6 +6,8 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 estimate_parasitics -placement
 
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
+
 # Leave the scan controls free, so that their nets are buffered and the shift paths are timed
 unset_case_analysis [get_ports {scan_en scan_mode}]
 

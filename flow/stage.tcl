@@ -11,7 +11,32 @@ proc open_stage {database {corners {slow fast}}} {
     }
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc $corners
   set ::stage_report [open $::env(STAGE_REPORT) w]
+}
+
+# Scale the platform's wire capacitance for each corner as the sign-off extraction does
+# The sign-off times the slow corner with 1.12 times the nominal capacitance and the fast corner with 0.88 times,
+# so repairs on the platform's nominal figures left the slow corner 0.5 ns short (run 05e).
+proc set_corner_rc {corners} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach corner $corners {
+    if {![dict exists $::env(CORNER_CAP_SCALE) $corner]} {
+      continue
+    }
+    set scale [dict get $::env(CORNER_CAP_SCALE) $corner]
+    foreach line $lines {
+      set words [string trim $line]
+      set index [lsearch -exact $words -capacitance]
+      if {[lindex $words 0] ni {set_layer_rc set_wire_rc} || $index < 0} {
+        continue
+      }
+      lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
+      {*}$words -corner $corner
+    }
+  }
 }
 
 # Print a result and keep it in the stage report
