@@ -78,3 +78,11 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The read data and error are stable for at least two pclk cycles before they are captured, so hold is not checked.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Calibration write word and mask
+# The stacks' staging registers copy the register file's held request, which stays put from before an access until
+# its end, so they keep their value at every edge where a calibration macro writes (checked in rtl/hfu_beat_ctrl.sv
+# at every write of the bench). The macros' 1 ns data hold window would otherwise take delay cells on these long
+# wires, whose setup then failed at the slow corner (runs 06g and 06i).
+set stage_word [get_pins {u_beat_ctrl.gen_stack*.wdata_q*/CLK u_beat_ctrl.gen_stack*.proj_q*/CLK}]
+set_false_path -hold -from $stage_word -to [get_pins {gen_cal*.u_cal.u_macro/A_DIN* gen_cal*.u_cal.u_macro/A_BM*}]

@@ -51,3 +51,9 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Calibration write word and mask
+# Shifting loads the macros' enables from the chains, so the calibration is undefined after a scan test in any case
+# and is loaded again over APB, and the data and mask pins keep no hold check from the staging registers.
+set stage_word [get_pins {u_beat_ctrl.gen_stack*.wdata_q*/CLK u_beat_ctrl.gen_stack*.proj_q*/CLK}]
+set_false_path -hold -from $stage_word -to [get_pins {gen_cal*.u_cal.u_macro/A_DIN* gen_cal*.u_cal.u_macro/A_BM*}]

@@ -463,6 +463,16 @@ module hfu_beat_ctrl #(
   assign cal_write_enable = cal_write_enable_q;
   assign cal_address = cal_address_q;
 
+  // Check that a stack's write word and projector stay put at every edge where one of its macros writes
+  // The constraints take the hold check off the macros' data and mask pins on that ground.
+  always @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (cal_write_enable_q[m] && (stage_wdata[32*(m/2) +: 32] != cal_wdata || stage_proj[m/2] != cal_proj)) begin
+        $error("calibration macro %0d write word changes at its write edge", m);
+      end
+    end
+  end
+
   for (genvar m = 0; m < 4; m++) begin : gen_cal_pins
     assign cal_write_data[64*m +: 64] = {stage_wdata[32*(m/2) +: 32], stage_wdata[32*(m/2) +: 32]};
     assign cal_write_mask[64*m +: 64] = {{32{stage_proj[m/2]}}, {32{!stage_proj[m/2]}}};
