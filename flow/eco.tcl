@@ -123,8 +123,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   read_corner_spefs
 
-  # Repair slew, capacitance and setup, then hold with the scan controls free
+  # Repair slew and capacitance with the scan controls free, then setup, then hold with them free again
+  # Under case analysis the repair left the scan enable's fanout trees at up to 3.2 ns of slew (run 06h).
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -max_passes 4
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -33,7 +33,11 @@ proc reroute {} {
 # Repair slew, capacitance and fanout on the routed wires
 # Routes from above a stack into its channel go round the stack's end, since the macros block Metal2 to Metal4, so a
 # driver sized for the placed distance can see four times the load here (run 04a).
+# The scan controls are left free here, so that their trees are repaired on the routed estimates too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 reroute
 report_line [format "after electrical repair: setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
 
