@@ -463,6 +463,7 @@ module hfu_beat_ctrl #(
   assign cal_write_enable = cal_write_enable_q;
   assign cal_address = cal_address_q;
 
+`ifndef SYNTHESIS
   // Check that a stack's write word and projector stay put at every edge where one of its macros writes
   // The constraints take the hold check off the macros' data and mask pins on that ground.
   always @(posedge clk) begin
@@ -472,6 +473,7 @@ module hfu_beat_ctrl #(
       end
     end
   end
+`endif
 
   for (genvar m = 0; m < 4; m++) begin : gen_cal_pins
     assign cal_write_data[64*m +: 64] = {stage_wdata[32*(m/2) +: 32], stage_wdata[32*(m/2) +: 32]};
