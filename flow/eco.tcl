@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set report_folder [file dirname $::env(STAGE_REPORT)]
 set route_options [list -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 define_process_corner -ext_model_index 0 X
@@ -116,6 +117,63 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set pins_before {}
   foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
+  }
+
+  # Move into its stack's channel every clock buffer whose registers all stand there
+  # The tree builder leaves such buffers above the stacks, where the channel's middle is kept free, so their leaf
+  # wires ran round the stack's end and gave the staging registers up to 270 ps of clock slew at the typical corner
+  # (run 06h). The buffer goes into the strip that holds most of its registers, and only its input wire goes round.
+  if {$round == 1} {
+    foreach {stack upper lower} [stack_plan] {
+      lassign [outline $lower] x0 - x1 lower_top
+      lassign [outline $upper] - upper_bottom - -
+      lassign $::env(MACRO_HALO) halo_x halo_y
+      set middle [expr {($lower_top + $upper_bottom) / 2}]
+      set moved 0
+      foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+          continue
+        }
+        set buffer [$driver getInst]
+        lassign [outline $buffer] bx0 by0 bx1 by1
+        if {$bx0 >= $x0 && $bx1 <= $x1 && $by0 >= $lower_top && $by1 <= $upper_bottom} {
+          continue
+        }
+        set loads 0
+        set inside 0
+        set upper_loads 0
+        set sum_x 0.0
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} {
+            continue
+          }
+          incr loads
+          lassign [outline [$pin getInst]] lx0 ly0 lx1 ly1
+          if {$lx0 >= $x0 && $lx1 <= $x1 && $ly0 >= $lower_top && $ly1 <= $upper_bottom} {
+            incr inside
+            set sum_x [expr {$sum_x + ($lx0 + $lx1) / 2}]
+            if {$ly0 > $middle} {
+              incr upper_loads
+            }
+          }
+        }
+        if {!$loads || $inside < $loads} {
+          continue
+        }
+        set width [expr {$bx1 - $bx0}]
+        set height [expr {$by1 - $by0}]
+        set x [expr {min(max($sum_x / $loads - $width / 2, $x0), $x1 - $width)}]
+        if {2 * $upper_loads >= $loads} {
+          set y [expr {$upper_bottom - $halo_y - $height}]
+        } else {
+          set y [expr {$lower_top + $halo_y}]
+        }
+        $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+        incr moved
+      }
+      report_line "stack $stack: $moved clock buffers moved into the channel"
+    }
   }
 
   # Time the nets that the repair changes on placement estimates, and all others on the extracted wires
