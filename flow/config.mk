@@ -118,7 +118,9 @@ export SETUP_MARGIN = 0.0
 export HOLD_MARGIN = 0.05
 
 # ECO on the routed database: rounds of repair, incremental routing and extraction
-export ECO_ROUNDS = 3
+# The third round's setup repair crashed in its buffer removal (signal 11, runs 06i and 06l), and without buffer
+# removal the rounds stayed at -0.96 ns (run 06k), so the ECO runs two rounds with it.
+export ECO_ROUNDS = 2
 
 # Antennas
 export ANTENNA_MARGIN = 20

@@ -187,10 +187,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   repair_design
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  # Buffer removal is left out, because its estimate crashed the third round's repair (signal 11 in
-  # rsz::Resizer::stitchTrees, runs 06i and 06l).
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -setup_margin $::env(SETUP_MARGIN) \
-    -max_passes 4
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -max_passes 4
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   read_sdc $::env(SDC_FILE)
