@@ -183,11 +183,26 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Repair slew and capacitance with the scan controls free, then setup, then hold with them free again
   # Under case analysis the repair left the scan enable's fanout trees at up to 3.2 ns of slew (run 06h).
+  # The slice and capture registers keep their size, because a resized one overlaps its neighbour in its row and
+  # legalizing it past the locked neighbours put two bits of gen_lane[3].u_lane.u_proj0.h4_res_q out of order (run 06k).
+  set fixed_size {}
+  foreach instance [$block getInsts] {
+    if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
+      $instance setDoNotTouch 1
+      lappend fixed_size $instance
+    }
+  }
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -max_passes 4
+
+  # Free the registers again before hold repair, which cannot buffer a net whose loads are all untouchable
+  # (RSZ-3009 on u_beat_ctrl.cal_enable_q[0], run 06m).
+  foreach instance $fixed_size {
+    $instance setDoNotTouch 0
+  }
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   read_sdc $::env(SDC_FILE)
@@ -197,27 +212,18 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Legalize the new and resized cells alone
   # Every other cell is locked, so that its wires stay valid. In run 05d legalizing moved 1,360 nets' cells, whose
   # new routes came out longer than the repair had estimated; locked, run 06h rerouted 312 nets in its first round.
-  # A resized slice or capture register is freed, since it overlaps its neighbour in its row (u_lb0.rd_word_q[0]
-  # against bit 1, run 04d).
   set held {}
   foreach instance [$block getInsts] {
-    set status [$instance getPlacementStatus]
-    if {[[$instance getMaster] isBlock] || $status ni {PLACED FIRM}} {
-      continue
-    }
     set name [$instance getName]
-    set unchanged [expr {[dict exists $before $name] && [dict get $before $name] eq [instance_state $instance]}]
-    if {$unchanged && $status eq "PLACED"} {
+    if {[$instance getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [instance_state $instance]} {
       $instance setPlacementStatus LOCKED
-      lappend held $instance $status
-    } elseif {!$unchanged && $status eq "FIRM"} {
-      $instance setPlacementStatus PLACED
-      lappend held $instance $status
+      lappend held $instance
     }
   }
   detailed_placement
-  foreach {instance status} $held {
-    $instance setPlacementStatus $status
+  foreach instance $held {
+    $instance setPlacementStatus PLACED
   }
   check_placement -verbose
 
