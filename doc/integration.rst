@@ -241,11 +241,13 @@ Constraints by mode
      - ``hfu_func.sdc``
      - 0, 0
      - ``rst_n`` and ``presetn`` bounded to 7.30 ns with no hold check. Paths between ``clk`` and ``pclk`` bounded to
-       7.30 ns with no hold check
+       7.30 ns with no hold check. No hold check from the stacks' staging registers to the calibration macros' data
+       and mask pins, which they keep stable at every write
    * - shift
      - ``hfu_shift.sdc``
      - 1, 1
-     - paths between ``clk`` and ``pclk`` bounded to 40 ns with no hold check
+     - paths between ``clk`` and ``pclk`` bounded to 40 ns with no hold check. No hold check from the staging
+       registers to the calibration macros' data and mask pins
 
 Both files set the clocks, uncertainties, 5% derates early and late on cells and nets, drivers, loads and the port
 budgets above. They take the budgets from the mean register clock arrival through ``at_mean_arrival``, a helper of
@@ -257,7 +259,8 @@ Scan chains
 Test mode is ``scan_en`` = 1 and ``scan_mode`` = 1, with both clocks at 25 MHz. ``scan_in[i]`` shifts through chain
 ``i`` to ``scan_out[i]`` on the rising edge of the chain's clock. ``scan_mode`` = 1 bypasses the reset
 synchronizers and drives both resets straight from their pins, so the tester controls ``rst_n`` and ``presetn``
-directly. No chain mixes the two clocks, so the chains need no lockup latch.
+directly. No chain mixes the two clocks, so the chains need no lockup latch. Shifting also drives the memories'
+enables from the chains, so the calibration is undefined after a scan test and must be loaded again over APB.
 
 .. list-table::
    :header-rows: 1

@@ -350,6 +350,13 @@ corner. Balancing the macro clock with its capture rows would break the write ho
 times every macro pin with the same derates, and the window is the flow's check that the macro clocks were built as
 planned.
 
+The staging registers of the calibration stacks, which drive the data and mask pins, hang on the ungated tree and
+stand up to 2 mm from their macros. On the routed wires their hold at those pins took delay cells of 2.5 ns at the
+slow corner, whose setup then failed (runs 06g and 06i). They copy the register file's held request, which stays put
+from before an access until its end, so they keep their value at every edge where a macro writes. The beat control
+checks this at every write in simulation, and the constraints of both modes take the hold check off those paths. The
+address and enable pins keep their hold check.
+
 Clocks and resets
 -----------------
 
@@ -617,4 +624,29 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 3a544bf, from which the pin order and the integration notes are written. From then on an
-RTL change needs a reason from a report, a review or a failing test, and its commit message gives that reason.
+RTL change needs a reason from a report, a review or a failing test, and its commit message gives that reason. These
+changes have been made since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+     - Seen at the ports
+   * - 00567af
+     - each calibration stack stages its own copy of the access, and selects its read word in a register of its own
+     - setup from the register file to all four calibration macros in one cycle, and from the four macros' words
+       into the read data register (run 04d)
+     - two more core cycles for each calibration access (see the interface description, section Access timing)
+   * - 370a984
+     - the column counter plus one is kept in a register of its own, and the line buffer read skip compares the
+       counter with 1 or 0 (the rule of the section Memories) instead of with the next column
+     - in_valid reached the macro address registers through the counter's increment (-0.788 ns at sign-off in
+       run 05e, -0.425 ns after the tree in run 06e)
+     - nothing
+   * - 9d4ffb5
+     - a simulation check that each stack's write word and projector keep their value at every write (see Memory
+       timing), with no logic
+     - the hold exception on the calibration macros' data and mask pins (runs 06g and 06i)
+     - nothing

@@ -209,3 +209,133 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers
      - not recorded
      - r05_staged_calibration_and_centre_band.rst
+   * - 06a
+     - ea94f48, development build
+     - detailed routing
+     - -0.054 at global route
+     - not recorded
+     - +0.023 at global route
+     - 0
+     - 7 antenna nets after two rounds
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06b
+     - ea94f48 with a placement region per stack, not kept
+     - global placement failed (GPL-0305)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06c
+     - the same cells moved into the strips, not kept
+     - tree and its repair
+     - -1.750
+     - not recorded
+     - +0.043
+     - not run
+     - not run
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06d
+     - the staging copies moved into the strips, not kept
+     - tree and its repair
+     - -0.370
+     - not recorded
+     - +0.047
+     - not run
+     - not run
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06e
+     - 06d without sg13g2_buf_1, not kept
+     - global route
+     - -9.092 before repair
+     - not recorded
+     - -5.767 before repair
+     - 15,265
+     - not run
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06f
+     - the write word registers moved into the strips, not kept
+     - global route
+     - -2.229 before repair
+     - not recorded
+     - -1.551 before repair
+     - 36
+     - not run
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06g
+     - corner capacitance, no sg13g2_buf_1, development build
+     - global route
+     - -0.835
+     - not recorded
+     - +0.023
+     - 6
+     - not run
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06h
+     - ECO of bbe313f on the routed database of 06a
+     - ECO in two rounds, own scaled extraction
+     - -0.316
+     - -0.921
+     - +0.049
+     - 0
+     - 0 router markers, 0 antenna nets
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06i
+     - bbe313f, clean checkout
+     - ECO crashed in its third round
+     - -0.573 after the second round, own scaled extraction
+     - -4.019
+     - +0.018
+     - 0 after the tree (global route -1.274 after hold repair)
+     - 0 router markers
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06j
+     - 06i with the fast corner at nominal capacitance, development build
+     - global route
+     - -0.111
+     - not recorded
+     - -0.039
+     - not recorded
+     - not run
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06l
+     - ECO of d372dae on the routed database of 06a
+     - ECO crashed in its third round
+     - -0.342 after the second round, own scaled extraction
+     - -0.951
+     - +0.051
+     - 0
+     - 0 router markers
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06k
+     - 66d51e2, clean checkout
+     - sign-off
+     - -0.588
+     - -3.41
+     - met in both modes at every corner, worst +0.052 (fast)
+     - 0
+     - 0 router markers, LVS clean, DRC deck not finished when recorded
+     - 1,028,530 (sign-off)
+     - r06_corner_capacitance_and_converging_eco.rst
+   * - 06m
+     - ECO of the head commit on the routed database of 06k
+     - ECO in two rounds, own scaled extraction, slice report
+     - -0.592
+     - -3.273
+     - +0.041
+     - 0
+     - 0 router markers, 4 antenna nets
+     - not recorded
+     - r06_corner_capacitance_and_converging_eco.rst
