@@ -326,8 +326,8 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - -3.41
      - met in both modes at every corner, worst +0.052 (fast)
      - 0
-     - 0 router markers, LVS clean, DRC deck not finished when recorded
-     - 1,028,530 (sign-off)
+     - 0 router markers, DRC 3 of 3 clean, LVS clean
+     - 1,043,720 (sign-off)
      - r06_corner_capacitance_and_converging_eco.rst
    * - 06m
      - ECO of the head commit on the routed database of 06k

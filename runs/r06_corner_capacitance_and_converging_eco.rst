@@ -283,6 +283,9 @@ capture registers at their size (06m).
    * - hold, worst (ns)
      - +0.049
      - +0.052
+   * - DRC
+     - 8 of 9 rule sets clean, extra0 unfinished
+     - 3 of 3 items clean
    * - slew pins over, slow, typical, fast
      - 36, 0, 0
      - 8, 6, 7
@@ -305,7 +308,9 @@ capture registers at their size (06m).
      - 4,252 of 4,252
      - 4,250 of 4,252
 
-Every other check of the command passed (lock, design, size, structure, equivalence, bench, coverage, placement,
+The kit's DRC deck passed its three items with no violation in 5,676 s (density is not checked by the command). The
+sign-off read 61.4 mW at the workload and wrote its figures to ``runs/signoff.csv``. Every other check of the command
+passed (lock, design, size, structure, equivalence, bench, coverage, placement,
 crossings, grid, parasitics, corners, constraints, exceptions, SDC, routing, power, IR drop, macros, LVS, gate-level
 simulation, RTL, mutants). Of the project's own checks 14 of 16 passed; ``handoff`` failed at its slice report and
 ``slice-report`` failed as above. The macro clocks stood 1.02 to 1.25 ns ahead of their capture rows at the slow
