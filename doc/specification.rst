@@ -236,6 +236,12 @@ one cycle and the next read of that entry is a line later. It happens only when 
 the entry that the beat writes (a beat without ``in_sol`` at counter 0, or an ``in_sol`` beat at counter 1). That beat
 has made the line buffer invalid, so the beat that would have used the skipped read is masked in any case.
 
+Each calibration stack keeps its own copy of the counter, of its plus-one register, of the synchronization flag and of
+``in_ready``, and finds the entry for its address registers from them and from ``in_valid`` and ``in_sol`` alone. A
+simulation check compares each copy's entry with the shared counter's at every edge. The counter and the line and
+frame state are clocked through a clock gate whose enable is the acceptance or the core reset, and each stack's copy
+through a gate of its own.
+
 The calibration macros are read by the pipeline every cycle. An APB access uses the port in a cycle in which
 ``in_ready`` is low, with the bit mask selecting the projector half for a write. No beat is accepted at that edge, so
 the pipeline loses no read.
@@ -458,7 +464,7 @@ Modes
      - scan shift at 25 MHz on both clocks
 
 The design has full scan and clock gating. Clock gates (``hfu_clock_gate`` on sg13g2_slgcp_1) cover each pipeline
-stage group of each lane, each accumulator row, the divider and the register file, with ``scan_en`` as their test
+stage group of each lane, each accumulator row, the divider, the register file and the beat state of the counter, with ``scan_en`` as their test
 enable, so shift clocks every flip-flop. There are nine chains: eight on ``clk`` and one on ``pclk``. No chain mixes
 clocks, so no lockup latch is needed.
 
@@ -535,6 +541,13 @@ placed among the registers that it clocks. Each flip-flop, clock gate and synchr
 tap of its eighth of the strip, and the tree builder builds the tree under each tap and behind each clock gate. A
 clock buffer that is left with more than 8 loads, the kit's fanout limit, drives two or more new buffers of its type
 instead, each with at most 8 of its loads.
+
+The clock pins that stand in a stack channel but hang on a leaf buffer outside it move to a new buffer of the same type
+inside the channel, fed from that leaf, so that only one wire goes round the stack's end. The registers that
+``in_valid``, ``in_sol``, ``in_sof`` and ``in_eof`` reach without a clock gate on their clock are then clocked at the
+mean arrival of all ``clk`` registers at the slow corner, by a chain of ``sg13g2_buf_4`` between their leaf net and
+their clock pins. The input budget counts from that mean, and these ungated registers came 0.24 to 0.57 ns earlier
+than the gated ones (run 06k).
 
 The macro clock pins are taken off ``clk`` before the tree is built. Afterwards each macro gets a clock buffer of its
 own beside its pins, fed from the clock tree two buffer levels above the clock gate of its capture rows. A macro is
@@ -649,4 +662,12 @@ changes have been made since the freeze:
      - a simulation check that each stack's write word and projector keep their value at every write (see Memory
        timing), with no logic
      - the hold exception on the calibration macros' data and mask pins (runs 06g and 06i)
+     - nothing
+   * - bbba058
+     - the counter, line and frame state are clocked through a clock gate enabled by the acceptance, and each
+       calibration stack finds its read entry from its own copy of the counter and of ``in_ready``, with a simulation
+       check against the shared counter
+     - every failing setup path at sign-off started at in_valid: through the line count's increment, into which
+       synthesis folded the acceptance, and from the shared counter to stack C's address registers through a gate
+       driving 330 fF (-0.588 ns, run 06k)
      - nothing

@@ -112,6 +112,10 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_MACRO_BUFFER = sg13g2_buf_8
 # Tree levels between a macro's clock buffer and the clock gate of its capture rows
 export CTS_MACRO_CLOCK_LEVELS = 2
+# Registers behind these inputs are clocked at the mean arrival, by at most CTS_BALANCE_LIMIT buffers each
+export CTS_LINK_CONTROLS = in_valid in_sol in_sof in_eof
+export CTS_BALANCE_BUFFER = sg13g2_buf_4
+export CTS_BALANCE_LIMIT = 6
 
 # Timing repair after the tree and after global routing
 export SETUP_MARGIN = 0.0
@@ -121,6 +125,8 @@ export HOLD_MARGIN = 0.05
 # The third round's setup repair crashed in its buffer removal (signal 11, runs 06i and 06l), and without buffer
 # removal the rounds stayed at -0.96 ns (run 06k), so the ECO runs two rounds with it.
 export ECO_ROUNDS = 2
+# Margin in percent on the slew and capacitance limits in the ECO's repair
+export ECO_ELECTRICAL_MARGIN = 20
 
 # Antennas
 export ANTENNA_MARGIN = 20

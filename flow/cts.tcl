@@ -250,6 +250,186 @@ foreach instance [$block getInsts] {
 detailed_placement
 report_line "clock buffers split: $splits"
 
+# Give the clock pins in each stack channel a leaf buffer inside the channel
+# The tree builder leaves the leaf buffers of the channels' staging registers and capture gates above the stacks, so
+# their wires ran round the stack's end and gave those pins up to 328 ps of slew at the typical corner (run 06k). The
+# pins in the channel move to a new buffer of the leaf's type in the strip that holds most of them, and only that
+# buffer's input wire goes round.
+lassign $::env(MACRO_HALO) halo_x halo_y
+set channel_buffers 0
+foreach {stack upper lower} [stack_plan] {
+  lassign [outline $lower] x0 - x1 lower_top
+  lassign [outline $upper] - upper_bottom - -
+  set middle [expr {($lower_top + $upper_bottom) / 2}]
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    lassign [outline $source] sx0 sy0 sx1 sy1
+    if {[$source findITerm A] eq "NULL" || ($sx0 >= $x0 && $sx1 <= $x1 && $sy0 >= $lower_top && $sy1 <= $upper_bottom)} {
+      continue
+    }
+    set inside {}
+    set upper_count 0
+    set sum_x 0.0
+    foreach pin [$net getITerms] {
+      set load [$pin getInst]
+      if {[$pin isOutputSignal] || [$load findITerm X] ne "NULL" || [[$load getMaster] isBlock]} {
+        continue
+      }
+      lassign [outline $load] lx0 ly0 lx1 ly1
+      if {$lx0 >= $x0 && $lx1 <= $x1 && $ly0 >= $lower_top && $ly1 <= $upper_bottom} {
+        lappend inside $pin
+        set sum_x [expr {$sum_x + ($lx0 + $lx1) / 2}]
+        if {$ly0 > $middle} {
+          incr upper_count
+        }
+      }
+    }
+    if {![llength $inside]} {
+      continue
+    }
+    set master [$source getMaster]
+    set height [expr {[$master getHeight] / double($micron)}]
+    if {2 * $upper_count >= [llength $inside]} {
+      set y [expr {$upper_bottom - $halo_y - $height}]
+    } else {
+      set y [expr {$lower_top + $halo_y}]
+    }
+    set branch [odb::dbNet_create $block "[$net getName]_channel"]
+    $branch setSigType CLOCK
+    foreach pin $inside {
+      $pin disconnect
+      $pin connect $branch
+    }
+    add_buffer "[$source getName]_channel" [$master getName] $net $branch [expr {$sum_x / [llength $inside]}] $y
+    incr channel_buffers
+  }
+}
+detailed_placement
+report_line "clock pins in the stack channels moved to leaf buffers there: $channel_buffers buffers"
+
+# Clock the ungated registers behind the link's control inputs at the mean arrival
+# The input budget counts from the mean clock arrival at the registers. The beat control's registers hang on ungated
+# subtrees, which came 0.24 to 0.57 ns earlier than the gated ones at the slow corner, so every in_valid path lost
+# that much (run 06k). Delaying every ungated subtree moved the loss to the accumulator's select registers (run 07a),
+# so only the registers that the control inputs reach get buffers between their leaf net and their clock pins.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+worst_slack -max
+
+proc pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc behind_gate {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      return [expr {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] ne "NULL"}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc mean_arrival {pins} {
+  worst_slack -max
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set register_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+set target [mean_arrival $register_pins]
+
+set groups {}
+set visited {}
+set nets [lmap name $::env(CTS_LINK_CONTROLS) {[$block findBTerm $name] getNet}]
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  foreach pin [$net getITerms] {
+    set instance [$pin getInst]
+    if {![$pin isInputSignal] || [dict exists $visited [$instance getName]] || [[$instance getMaster] isBlock]} {
+      continue
+    }
+    dict set visited [$instance getName] 1
+    set clock_pin [$instance findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      foreach output [$instance getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    } elseif {[$instance findITerm GCLK] eq "NULL" && ![behind_gate [$clock_pin getNet]]} {
+      dict set groups [[$clock_pin getNet] getName] [$instance getName] $clock_pin
+    }
+  }
+}
+
+set pending {}
+set registers 0
+dict for {leaf members} $groups {
+  set pins [lmap clock_pin [dict values $members] {sta::find_pin "[plain_name [$clock_pin getInst]]/CLK"}]
+  dict set pending $leaf [list [dict values $members] $pins "" 0.1 [mean_arrival $pins]]
+  incr registers [llength $pins]
+}
+set before [mean_arrival [concat {*}[lmap item [dict values $pending] {lindex $item 1}]]]
+set buffers 0
+for {set round 0} {$round < $::env(CTS_BALANCE_LIMIT) && [dict size $pending]} {incr round} {
+  dict for {leaf item} $pending {
+    lassign $item members pins head step mean
+    set leaf_net [$block findNet $leaf]
+    set delayed [odb::dbNet_create $block "${leaf}_delayed_$buffers"]
+    $delayed setSigType CLOCK
+    if {$head eq ""} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach clock_pin $members {
+        lassign [outline [$clock_pin getInst]] x0 y0 x1 y1
+        set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
+        set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+        $clock_pin disconnect
+        $clock_pin connect $delayed
+      }
+      set x [expr {$sum_x / [llength $members]}]
+      set y [expr {$sum_y / [llength $members]}]
+    } else {
+      lassign [outline $head] x y
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $delayed
+    }
+    set head [add_buffer "clk_link_buffer_$buffers" $::env(CTS_BALANCE_BUFFER) $leaf_net $delayed $x $y]
+    incr buffers
+    dict set pending $leaf [list $members $pins $head $step $mean]
+  }
+  estimate_parasitics -placement
+  dict for {leaf item} $pending {
+    lassign $item members pins head step mean
+    set now [mean_arrival $pins]
+    set step [expr {max(0.02, $now - $mean)}]
+    if {$target - $now > $step / 2} {
+      dict set pending $leaf [list $members $pins $head $step $now]
+    } else {
+      dict unset pending $leaf
+    }
+  }
+}
+detailed_placement
+set after [mean_arrival [concat {*}[lmap item [dict values $groups] {lmap clock_pin [dict values $item] {sta::find_pin "[plain_name [$clock_pin getInst]]/CLK"}}]]]
+report_line [format "link control registers: %d on %d leaf nets, mean arrival %.3f to %.3f ns by %d buffers, all registers %.3f ns" \
+  $registers [dict size $groups] $before $after $buffers $target]
+
 # Read the constraints again so that the port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -182,6 +182,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   read_corner_spefs
 
   # Repair slew and capacitance with the scan controls free, then setup, then hold with them free again
+  # The repair judges the nets that it changes on placement estimates, which miss the route round a stack's end, so it
+  # keeps a margin. Without one, the last round's repairs of 15 nets left 8 slew and 4 capacitance pins over (run 06k).
   # Under case analysis the repair left the scan enable's fanout trees at up to 3.2 ns of slew (run 06h).
   # The slice and capture registers keep their size, because a resized one overlaps its neighbour in its row and
   # legalizing it past the locked neighbours put two bits of gen_lane[3].u_lane.u_proj0.h4_res_q out of order (run 06k).
@@ -193,7 +195,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
   }
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design
+  repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -max_passes 4

@@ -101,6 +101,51 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SIT
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
+# Put each tie cell of a macro pin at that pin
+# The placer left the tie cells of gen_cal[0]'s test pins above stack A, up to 580 um from their pins, and those wires
+# broke the pins' slew limit and the antenna rule (run 06k). A tie cell whose loads are pins of one macro moves to
+# the first of them, just outside the macro's halo, and the detailed placer takes it to the nearest free site.
+set ties_moved 0
+foreach instance [$block getInsts] {
+  if {![string match sg13g2_tie* [[$instance getMaster] getName]]} {
+    continue
+  }
+  set output [lindex [$instance getITerms] [lsearch -exact [lmap pin [$instance getITerms] {$pin isOutputSignal}] 1]]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set macros {}
+  set first ""
+  foreach pin [$net getITerms] {
+    if {$pin eq $output} {
+      continue
+    }
+    if {![[[$pin getInst] getMaster] isBlock]} {
+      set macros {}
+      break
+    }
+    dict set macros [[$pin getInst] getName] 1
+    if {$first eq ""} {
+      set first $pin
+    }
+  }
+  if {[dict size $macros] != 1} {
+    continue
+  }
+  lassign [outline [$first getInst]] macro_x0 macro_y0 macro_x1 macro_y1
+  set box [$first getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron - [[$instance getMaster] getWidth] / 2.0 / $micron}]
+  if {[$box yMin] / double($micron) > ($macro_y0 + $macro_y1) / 2} {
+    set y [expr {$macro_y1 + $halo_y}]
+  } else {
+    set y [expr {$macro_y0 - $halo_y - [[$instance getMaster] getHeight] / double($micron)}]
+  }
+  $instance setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  incr ties_moved
+}
+report_line "tie cells placed at their macro pins: $ties_moved"
+
 # Report the spread
 set placed 0
 set fixed 0

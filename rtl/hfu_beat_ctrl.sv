@@ -112,6 +112,18 @@ module hfu_beat_ctrl #(
   assign accept = in_valid && in_ready_q;
   assign in_ready = in_ready_q;
 
+  // Clock the beat state on accepted beats and in reset
+  // The link's valid then drives the gate's enable instead of a select at every state bit. Synthesis folded that
+  // select into the line count's increment, where in_valid missed setup by 0.58 ns (run 06k).
+  logic beat_clk;
+
+  hfu_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (accept || reset),
+    .test_enable(scan_en),
+    .gclk       (beat_clk)
+  );
+
   // Check alignment against the column counter
   logic          counter_zero;
   logic          aligned;
@@ -128,12 +140,12 @@ module hfu_beat_ctrl #(
   // Keep the counter plus one in a register of its own
   // The next column then reaches the macro address registers through selects alone. Computed from the counter in
   // the same cycle, the increment took in_valid as its carry input and missed setup there by 0.4 ns (run 06e).
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (reset) begin
       counter_q <= '0;
       counter_plus_q <= CW'(1);
       synced_q <= 1'b0;
-    end else if (accept) begin
+    end else begin
       counter_q <= counter_next;
       counter_plus_q <= counter_next + CW'(1);
       synced_q <= in_sol || aligned;
@@ -145,11 +157,11 @@ module hfu_beat_ctrl #(
 
   assign line_complete = aligned && counter_q == LAST && line_ok_q && !in_eof;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (reset) begin
       line_ok_q <= 1'b0;
       lb_valid_q <= 1'b0;
-    end else if (accept) begin
+    end else begin
       if (!aligned) begin
         line_ok_q <= 1'b0;
       end else if (in_sol) begin
@@ -190,12 +202,12 @@ module hfu_beat_ctrl #(
 
   assign line_count_next = line_count_q + 13'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (reset) begin
       frame_open_q <= 1'b0;
       frame_long_q <= 1'b0;
       line_count_q <= '0;
-    end else if (accept) begin
+    end else begin
       frame_open_q <= open_after_sof && !in_eof;
       frame_long_q <= long_after_line;
       if (in_sof) begin
@@ -386,6 +398,7 @@ module hfu_beat_ctrl #(
 
   assign read_entry = counter_d[CW-1 -: 8];
 
+  logic [15:0] stage_read_entry;
   logic [1:0]  stage_start;
   logic [1:0]  stage_write;
   logic [1:0]  stage_upper;
@@ -412,6 +425,58 @@ module hfu_beat_ctrl #(
         start_q <= cal_start;
       end
     end
+
+    // Follow the column counter at the stack
+    // Each stack finds its next read entry from its own copy of the counter and of in_ready, so only the link's
+    // inputs cross the strip to its address registers. From the shared counter the entry reached stack C through
+    // a gate that drove 330 fF, and in_valid missed setup there by 0.59 ns (run 06k).
+    logic          ready_q;
+    logic          column_clk;
+    logic [CW-1:0] column_q;
+    logic [CW-1:0] column_plus_q;
+    logic          column_synced_q;
+    logic          column_accept;
+    logic          column_zero;
+    logic          column_aligned;
+    logic [CW-1:0] column_next;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [CW-1:0] column_d;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        ready_q <= 1'b0;
+      end else begin
+        ready_q <= cal_state_q != CAL_STAGE;
+      end
+    end
+
+    assign column_accept = in_valid && ready_q;
+    assign column_zero = column_q == '0;
+    assign column_aligned = in_sol ? column_zero : column_synced_q && !column_zero;
+    assign column_next = in_sol ? CW'(1) : (column_aligned ? column_plus_q : '0);
+    assign column_d = reset ? '0 : (column_accept ? column_next : column_q);
+
+    hfu_clock_gate u_column_gate (
+      .clk        (clk),
+      .enable     (column_accept || reset),
+      .test_enable(scan_en),
+      .gclk       (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      if (reset) begin
+        column_q <= '0;
+        column_plus_q <= CW'(1);
+        column_synced_q <= 1'b0;
+      end else begin
+        column_q <= column_next;
+        column_plus_q <= column_next + CW'(1);
+        column_synced_q <= in_sol || column_aligned;
+      end
+    end
+
+    assign stage_read_entry[8*s +: 8] = column_d[CW-1 -: 8];
 
     always_ff @(posedge clk) begin
       write_q <= cal_write && cal_macro[1] == 1'(s);
@@ -455,7 +520,7 @@ module hfu_beat_ctrl #(
     for (int m = 0; m < 4; m++) begin
       cal_enable_q[m] <= !reset;
       cal_write_enable_q[m] <= !reset && stage_start[m/2] && stage_write[m/2] && stage_upper[m/2] == 1'(m % 2);
-      cal_address_q[8*m +: 8] <= stage_start[m/2] ? stage_entry[8*(m/2) +: 8] : read_entry;
+      cal_address_q[8*m +: 8] <= stage_start[m/2] ? stage_entry[8*(m/2) +: 8] : stage_read_entry[8*(m/2) +: 8];
     end
   end
 
@@ -464,6 +529,15 @@ module hfu_beat_ctrl #(
   assign cal_address = cal_address_q;
 
 `ifndef SYNTHESIS
+  // Check that each stack's copy of the counter and of in_ready follows the shared one
+  always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!reset && stage_read_entry[8*s +: 8] != read_entry) begin
+        $error("calibration stack %0d reads entry %0d, the counter gives %0d", s, stage_read_entry[8*s +: 8], read_entry);
+      end
+    end
+  end
+
   // Check that a stack's write word and projector stay put at every edge where one of its macros writes
   // The constraints take the hold check off the macros' data and mask pins on that ground.
   always @(posedge clk) begin
