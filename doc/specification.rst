@@ -663,7 +663,7 @@ changes have been made since the freeze:
        timing), with no logic
      - the hold exception on the calibration macros' data and mask pins (runs 06g and 06i)
      - nothing
-   * - bbba058
+   * - 5463b7c
      - the counter, line and frame state are clocked through a clock gate enabled by the acceptance, and each
        calibration stack finds its read entry from its own copy of the counter and of ``in_ready``, with a simulation
        check against the shared counter
