@@ -118,7 +118,7 @@ $(eval $(call stage,power,power.tcl,$(BUILD)/pins/hfu.odb))
 $(eval $(call inputs,slices,$(BUILD)/power/hfu.odb flow/slices.tcl $(STAGE_TCL),LIBRARIES LANES CAL_MACRO LB_MACRO MACRO_HALO SLICE_ROW_PITCH CHANNEL_ROW_BITS CAPTURE_LONG_WIRE CAPTURE_STRONG_FLOP))
 $(eval $(call stage,slices,slices.tcl,$(BUILD)/power/hfu.odb))
 
-$(eval $(call inputs,place,$(BUILD)/slices/hfu.odb flow/place.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CENTRE_UNITS MACRO_HALO CAL_MACRO LB_MACRO PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call inputs,place,$(BUILD)/slices/hfu.odb flow/place.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CENTRE_UNITS MACRO_HALO CAL_MACRO LB_MACRO PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TIE_GROUP_PINS TIE_GROUP_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stage,place,place.tcl,$(BUILD)/slices/hfu.odb))
 
 $(eval $(call inputs,scan,$(BUILD)/place/hfu.odb flow/scan_chains.tcl $(STAGE_TCL),LIBRARIES SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SCAN_OUT_BUFFER))

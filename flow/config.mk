@@ -87,6 +87,9 @@ export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# Macro pins that share one tie cell, at most this many within this span in um
+export TIE_GROUP_PINS = 8
+export TIE_GROUP_SPAN = 40
 
 # Wire capacitance of each corner against the nominal extraction, as the sign-off extracts them
 export CORNER_CAP_SCALE = slow 1.12 fast 0.88

@@ -101,50 +101,76 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SIT
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
-# Put each tie cell of a macro pin at that pin
+# Tie each run of neighbouring macro pins to one tie cell beside them
 # The placer left the tie cells of gen_cal[0]'s test pins above stack A, up to 580 um from their pins, and those wires
-# broke the pins' slew limit and the antenna rule (run 06k). A tie cell whose loads are pins of one macro moves to
-# the first of them, just outside the macro's halo, and the detailed placer takes it to the nearest free site.
-set ties_moved 0
+# broke the pins' slew limit and the antenna rule (run 06k). One tie cell a pin at the pins did not fit the channel
+# strips beside the capture rows, and the legalizer pushed them to the channel's end (run 07a). So up to
+# TIE_GROUP_PINS pins of one macro within TIE_GROUP_SPAN um share a tie cell, which stands just outside the macro's
+# halo at their middle, and the detailed placer takes it to the nearest free site.
+set tie_loads {}
 foreach instance [$block getInsts] {
-  if {![string match sg13g2_tie* [[$instance getMaster] getName]]} {
+  set master_name [[$instance getMaster] getName]
+  if {![string match sg13g2_tie* $master_name]} {
     continue
   }
-  set output [lindex [$instance getITerms] [lsearch -exact [lmap pin [$instance getITerms] {$pin isOutputSignal}] 1]]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set macros {}
-  set first ""
-  foreach pin [$net getITerms] {
-    if {$pin eq $output} {
+  foreach output [$instance getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
       continue
     }
-    if {![[[$pin getInst] getMaster] isBlock]} {
-      set macros {}
-      break
+    set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      set pin [lindex $loads 0]
+      set box [$pin getBBox]
+      dict lappend tie_loads "[[$pin getInst] getName] $master_name" \
+        [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] $pin $instance $output]
     }
-    dict set macros [[$pin getInst] getName] 1
-    if {$first eq ""} {
-      set first $pin
-    }
   }
-  if {[dict size $macros] != 1} {
-    continue
-  }
-  lassign [outline [$first getInst]] macro_x0 macro_y0 macro_x1 macro_y1
-  set box [$first getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron - [[$instance getMaster] getWidth] / 2.0 / $micron}]
-  if {[$box yMin] / double($micron) > ($macro_y0 + $macro_y1) / 2} {
-    set y [expr {$macro_y1 + $halo_y}]
-  } else {
-    set y [expr {$macro_y0 - $halo_y - [[$instance getMaster] getHeight] / double($micron)}]
-  }
-  $instance setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
-  incr ties_moved
 }
-report_line "tie cells placed at their macro pins: $ties_moved"
+set ties_kept 0
+set ties_removed 0
+dict for {key members} $tie_loads {
+  set macro [[lindex $members 0 1] getInst]
+  lassign [outline $macro] macro_x0 macro_y0 macro_x1 macro_y1
+  set groups {}
+  set group {}
+  foreach member [lsort -real -index 0 $members] {
+    if {[llength $group] && ([llength $group] >= $::env(TIE_GROUP_PINS)
+        || [lindex $member 0] - [lindex $group 0 0] > $::env(TIE_GROUP_SPAN))} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $member
+  }
+  lappend groups $group
+  foreach group $groups {
+    lassign [lindex $group 0] - first_pin tie tie_output
+    set net [$tie_output getNet]
+    set sum_x 0.0
+    foreach member $group {
+      lassign $member x pin other other_output
+      set sum_x [expr {$sum_x + $x}]
+      if {$other eq $tie} {
+        continue
+      }
+      set other_net [$other_output getNet]
+      $pin disconnect
+      $pin connect $net
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $other_net
+      incr ties_removed
+    }
+    set master [$tie getMaster]
+    set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2.0 / $micron}]
+    if {[[$first_pin getBBox] yMin] / double($micron) > ($macro_y0 + $macro_y1) / 2} {
+      set y [expr {$macro_y1 + $halo_y}]
+    } else {
+      set y [expr {$macro_y0 - $halo_y - [$master getHeight] / double($micron)}]
+    }
+    $tie setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    incr ties_kept
+  }
+}
+report_line "macro pins tied: $ties_kept tie cells beside their pins, $ties_removed removed"
 
 # Report the spread
 set placed 0
