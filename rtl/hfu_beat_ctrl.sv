@@ -139,7 +139,9 @@ module hfu_beat_ctrl #(
 
   // Keep the counter plus one in a register of its own
   // The next column then reaches the macro address registers through selects alone. Computed from the counter in
-  // the same cycle, the increment took in_valid as its carry input and missed setup there by 0.4 ns (run 06e).
+  // the same cycle, the increment took in_valid as its carry input and missed setup there by 0.4 ns (run 06e). The
+  // register's own increment is likewise taken from the register and selected after it, since an increment of the
+  // selected next column put in_sol at the head of its carry chain (run 07d at global route).
   always_ff @(posedge beat_clk) begin
     if (reset) begin
       counter_q <= '0;
@@ -147,7 +149,7 @@ module hfu_beat_ctrl #(
       synced_q <= 1'b0;
     end else begin
       counter_q <= counter_next;
-      counter_plus_q <= counter_next + CW'(1);
+      counter_plus_q <= in_sol ? CW'(2) : (aligned ? counter_plus_q + CW'(1) : CW'(1));
       synced_q <= in_sol || aligned;
     end
   end
@@ -196,25 +198,39 @@ module hfu_beat_ctrl #(
   assign eof_close = frame_close && !long_after_line && accum_en;
   assign marker = (in_sof && frame_open_q) || (in_eof && !open_after_sof);
 
-  // Stop the line count at 4097, which is enough to mark the frame long.
-  // The increment is taken from the register alone, so that the link markers only steer muxes.
-  logic [12:0] line_count_next;
-
-  assign line_count_next = line_count_q + 13'd1;
-
   always_ff @(posedge beat_clk) begin
     if (reset) begin
       frame_open_q <= 1'b0;
       frame_long_q <= 1'b0;
-      line_count_q <= '0;
     end else begin
       frame_open_q <= open_after_sof && !in_eof;
       frame_long_q <= long_after_line;
-      if (in_sof) begin
-        line_count_q <= {12'd0, line_step};
-      end else if (line_step) begin
-        line_count_q <= line_count_next;
-      end
+    end
+  end
+
+  // Count the lines through a clock gate of their own, up to 4097, which is enough to mark the frame long
+  // The markers reach only the gate's enable and a select between the restart value and the register's increment.
+  // As selects of the increment itself, synthesis made them its carry input, and in_sof rippled through all 13
+  // bits (run 07d at global route).
+  logic        line_clk;
+  logic [12:0] line_count_next;
+
+  assign line_count_next = line_count_q + 13'd1;
+
+  hfu_clock_gate u_line_gate (
+    .clk        (clk),
+    .enable     (reset || (accept && (in_sof || line_step))),
+    .test_enable(scan_en),
+    .gclk       (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (reset) begin
+      line_count_q <= '0;
+    end else if (in_sof) begin
+      line_count_q <= {12'd0, in_sol};
+    end else begin
+      line_count_q <= line_count_next;
     end
   end
 
@@ -471,7 +487,7 @@ module hfu_beat_ctrl #(
         column_synced_q <= 1'b0;
       end else begin
         column_q <= column_next;
-        column_plus_q <= column_next + CW'(1);
+        column_plus_q <= in_sol ? CW'(2) : (column_aligned ? column_plus_q + CW'(1) : CW'(1));
         column_synced_q <= in_sol || column_aligned;
       end
     end
