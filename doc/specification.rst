@@ -240,7 +240,8 @@ Each calibration stack keeps its own copy of the counter, of its plus-one regist
 ``in_ready``, and finds the entry for its address registers from them and from ``in_valid`` and ``in_sol`` alone. A
 simulation check compares each copy's entry with the shared counter's at every edge. The counter and the line and
 frame state are clocked through a clock gate whose enable is the acceptance or the core reset, and each stack's copy
-through a gate of its own.
+through a gate of its own. The line count has a gate of its own too, enabled by an accepted ``in_sof`` beat or line
+step, and loads either its restart value or its own increment.
 
 The calibration macros are read by the pipeline every cycle. An APB access uses the port in a cycle in which
 ``in_ready`` is low, with the bit mask selecting the projector half for a write. No beat is accepted at that edge, so
@@ -464,9 +465,9 @@ Modes
      - scan shift at 25 MHz on both clocks
 
 The design has full scan and clock gating. Clock gates (``hfu_clock_gate`` on sg13g2_slgcp_1) cover each pipeline
-stage group of each lane, each accumulator row, the divider, the register file and the beat state of the counter, with ``scan_en`` as their test
-enable, so shift clocks every flip-flop. There are nine chains: eight on ``clk`` and one on ``pclk``. No chain mixes
-clocks, so no lockup latch is needed.
+stage group of each lane, each accumulator row, the divider, the register file, the counter's beat state and each
+stack's copy of it, and the line count, with ``scan_en`` as their test enable, so shift clocks every flip-flop. There
+are nine chains: eight on ``clk`` and one on ``pclk``. No chain mixes clocks, so no lockup latch is needed.
 
 Floorplan
 ---------
@@ -614,6 +615,13 @@ survive: two in the divider's fetch flag (``hfu_divider.sv`` lines 64 and 70), w
 shows, since the next division sets the flag again, and two in bit 6 of the accumulator's high count (``hfu_accum.sv``
 lines 192 and 280), which only a region with 262,144 residuals in one frame reaches, about a million beats.
 
+Since commit c952faf one control mutant at the default seed survives: the alignment term of stack 0's copy of the
+counter stuck at 1 (``hfu_beat_ctrl.sv`` line 472). The copy then moves on at an unaligned beat where the shared
+counter restarts, so stack 0's next read takes another entry. Every beat that can use that read follows the unaligned
+beat, which has made the line buffer invalid, so it leaves masked and adds no residual, and the copy is synchronized
+again by the next ``in_sol``. No run can see it at the ports. The simulation check of the copies against the shared
+counter fails on it, but the mutant runs leave such checks out.
+
 Budgets
 -------
 
@@ -670,4 +678,10 @@ changes have been made since the freeze:
      - every failing setup path at sign-off started at in_valid: through the line count's increment, into which
        synthesis folded the acceptance, and from the shared counter to stack C's address registers through a gate
        driving 330 fF (-0.588 ns, run 06k)
+     - nothing
+   * - c952faf
+     - the line count is clocked through a gate of its own and chooses between its restart value and its increment,
+       and each plus-one register selects after its own increment
+     - at global route of run 07d, in_sof reached the line count through its 13-bit increment's carry chain
+       (-0.265 ns) and in_sol the counter's plus-one register through its increment (-0.105 ns)
      - nothing

@@ -1,0 +1,114 @@
+Run 07: the link's registers, the stack copies of the counter and the macros' tie cells
+========================================================================================
+
+Run 06k missed setup at the slow corner by 0.588 ns on 10 endpoints, every one behind ``in_valid``: the calibration
+address registers of stack C, the line count and the line buffer read enable. Its slew misses were the test pins of
+gen_cal[0], whose tie cells stood 580 um away above stack A, and the calibration macros' write word pins, its two
+antenna nets were the same tie nets, and 11 clock pins of the stacks' staging registers were over the clock slew limit
+at the typical corner. Runs 07a and 07b ran the clock tree stage alone on the placement of 06k, 07c and 07d ran the
+flow in development build folders with 8 threads, and 07d is a fresh clone of its commit.
+
+The input budget and the ungated registers
+------------------------------------------
+
+The sign-off counts the input budget from the mean clock arrival at the registers. In 06k the path from ``in_valid``
+to ``cal_address_q[25]`` started at 2.171 ns (the reference register's arrival) plus the 2.9 ns budget, and the
+address register's clock arrived at 1.548 ns::
+
+                  2.9000    5.0709 ^ input external delay
+     1  330.3315  2.1402    1.6685    7.4668 ^ _51973_/Y (sg13g2_a21oi_2)
+     1    8.8748  0.1226    0.8151    8.2819 ^ _51974_/Y (sg13g2_nor2b_2)
+                  0.0927    0.0179    8.8483 ^ u_beat_ctrl.cal_address_q[25]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                     -0.5878   slack (VIOLATED)
+
+The tree builder gives each tap one subtree for its clock gates and one for its ungated registers. On the final
+database of 06k the ungated registers of each tap came 0.24 to 0.57 ns before the gated ones at the slow corner, and
+the beat control's registers are all ungated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock tree change, on the placement of 06k
+     - After the tree (ns)
+     - After its repair (ns)
+     - Worst paths after the repair
+   * - 06k
+     - none
+     - -0.950
+     - -0.086
+     - ``u_accum.select0_q`` to ``count_low_q`` -0.249, ``in_valid`` to ``line_count_q`` -0.172
+   * - 07a
+     - every tap's ungated subtree delayed to the mean of its gated registers (24 buffers)
+     - -0.727
+     - -0.164
+     - ``u_accum.select0_q`` to ``count_low_q`` -0.429 on 17 endpoints
+   * - 07b
+     - only the ungated registers that ``in_valid``, ``in_sol``, ``in_sof`` and ``in_eof`` reach, to the mean of all
+       ``clk`` registers (72 registers on 34 leaf nets, 74 buffers)
+     - -0.886
+     - -0.287
+     - ``in_valid`` to ``line_count_q`` -0.332
+
+07a moved the loss to the accumulator's select registers, which launch into gated rows, so 07b delays only the
+registers behind the link's control inputs. In 07b the line count still failed on 3.76 ns of logic after
+``in_valid``: synthesis had put the acceptance at the head of the line count's increment, ten gates deep::
+
+     0.284    6.819 v _65690_/Y (sg13g2_nand2_2)
+     ...
+     0.357    9.187 ^ _65716_/Y (sg13g2_a221oi_1)
+              9.187 ^ u_beat_ctrl.line_count_q[10]$_SDFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+
+The RTL change
+--------------
+
+Commit 5463b7c clocks the counter, the line and the frame state through a clock gate whose enable is the acceptance
+or the core reset, so ``in_valid`` reaches those registers only at the gate's enable. Each calibration stack keeps
+its own copy of the counter, of its plus-one register, of the synchronization flag and of ``in_ready``, behind a gate
+of its own, and finds the entry for its address registers from them and the link's inputs, so the shared counter's
+entry no longer crosses the strip. The copies are kept through synthesis with the other stack copies, and a
+simulation check compares each stack's entry with the shared counter's at every edge. The specification's RTL freeze
+table lists the change. Synthesis gave 36,714 logic cells (06k: 36,530) and 8,476 flip-flops (8,433). The function
+checks of the sign-off command passed: bench 16 of 16 runs, coverage 3 of 3 items, mutants 2 of 2 items.
+
+The same commit places the tree's remaining changes. A clock pin in a stack channel whose leaf buffer stands outside
+the channel moves to a new buffer of the leaf's type inside it (15 buffers), and the link registers of 07b are clocked
+at the mean arrival, now 46 registers on 33 leaf nets by 81 buffers (mean 2.145 to 2.462 ns, all registers
+2.455 ns). The ECO's electrical repair keeps a margin of 20% on slew and capacitance, since in 06k its last round
+repaired 15 nets on placement estimates and left 8 slew and 4 capacitance pins over once they were routed.
+
+07c: one tie cell for each macro pin
+------------------------------------
+
+07c also moved each macro pin's tie cell to its pin after global placement. The channel strips beside the capture
+rows could not hold the 1,076 tie cells, and the detailed placer pushed the test pin ties of gen_cal[0] and gen_cal[1]
+to stack A's west end, up to 585 um from their pins::
+
+   585.855 {gen_cal\[1\].u_cal.u_macro} {A_BIST_DIN[37]} 242.4 136.08 net253
+
+Global routing then overflowed there (52, where 06k had none), with the write word and capture nets that leave the
+channel at that end. After the tree and its repair 07c read +0.006 ns, and at global route -0.119 ns after repair
+(06k: -0.348 ns). It was stopped in detailed routing.
+
+07d: shared tie cells
+---------------------
+
+Commit c1538e2 ties up to 8 pins of one macro within 40 um to one tie cell, placed just outside the macro's halo at
+their middle: 160 tie cells, where 1,076 had been. The farthest macro pin is now 165 um of Manhattan distance from its
+tie cell (a test address pin of u_lb1, whose tie cell stands in the strip below). Global routing had no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+   * - after the tree and its repair
+     - +0.006
+     - +0.050
+   * - global route, before repair
+     - -1.117
+     - -0.183
+   * - global route, after repair
+     - -0.057
+     - +0.050
