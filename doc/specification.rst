@@ -514,7 +514,9 @@ nets leave the channel round the stack's end (run 04d). A read register whose pl
      - lane 3 narrow stages
 
 The column counter, the calibration sequencer, the accumulator, the divider and the offsets stand in the centre band,
-which reaches from the east end of stack A to the west end of stack C above the stacks (1,158 um by 432 um). The
+which reaches above the stacks from 40 um west of stack A's east end to 40 um east of stack C's west end (1,238 um by
+432 um). Between the stacks' ends alone (1,158 um) the placer refused the units at 100.14% of the band's free area
+(run 07e). The
 placer keeps them there, with the logic that feeds their flip-flops, the register file's offset read register and
 its offset clear pulse, but not the registers that drive macro pins or the stacks' staging and read-select registers,
 which belong in the channels. Left free, the placer drew the accumulator's gather registers towards the lanes and

@@ -83,6 +83,7 @@ export CAPTURE_STRONG_FLOP = sg13g2_sdfrbpq_2
 # Placement
 # Shared units bounded to the centre band above stack B, by instance name prefix
 export CENTRE_UNITS = u_accum. u_divider. u_offsets. u_beat_ctrl. u_regs.offset_value_q u_regs.offset_clear_q
+export CENTRE_BAND_OVERHANG = 40
 export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export GPL_TIMING_DRIVEN = 0

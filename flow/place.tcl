@@ -11,12 +11,14 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 # those flip-flops, up to the next flip-flop, port or macro.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-# The band reaches over the upper parts of the lane 1 and 2 channels, as the floorplan gives them to the centre.
+# The band reaches over the upper parts of the lane 1 and 2 channels, as the floorplan gives them to the centre, and
+# over the inner ends of stacks A and C by CENTRE_BAND_OVERHANG um. Between the stacks' ends alone the placer found
+# the units at 100.04% of the band's free area in run 07d, and refused 100.14% in run 07e (GPL-0301).
 lassign [stack_plan] - stack_a - - stack_b - - stack_c -
 lassign [core_outline] core_x0 core_y0 core_x1 core_y1
 lassign $::env(MACRO_HALO) halo_x halo_y
-set band_x0 [expr {[lindex [outline $stack_a] 2] + $halo_x}]
-set band_x1 [expr {[lindex [outline $stack_c] 0] - $halo_x}]
+set band_x0 [expr {[lindex [outline $stack_a] 2] + $halo_x - $::env(CENTRE_BAND_OVERHANG)}]
+set band_x1 [expr {[lindex [outline $stack_c] 0] - $halo_x + $::env(CENTRE_BAND_OVERHANG)}]
 set band_y0 [expr {[lindex [outline $stack_b] 3] + $halo_y}]
 set region [odb::dbRegion_create $block centre_units]
 odb::dbBox_create $region [expr {round($band_x0 * $micron)}] [expr {round($band_y0 * $micron)}] \
