@@ -187,26 +187,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Under case analysis the repair left the scan enable's fanout trees at up to 3.2 ns of slew (run 06h).
   # The slice and capture registers keep their size, because a resized one overlaps its neighbour in its row and
   # legalizing it past the locked neighbours put two bits of gen_lane[3].u_lane.u_proj0.h4_res_q out of order (run 06k).
-  set fixed_size {}
+  # Their cells are kept out of the repair's choice. Marked untouchable instead, they stopped the repair where it
+  # buffered a net in front of one of their scan inputs (RSZ-3006 on u_regs.tolerance_q[14], run 07d).
+  set fixed_masters {}
   foreach instance [$block getInsts] {
     if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
-      $instance setDoNotTouch 1
-      lappend fixed_size $instance
+      dict set fixed_masters [[$instance getMaster] getName] 1
     }
   }
+  set_dont_use [dict keys $fixed_masters]
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -max_passes 4
-
-  # Free the registers again before hold repair, which cannot buffer a net whose loads are all untouchable
-  # (RSZ-3009 on u_beat_ctrl.cal_enable_q[0], run 06m).
-  foreach instance $fixed_size {
-    $instance setDoNotTouch 0
-  }
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  unset_dont_use [dict keys $fixed_masters]
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   report_line [format "round %d repaired: setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
