@@ -95,7 +95,8 @@ channel at that end. After the tree and its repair 07c read +0.006 ns, and at gl
 
 Commit c1538e2 ties up to 8 pins of one macro within 40 um to one tie cell, placed just outside the macro's halo at
 their middle: 160 tie cells, where 1,076 had been. The farthest macro pin is now 165 um of Manhattan distance from its
-tie cell (a test address pin of u_lb1, whose tie cell stands in the strip below). Global routing had no overflow.
+tie cell (a test address pin of u_lb1, whose tie cell stands in the strip below). Global routing had no overflow, and
+detailed routing (37 minutes) left no antenna net after four repair rounds.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +113,73 @@ tie cell (a test address pin of u_lb1, whose tie cell stands in the strip below)
    * - global route, after repair
      - -0.057
      - +0.050
+   * - routed, ECO's scaled extraction
+     - -1.386 (TNS -8.839)
+     - -0.005
+
+The ECO stopped in its first repair::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'gen_lane\[1\].u_lane.u_proj0.h4_height_q\[12\]$_DFF_P_/SCD' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_regs.tolerance_q\[14\]
+
+The slice and capture registers had been marked untouchable to keep their size, and the electrical repair, with its
+new margin, tried to buffer a net in front of one of their scan inputs. Commit 7bc62c2 bars their cells from the
+repairs' choice instead, so no flip-flop changes size and their pins can still be buffered. The ECO of that commit on
+the routed database of 07d, run on its own, repaired to -0.678 ns and routed its first round at -0.403 ns on one
+endpoint (``lb_read_address_q[4]``), with 7 slew and no capacitance pins over. It was stopped in its second round to
+free the cores.
+
+07e and 07f: the line count's gate and the centre band
+------------------------------------------------------
+
+At global route of 07d the worst paths ran from ``in_sof`` into the line count (-0.265 ns on placement estimates) and
+from ``in_sol`` into the counter's plus-one register (-0.105 ns): synthesis had again made the markers the carry input
+of the increments::
+
+   5.390 ^ in_sof (in)
+   ...   ten nand2 and inverter stages
+   8.852 ^ u_beat_ctrl.line_count_q[12]$_SDFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+
+Commit c952faf clocks the line count through a gate of its own, enabled by an accepted ``in_sof`` beat or line step,
+so that it only chooses between its restart value and its own increment, and each plus-one register selects after its
+own increment. Bench, coverage and mutants passed; one control mutant survives, in stack 0's copy of the alignment,
+which only unaligned and so masked beats can see (see the specification's verification section).
+
+Run 07e, the clean checkout of c952faf, stopped in global placement::
+
+   [INFO GPL-0019] Utilization:                   100.136 %
+   [ERROR GPL-0301] Utilization 100.136 % exceeds 100%.
+
+The centre units had filled their band to 100.04% of its free area in 07d already. Commit 93055ed lets the band reach
+40 um over the inner ends of stacks A and C, which gives 91.3%. Run 07f continued in the same checkout from global
+placement, with the ECO of 7bc62c2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+   * - after the tree and its repair
+     - +0.017
+     - +0.050
+   * - global route, after repair (no overflow)
+     - -0.097
+     - +0.051
+   * - routed, ECO's scaled extraction
+     - -1.731 (TNS -10.385)
+     - -0.036
+   * - ECO round 1, routed
+     - -1.300 (TNS -4.254)
+     - +0.047
+   * - ECO round 2, repaired
+     - -1.074
+     - +0.052
+
+Every failing endpoint was a line buffer read address or a calibration address register. The path to
+``lb_read_address_q[5]`` went from the ``in_valid`` pin at x = 1,598 um to gates at x = 1,181 and 1,041 um and back to
+x = 1,629 um, where an ``sg13g2_o21ai_1`` drove the wire round stack B's end into the channel (3.4 ns of slew). The
+synthesized netlist had no ``in_ready`` register: Yosys had merged it into stack 0's copy, which stands beside stack
+A, so the whole beat control took its acceptance from there. The netlist of 5463b7c, which 07c and 07d used, has the
+same merge. The run was stopped in its ECO. Commit af67ea8 keeps the shared registers that the stacks copy through
+synthesis, and its netlist has the ``in_ready`` register again.
