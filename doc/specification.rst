@@ -612,17 +612,22 @@ states and from all ones. The worst case of the minimum APB reset, in which the 
 fourth edge and samples the acknowledge at the second, needs the APB reset synchronizer to resolve a metastable sample
 late, which the simulation does not model, so the 80 ns figure rests on the count under Clocks and resets.
 
-The mutants drawn by the sign-off command at the default seed and at seeds 4, 5 and 6 are all caught. At seed 7, four
-survive: two in the divider's fetch flag (``hfu_divider.sv`` lines 64 and 70), which change no output that any run
-shows, since the next division sets the flag again, and two in bit 6 of the accumulator's high count (``hfu_accum.sv``
-lines 192 and 280), which only a region with 262,144 residuals in one frame reaches, about a million beats.
+The mutants drawn by the sign-off command at seed 6 are all caught. At seed 7, four survive: two in the divider's
+fetch flag (``hfu_divider.sv`` lines 64 and 70), which change no output that any run shows, since the next division
+sets the flag again, and two in bit 6 of the accumulator's high count (``hfu_accum.sv`` lines 192 and 280), which only
+a region with 262,144 residuals in one frame reaches, about a million beats.
 
-Since commit c952faf one control mutant at the default seed survives: the alignment term of stack 0's copy of the
-counter stuck at 1 (``hfu_beat_ctrl.sv`` line 472). The copy then moves on at an unaligned beat where the shared
-counter restarts, so stack 0's next read takes another entry. Every beat that can use that read follows the unaligned
-beat, which has made the line buffer invalid, so it leaves masked and adds no residual, and the copy is synchronized
-again by the next ``in_sol``. No run can see it at the ports. The simulation check of the copies against the shared
-counter fails on it, but the mutant runs leave such checks out.
+The RTL of commit c952faf draws the mutants afresh, and one control mutant survives at each of the default seed and
+seeds 4 and 5 (run 07). At seed 4 it is the read skip's compare of the counter with 1 stuck at 0 (``hfu_beat_ctrl.sv``
+line 600). The skip then fails only for an ``in_sol`` beat at counter 1, which is unaligned and makes the line buffer
+invalid, so the read that meets the write is never used. At seed 5 it is the divider's fetch flag kept set after row
+31 (``hfu_divider.sv`` line 81). The divider then fetches row 0 once more before the last result stops its clock,
+which no run shows at the ports. At the default seed it is the alignment term of stack 0's copy of the counter stuck
+at 1 (``hfu_beat_ctrl.sv`` line 472). The copy then moves on at an unaligned beat where the shared counter restarts,
+so stack 0's next read takes another entry. Every beat that can use that read follows the unaligned beat, which has
+made the line buffer invalid, so it leaves masked and adds no residual, and the copy is synchronized again by the next
+``in_sol``. No run can see it at the ports. The simulation checks of the copies and of the line buffer's ports fail on
+the first and the last of these, but the mutant runs leave such checks out.
 
 Budgets
 -------
