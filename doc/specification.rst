@@ -626,8 +626,8 @@ which no run shows at the ports. At the default seed it is the alignment term of
 at 1 (``hfu_beat_ctrl.sv`` line 472). The copy then moves on at an unaligned beat where the shared counter restarts,
 so stack 0's next read takes another entry. Every beat that can use that read follows the unaligned beat, which has
 made the line buffer invalid, so it leaves masked and adds no residual, and the copy is synchronized again by the next
-``in_sol``. No run can see it at the ports. The simulation checks of the copies and of the line buffer's ports fail on
-the first and the last of these, but the mutant runs leave such checks out.
+``in_sol``. No run can see it at the ports. The simulation check of the copies against the shared counter fails on a
+copy damaged in this way (run 07), but the mutant runs leave such checks out.
 
 Budgets
 -------

@@ -67,7 +67,11 @@ or the core reset, so ``in_valid`` reaches those registers only at the gate's en
 its own copy of the counter, of its plus-one register, of the synchronization flag and of ``in_ready``, behind a gate
 of its own, and finds the entry for its address registers from them and the link's inputs, so the shared counter's
 entry no longer crosses the strip. The copies are kept through synthesis with the other stack copies, and a
-simulation check compares each stack's entry with the shared counter's at every edge. The specification's RTL freeze
+simulation check compares each stack's entry with the shared counter's at every edge. A copy of the RTL whose stack 0
+alignment term was stuck at 1 failed it in three bench runs::
+
+   fail run/test=reset_core: %Error: hfu_beat_ctrl.sv:552: Assertion failed in hfu_tb.dut.u_beat_ctrl.unnamedblk2:
+   calibration stack 0 reads entry 1, the counter gives 0 The specification's RTL freeze
 table lists the change. Synthesis gave 36,714 logic cells (06k: 36,530) and 8,476 flip-flops (8,433). The function
 checks of the sign-off command passed: bench 16 of 16 runs, coverage 3 of 3 items, mutants 2 of 2 items.
 
