@@ -1,7 +1,7 @@
 HFU design review
 =================
 
-The plan was reviewed three times against the statement of work by working concrete cases through it. Each row below
+The plan was reviewed four times against the statement of work by working concrete cases through it. Each row below
 is a fault that was shown by such a case, the fix now in the HFU specification or the HFU interface (or the reason for
 none), and the test or run that covers it. No requirement was eased, apart from the die outline of R19. Testbench runs
 are named by their plusargs.
@@ -319,3 +319,59 @@ the Fix column says whether the design or only the plan was at fault. F1 is the 
      - ``test=registers`` (``ACCUM_EN`` writes of 0 with the ``in_eof`` beat accepted at ``E``, ``E + 1`` and around
        them). A cancellation by short blanking is run by ``test=offsets`` and ``test=registers``, but never together
        with an ``ACCUM_EN`` write.
+
+Fourth review
+-------------
+
+These rows come from a review of the plan as changed in run 07 (the centre band over the inner ends of stacks A and C,
+the stacks' copies of the counter, the gates of the beat state and the line count, and the link registers clocked at
+the mean arrival), in which concrete cases were worked through the HFU specification alone. Each case was then checked
+against the RTL and the placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - The plan gives no enable for the stacks' clock gates. If each stack's copy of ``in_ready`` stood behind its own
+       gate, enabled by the copy's acceptance or the core reset, the gate would stay shut after reset, and a beat
+       offered during a calibration access would be counted by the copy alone.
+     - minor, plan text only
+     - Not a fault of the design. The copy of ``in_ready`` is clocked every cycle, and the gate of the other copies
+       is enabled by the stack's acceptance or the core reset. The specification now states both.
+     - every testbench run, with the simulation check of each copy against the shared counter, which fails on a copy
+       whose alignment term is stuck at 1 (run 07)
+   * - R22
+     - The band's 40 um strips over stacks A and C lie on the wide slices of lanes 1 and 2, so less area is gained
+       than the change assumes.
+     - moderate
+     - Confirmed: 166 slice flip-flops of lanes 1 and 2 (8,321 um2) stand in the strips. They are placed before the
+       centre units and stay, and the placer takes the units at 91.3% of the band's free area. No change now. Moving
+       the two lanes' slices 40 um away from the stacks' ends would leave the strips free.
+     - the placement of run 07g and its slice report
+   * - R23
+     - The plan's enable of the line count's gate has no core reset, so the count would not be cleared by ``rst_n``
+       and would stay unknown after power-up in a four-state simulation.
+     - minor, plan text only
+     - Not a fault of the design. The gate's enable includes the core reset, and the specification now says so.
+     - ``make reset-x`` (no control output unknown after reset) and every testbench run
+   * - R24
+     - The link registers that drive macro address and read enable pins are moved to the mean clock arrival, while
+       the macro clock window is measured against the capture rows only, so the address pins' hold could fall short
+       within a passing window.
+     - minor
+     - No change. Clocking the address registers later moves their data further from the macro's earlier edge, which
+       adds to the address pins' hold margin. The sign-off times hold at every macro pin at every corner.
+     - the sign-off's hold check of run 07g at all corners
+   * - R25
+     - The specification's memory timing said that the staging registers stand up to 2 mm from their macros, while
+       its floorplan put them in the stack channels, and the floorplan table left the calibration sequencer out.
+     - minor, plan text only
+     - The floorplan now says that the staging and read-select registers stand outside the channels, and the table
+       names the sequencer.
+     - no test or run

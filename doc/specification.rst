@@ -239,9 +239,12 @@ has made the line buffer invalid, so the beat that would have used the skipped r
 Each calibration stack keeps its own copy of the counter, of its plus-one register, of the synchronization flag and of
 ``in_ready``, and finds the entry for its address registers from them and from ``in_valid`` and ``in_sol`` alone. A
 simulation check compares each copy's entry with the shared counter's at every edge. The counter and the line and
-frame state are clocked through a clock gate whose enable is the acceptance or the core reset, and each stack's copy
-through a gate of its own. The line count has a gate of its own too, enabled by an accepted ``in_sof`` beat or line
-step, and loads either its restart value or its own increment.
+frame state are clocked through a clock gate whose enable is the acceptance or the core reset. Each stack's copy of
+the counter, its plus-one register and its flag are clocked through a gate of its own, enabled by the stack's own
+acceptance (``in_valid`` and its copy of ``in_ready``) or the core reset, while the copy of ``in_ready`` is clocked
+every cycle as the shared one is. The line count has a gate of its own too, enabled by the core reset or an accepted
+``in_sof`` beat or line step, and loads either its restart value or its own increment. A frame that has been marked
+long takes no further line step until its next ``in_sof``, so the count stops at 4,097.
 
 The calibration macros are read by the pipeline every cycle. An APB access uses the port in a cycle in which
 ``in_ready`` is low, with the bit mask selecting the projector half for a write. No beat is accepted at that edge, so
@@ -480,8 +483,9 @@ With the lane copies kept (run 04) this gave a core of 3,223.68 um by 808.92 um 
 growing the block. The README gives the utilization of the latest run.
 
 The macros are placed R0 and MX only, in three stacks flush with the south core edge. Each stack holds two macros whose
-pin edges face a shared channel of about 100 um, where the capture rows and address registers are placed, and in a
-calibration stack also the stack's staging registers and its read-select register. The channel carries the 128 read bits
+pin edges face a shared channel of about 100 um, where the capture rows and address registers are placed. A
+calibration stack's staging registers and read-select register were planned there too, but do not fit beside the
+capture rows, so they stand outside the channel (see Memory timing). The channel carries the 128 read bits
 of two calibration macros, the address, data and mask buses driven from the staging registers, and the capture rows.
 Signals cross it horizontally on Metal3 and Metal5, at a pitch of 0.42 um. A channel of 49.14 um, with 117 tracks a
 layer, overflowed at the first trial placement (run 02), so the channel is twice as high. At 98.28 um on the row grid it
@@ -505,7 +509,8 @@ nets leave the channel round the stack's end (run 04d). A read register whose pl
    * - lane 1 channel
      - lane 1 narrow stages, its upper part shared with the centre
    * - stack B
-     - LB1 (R0) over LB0 (MX), with the column counter, accumulator, divider and offsets above it
+     - LB1 (R0) over LB0 (MX), with the column counter, calibration sequencer, accumulator, divider and offsets
+       above it
    * - lane 2 channel
      - lane 2 narrow stages, its upper part shared with the centre
    * - stack C
