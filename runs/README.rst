@@ -339,3 +339,63 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers, 4 antenna nets
      - not recorded
      - r06_corner_capacitance_and_converging_eco.rst
+   * - 07a
+     - clock tree of the development script on the placement of 06k (every ungated subtree delayed)
+     - clock tree and its repair
+     - -0.164
+     - not recorded
+     - +0.051
+     - not run
+     - not run
+     - not recorded
+     - r07_link_registers_and_tie_cells.rst
+   * - 07b
+     - clock tree of the development script on the placement of 06k (link registers delayed)
+     - clock tree and its repair
+     - -0.287
+     - not recorded
+     - +0.051
+     - not run
+     - not run
+     - not recorded
+     - r07_link_registers_and_tie_cells.rst
+   * - 07c
+     - 5463b7c, development build
+     - global route, stopped in detailed routing
+     - -0.119 at global route
+     - not recorded
+     - +0.042 at global route
+     - 52
+     - not run
+     - not recorded
+     - r07_link_registers_and_tie_cells.rst
+   * - 07d
+     - c1538e2, fresh clone
+     - ECO, stopped in its first repair (RSZ-3006); ECO of 7bc62c2 on its routed database: one round
+     - -0.403 after the ECO round, own scaled extraction
+     - -0.403
+     - +0.051
+     - 0
+     - 0 router markers, 0 antenna nets after detailed routing
+     - not recorded
+     - r07_link_registers_and_tie_cells.rst
+   * - 07e
+     - c952faf, clean checkout
+     - global placement (GPL-0301)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not recorded
+     - r07_link_registers_and_tie_cells.rst
+   * - 07f
+     - 93055ed and 7bc62c2, the same checkout
+     - ECO, stopped in its second round
+     - -1.300 after the first ECO round, own scaled extraction
+     - -4.254
+     - +0.047
+     - 0
+     - 0 router markers, 0 antenna nets after detailed routing
+     - not recorded
+     - r07_link_registers_and_tie_cells.rst
