@@ -187,3 +187,85 @@ synthesized netlist had no ``in_ready`` register: Yosys had merged it into stack
 A, so the whole beat control took its acceptance from there. The netlist of 5463b7c, which 07c and 07d used, has the
 same merge. The run was stopped in its ECO. Commit af67ea8 keeps the shared registers that the stacks copy through
 synthesis, and its netlist has the ``in_ready`` register again.
+
+07g: sign-off of commit af67ea8
+-------------------------------
+
+``make gds`` ran in a clean checkout of af67ea8 with 8 threads (77 minutes to the GDS), and the sign-off command and
+the project's own checks then ran side by side on its build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+   * - after the tree and its repair (69 link buffers, 16 channel leaf buffers)
+     - +0.002
+     - +0.050
+   * - global route, after repair (no overflow)
+     - -0.091
+     - +0.031
+   * - routed, ECO's scaled extraction (no antenna net after three repair rounds)
+     - -0.574 (TNS -4.324)
+     - +0.005
+   * - ECO round 1, routed
+     - -0.087 (TNS -0.200)
+     - +0.031
+   * - ECO round 2, routed
+     - -0.112 (TNS -0.112)
+     - +0.031
+   * - sign-off, slow corner
+     - -0.115 (1 of 17,837 endpoints)
+     - +0.212
+   * - sign-off, fast corner
+     - +2.614
+     - +0.031
+
+At global route the worst paths were the accumulator's rows (-0.091 ns), and no path from the link's inputs was
+among them. The one endpoint that the sign-off still finds late is a line buffer read address register, whose data
+input comes from a weak gate above stack B::
+
+     1  148.0298    2.2354    1.7164    8.4195 ^ _65884_/Y (sg13g2_o21ai_1)
+                    2.2367    0.0468    8.4663 ^ u_beat_ctrl.lb_read_address_q[2]$_SDFF_PP0_/D (sg13g2_sdfrbpq_1)
+                                       -0.1154   slack (VIOLATED)
+
+The sign-off figures against run 06k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 06k
+     - 07g
+   * - setup, slow
+     - -0.588 ns, 10 endpoints, TNS -3.41 ns
+     - -0.115 ns, 1 endpoint
+   * - hold, worst corner
+     - +0.052 ns
+     - +0.031 ns
+   * - slew over, slow / typical / fast
+     - 8 / 6 / 7 pins
+     - 2 / 2 / 0 pins (A_DIN[35] of gen_cal[0] and gen_cal[1])
+   * - capacitance over, slow
+     - 4 pins, worst 382.8 fF
+     - 1 pin, 301.6 fF
+   * - clock pins over 150 ps at typical
+     - 11, worst 328 ps
+     - none
+   * - antenna nets
+     - 2
+     - none
+   * - IR drop, VDD / VSS
+     - 0.12% / 0.10%
+     - 0.11% / 0.12%
+
+The command's verdict is FAIL, because the pending list of af67ea8 still held the rows of run 06k's antenna and clock
+slew misses, and the command fails a pending row under which nothing fails. The list now holds only the remaining
+misses. Passed: lock, design, size, structure, equiv, crossings, coverage, bench (16 of 16), placement, grid,
+parasitics, corners, routing, power, ir, constrained, exceptions, sdc, macros, gatesim (24 of 24), rtl, mutants and
+lvs.
+
+The two slew pins share one write word net, which the ECO gave an ``sg13g2_buf_2`` above stack A with its wire round
+the stack's end to both macros, and ``cal_address_q[26]``, which stands above stack C, also drives a scan input
+350 um away. Both are left to the next run, with the read address driver above.

@@ -7,48 +7,47 @@ flat hard macro in IHP SG13G2 at 137 MHz (7.30 ns at the slow corner) with six S
 
 ![Routed HFU: SRAM macros in yellow, flip-flops in red, other cells in blue](doc/images/hfu_layout.png)
 
-The picture shows the final database of run 06k (three SRAM stacks on the south edge with the free middles of their
+The picture shows the final database of run 07g (three SRAM stacks on the south edge with the free middles of their
 channels, the lane slices above stacks A and C, and the centre band above stack B). It is made by `make picture`.
 
-**Status: not signed off.** Run 06k took commit 66d51e2 from a clean checkout through every stage to a routed, filled
-GDS, the sign-off command and the project's own checks (the command and the checks ran side by side on that build,
-8 threads). The sign-off command reports OPEN (DRC and LVS pass): every miss is listed in `signoff/pending`. Setup at the slow corner
-misses by 0.588 ns on 10 endpoints, all behind `in_valid` (run 05e: 0.788 ns on 102), a few slew and capacitance pins
-are over at every corner, 11 clock pins are over the clock slew limit at the typical corner, and two tie nets of a
-calibration macro's test pins break the antenna rule. Of the project's own checks, the slice report finds two bits out
-of order, which the ECO's legalization moved, so `make handoff` stops at the slice report. The RTL changed twice since
-its freeze at 3a544bf (see the specification, section RTL freeze). The flow at the head commit keeps the slice
-registers' size in the ECO, which run 06m checked through the ECO and the slice report but not through the sign-off.
+**Status: not signed off.** Run 07g took commit af67ea8 from a clean checkout through every stage to a routed, filled
+GDS, then ran the sign-off command and the project's own checks side by side on that build (8 threads). Setup at the
+slow corner misses by 0.115 ns on one endpoint behind `in_valid` (run 06k: 0.588 ns on 10), two write word pins of
+stack A's calibration macros are over their slew limit and one register output is 1.6 fF over its capacitance limit.
+Antennas, clock slew, hold, DRC and LVS pass. The command's verdict for the run is FAIL, because the pending list of
+that commit still named the antenna and clock slew misses of run 06k, which no longer fail; `signoff/pending` now lists
+only the remaining misses. The RTL changed four times since its freeze at 3a544bf (see the specification, section RTL
+freeze).
 
 ## Targets and results
 
-Figures are from run 06k (commit 66d51e2, clean checkout) unless the row says otherwise.
+Figures are from run 07g (commit af67ea8, clean checkout) unless the row says otherwise.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 7.30 ns at slow, 5% OCV, 0.22 ns uncertainty | WNS -0.588 ns, 10 of 17,746 endpoints, TNS -3.41 ns, all from `in_valid`; typical +1.265 ns, fast +2.279 ns | open |
-| Hold | 50 ps uncertainty, every corner | met in both modes at every corner, worst +0.052 ns (fast) | closed |
+| Core clock, setup | 7.30 ns at slow, 5% OCV, 0.22 ns uncertainty | WNS -0.115 ns, 1 of 17,837 endpoints (`in_valid` to `u_beat_ctrl.lb_read_address_q[2]`); typical +1.615 ns, fast +2.614 ns | open |
+| Hold | 50 ps uncertainty, every corner | met in both modes at every corner, worst +0.031 ns (fast) | closed |
 | Scan shift | 25 MHz, hold in shift mode | setup and hold met at every corner; 9 of 9 chains flushed on the scan-inserted and on the final netlist (`scan-shift`, `scan-shift-final`) | closed |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew over at 8, 6 and 7 pins (slow, typical, fast), worst 1.399 ns at a test pin of gen_cal[0] that a tie cell 580 um away drives, and the write word pins of the calibration macros; capacitance over at 4, 2 and 1 pins, worst 382.8 fF at u_regs.wdata_q[24]; fanout met | open |
-| Clocks | built tree, clock slew at most 150 ps at typical | 11 of 8,433 clock pins at up to 328 ps, all on the stacks' staging registers | open |
-| Cells | about 33,000, at most 66,000 | 36,530 logic cells, 46,048 with buffers and ties (synthesis) | closed |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew over at 2 pins at slow and typical (A_DIN[35] of gen_cal[0] and gen_cal[1], 0.936 ns against 0.595 at slow); capacitance over at 1 pin (u_beat_ctrl.cal_address_q[26], 301.6 fF against 300); fanout met | open |
+| Clocks | built tree, clock slew at most 150 ps at typical | met at every clock pin; port registers within 0.5 ns of the mean arrival at every corner | closed |
+| Cells | about 33,000, at most 66,000 | 36,715 logic cells, 46,277 with buffers and ties (synthesis) | closed |
 | Throughput | 4.0 pixels per cycle within a line | 4.00 | closed |
 | Latency | at most 12 cycles, fixed | 12 for every beat | closed |
-| Utilization | 54% at the start | 54.48% at the floorplan in the outline frozen at 54% (run 04), 51.10% at the end | closed |
+| Utilization | 54% at the start | 54.63% at the floorplan in the outline frozen at 54% (run 04), 51.44% at the end | closed |
 | Outline | 4:1, die area at most 2,697,600 um2 | core 3,223.68 x 808.92 um (3.99:1), die 3,243.84 x 831.60 um (3.90:1, 2,697,587 um2) | closed |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified; `routing` and the floorplan check pass | closed |
 | Routing | no overflow, no open or short | global-route overflow 0; 0 router markers, no open or short | closed |
-| Antennas | no violation | 2 tie nets of gen_cal[0]'s test pins over the ratio (350.12 and 459.02, at most 200) | open |
-| IR drop | 2% per rail | 0.12% on VDD, 0.10% on VSS (workload, typical), fed over all TopMetal1 pins | closed |
+| Antennas | no violation | none (`antenna` passes) | closed |
+| IR drop | 2% per rail | 0.11% on VDD, 0.12% on VSS (workload, typical), fed over all TopMetal1 pins | closed |
 | DRC and LVS | the kit's decks, no waiver | DRC passes, 3 of 3 items with no violation in 95 minutes (density not checked by the command); LVS passes | closed |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control (one an equivalent mutant); seeds 4 to 7 in run 05 | closed |
+| Mutants | 26 of 30, 14 of 20 in control | pass; one control mutant survives at the default seed (specification, section Verification); seeds 4 to 7 in run 07 | closed |
 | Gate-level simulation | every run on both netlists | 24 of 24 | closed |
 | Equivalence, crossings, structure | proved, every crossing listed | pass | closed |
-| Slice report | every lane register in its slice and in order | 4,250 of 4,252 bits pass, with 320 capture row bits; gen_lane[3].u_lane.u_proj0.h4_res_q[15] and [16] out of order | open |
-| Macro clocks | within the window of the specification (Memory timing) | 1.02 to 1.25 ns ahead of their capture rows at slow (window 4.98 to 0.83), 0.44 to 0.59 ns at fast (window 1.80 to 0.35), `measure` | closed |
+| Slice report | every lane register in its slice and in order | 4,252 of 4,252 bits pass, with 320 capture row bits (`slice-report`, and in `make handoff`) | closed |
+| Macro clocks | within the window of the specification (Memory timing) | 1.13 to 1.20 ns ahead of their capture rows at slow (window 4.98 to 0.83), 0.47 to 0.54 ns at fast (window 1.80 to 0.35), `measure` | closed |
 | Reset | no control output unknown after reset | 3 of 3 release orders clean, RTL and netlist | closed |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, slice report | GDS, LEF, Liberty, SPEF, netlists and SDC built; `make handoff` then stops at the slice report; `lef-check` passes, `liberty-check` 1,955 arcs a corner within 10 ps (largest 7.9 ps) | open |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, slice report | all built by `make handoff` (run 07g); `lef-check` passes, `liberty-check` 1,955 arcs a corner within 10 ps (largest 3.2 ps) | closed |
 
 The design is flat, so there is no separate flat timing across a hierarchy: the sign-off timing is the flat timing.
 
@@ -65,7 +64,7 @@ OpenROAD-flow-scripts (IHP SG13G2 platform), Verilator, Icarus Verilog, KLayout,
 | `make synth`, `floorplan`, `macros`, `pins`, `power`, `slices`, `place`, `scan`, `resize` | one flow stage each up to placement, rerun when the content of its inputs changes |
 | `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | clock tree, global and detailed routing, the ECO on the routed database, fill, and the GDS |
 | `make signoff` | every stage to the GDS, then `signoff run signoff/hfu.toml`, the hand-off views and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners (maximum and minimum RC), the final netlist with and without supplies, the SDC of both modes and the slice report in `build/handoff/`; last built by run 06k, which built every view but the slice report, whose two failed bits stopped it |
+| `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners (maximum and minimum RC), the final netlist with and without supplies, the SDC of both modes and the slice report in `build/handoff/`; last built by run 07g |
 | `make scan-shift`, `scan-shift-final`, `reset-x`, `reset-x-gate`, `slice-report`, `pin-order`, `measure`, `lef-check`, `liberty-check` | the project's own checks: scan flush on the scan-inserted and the final netlist, four-state reset, slice report, pin tables, clock, macro clock window and utilization figures, the LEF abstract against the block, and the Liberty models against a full timing run (10 ps tolerance) |
 | `make report`, `check-floorplan`, `picture` | setup and congestion after placement, the floorplan and scan check, the layout picture |
 
@@ -87,22 +86,19 @@ nominal extraction.
 
 ## Open items
 
-- Setup at the slow corner, -0.588 ns on 10 endpoints (run 06k). Every failing path starts at `in_valid`, whose
-  2.9 ns input budget leaves about 3.4 ns to reach the line counter, the line buffer read enable and the calibration
-  address registers of stack C, 1.5 mm away (the worst gate, `_51973_`, drives 330 fF). A copy of the column counter
-  and its select at each stack is the next fix.
-- Slew and capacitance: the tie cells of gen_cal[0]'s test pins were placed above stack A, 580 um of wire from their
-  pins, which also gives the two antenna nets (the repair's diodes stand beside the tie cells); the write word pins
-  of the calibration macros, whose staging registers stand up to 2 mm away; four drivers of long wires up to
-  382.8 fF.
-- Clock slew at the typical corner on 11 clock pins of the stacks' staging registers, up to 328 ps. The ECO moves a
-  leaf buffer into a stack's channel only where all its registers stand there, which held for one buffer.
-- Slice report: two bits of gen_lane[3].u_lane.u_proj0.h4_res_q, which the ECO resized and its locked legalization
-  moved past their neighbours. The head commit keeps slice and capture registers at their size in the ECO (run 06m,
-  not yet signed off).
+- Setup at the slow corner, -0.115 ns on one endpoint (run 07g): `in_valid` to `u_beat_ctrl.lb_read_address_q[2]`,
+  whose data input comes from an `sg13g2_o21ai_1` above stack B that drives 148 fF round the stack's end into the
+  channel. The ECO's repair left it. The next fix is to size the drivers of the channels' address registers for their
+  planned wire in the slice stage, as the capture registers are sized.
+- Slew at A_DIN[35] of both calibration macros of stack A (0.936 ns against 0.595 ns) and capacitance at
+  `u_beat_ctrl.cal_address_q[26]` (301.6 fF against 300 fF). The write word registers stand outside the stack
+  channels, and the ECO's repair judges its new nets on estimates that miss the route round a stack's end.
+- The 40 um strips by which the centre band reaches over stacks A and C hold 166 slice flip-flops of lanes 1 and 2
+  (design review, R22).
 - The die is 3.90:1 (the core 3.99:1), since the 10 um margin is added to a 4:1 core; the outline is frozen.
-- Testbench: two mutants at seed 7 in the divider's fetch flag and two in bit 6 of the accumulator's high count
-  survive (see the specification's verification section); the RTL bench starts from zeros, so a reset from a random
-  state is seen only in the gate-level runs.
-- Run 06k's sign-off command and own checks ran side by side on the clean checkout's build instead of one after the
-  other inside `make signoff`, to save time.
+- Testbench: mutants that no run can see at the ports survive at seeds 4, 5 and 7 and at the default seed (see the
+  specification's verification section); the RTL bench starts from zeros, so a reset from a random state is seen only
+  in the gate-level runs.
+- Run 07g's sign-off command and own checks ran side by side on the clean checkout's build instead of one after the
+  other inside `make signoff`, to save time. Its verdict is FAIL only because the pending list of its commit named two
+  misses that had been closed.
