@@ -292,13 +292,13 @@ and through Metal5 straps to the SRAM macros. Connect each stripe to your TopMet
    :header-rows: 1
 
    * - Figure
-     - Value (run 04d)
+     - Value (run 07g)
    * - power at the workload
-     - 61.9 mW at the typical corner
+     - 63.0 mW at the typical corner
    * - static drop, ``VDD``
-     - 0.110% of the supply, fed over all its TopMetal1 stripes
+     - 0.11% of the supply, fed over all its TopMetal1 stripes
    * - static drop, ``VSS``
-     - 0.122% of the supply, fed over all its TopMetal1 stripes
+     - 0.12% of the supply, fed over all its TopMetal1 stripes
    * - block's drop budget
      - 2% per rail
 

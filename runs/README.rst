@@ -399,3 +399,13 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers, 0 antenna nets after detailed routing
      - not recorded
      - r07_link_registers_and_tie_cells.rst
+   * - 07g
+     - af67ea8, clean checkout
+     - sign-off
+     - -0.115
+     - -0.115
+     - met in both modes at every corner, worst +0.031 (fast)
+     - 0
+     - 0 router markers, DRC 3 of 3 clean, LVS clean, no antenna net
+     - 1,050,563 (sign-off)
+     - r07_link_registers_and_tie_cells.rst

@@ -263,8 +263,12 @@ The sign-off figures against run 06k:
 The command's verdict is FAIL, because the pending list of af67ea8 still held the rows of run 06k's antenna and clock
 slew misses, and the command fails a pending row under which nothing fails. The list now holds only the remaining
 misses. Passed: lock, design, size, structure, equiv, crossings, coverage, bench (16 of 16), placement, grid,
-parasitics, corners, routing, power, ir, constrained, exceptions, sdc, macros, gatesim (24 of 24), rtl, mutants and
-lvs.
+parasitics, corners, routing, power (63.0 mW at the typical corner), ir, constrained, exceptions, sdc, macros,
+gatesim (24 of 24), rtl, mutants, lvs and drc (3 of 3 items in 6,778 s, density not checked by the command). The
+project's own checks all passed: handoff, lef-check, liberty-check (1,955 arcs a corner within 10 ps), scan-shift and
+scan-shift-final (9 of 9 chains), reset-x, reset-x-gate, slice-report (4,252 of 4,252 bits), pin-order, measure
+(macro clocks 1.13 to 1.20 ns ahead of their capture rows at slow, 0.47 to 0.54 ns at fast) and every -bad target.
+``--record`` wrote the run's figures to runs/signoff.csv.
 
 The two slew pins share one write word net, which the ECO gave an ``sg13g2_buf_2`` above stack A with its wire round
 the stack's end to both macros, and ``cal_address_q[26]``, which stands above stack C, also drives a scan input

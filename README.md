@@ -14,7 +14,7 @@ channels, the lane slices above stacks A and C, and the centre band above stack 
 GDS, then ran the sign-off command and the project's own checks side by side on that build (8 threads). Setup at the
 slow corner misses by 0.115 ns on one endpoint behind `in_valid` (run 06k: 0.588 ns on 10), two write word pins of
 stack A's calibration macros are over their slew limit and one register output is 1.6 fF over its capacitance limit.
-Antennas, clock slew, hold, DRC and LVS pass. The command's verdict for the run is FAIL, because the pending list of
+Antennas, clock slew, hold, DRC and LVS pass, and the power at the workload is 63.0 mW at the typical corner. The command's verdict for the run is FAIL, because the pending list of
 that commit still named the antenna and clock slew misses of run 06k, which no longer fail; `signoff/pending` now lists
 only the remaining misses. The RTL changed four times since its freeze at 3a544bf (see the specification, section RTL
 freeze).
@@ -39,7 +39,7 @@ Figures are from run 07g (commit af67ea8, clean checkout) unless the row says ot
 | Routing | no overflow, no open or short | global-route overflow 0; 0 router markers, no open or short | closed |
 | Antennas | no violation | none (`antenna` passes) | closed |
 | IR drop | 2% per rail | 0.11% on VDD, 0.12% on VSS (workload, typical), fed over all TopMetal1 pins | closed |
-| DRC and LVS | the kit's decks, no waiver | DRC passes, 3 of 3 items with no violation in 95 minutes (density not checked by the command); LVS passes | closed |
+| DRC and LVS | the kit's decks, no waiver | DRC passes, 3 of 3 items with no violation in 113 minutes (density not checked by the command); LVS passes | closed |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | closed |
 | Mutants | 26 of 30, 14 of 20 in control | pass; one control mutant survives at the default seed (specification, section Verification); seeds 4 to 7 in run 07 | closed |
 | Gate-level simulation | every run on both netlists | 24 of 24 | closed |
