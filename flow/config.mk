@@ -127,10 +127,17 @@ export HOLD_MARGIN = 0.05
 
 # ECO on the routed database: rounds of repair, incremental routing and extraction
 # The third round's setup repair crashed in its buffer removal (signal 11, runs 06i and 06l), and without buffer
-# removal the rounds stayed at -0.96 ns (run 06k), so the ECO runs two rounds with it.
+# removal the rounds stayed at -0.96 ns (run 06k), so the ECO runs two rounds with it and a third that only mends
+# drivers on the extracted wires.
 export ECO_ROUNDS = 2
 # Margin in percent on the slew and capacitance limits in the ECO's repair
 export ECO_ELECTRICAL_MARGIN = 20
+# Last ECO round: drivers sized up to this buffer, a buffer to take a register's farthest load, the setup slack under
+# which a path is mended, and the output slew in ns above which its slowest driver is mended
+export ECO_MEND_BUFFER = sg13g2_buf_8
+export ECO_RELIEF_BUFFER = sg13g2_buf_2
+export ECO_MEND_SLACK = 0.05
+export ECO_MEND_SLEW = 0.8
 
 # Antennas
 export ANTENNA_MARGIN = 20

@@ -49,10 +49,10 @@ proc read_corner_spefs {} {
   }
 }
 
-# Count the pins over their slew and capacitance limits at the slow corner
-proc slow_violations {report} {
+# List the pins over their slew and capacitance limits at the slow corner, each with its check
+proc slow_violators {report} {
   report_check_types -scenes slow -max_slew -max_capacitance -violators > $report
-  set counts {slew 0 capacitance 0}
+  set violators {}
   set check ""
   set file [open $report]
   foreach line [split [read $file] "\n"] {
@@ -61,10 +61,19 @@ proc slow_violations {report} {
     } elseif {[string match "max capacitance*" $line]} {
       set check capacitance
     } elseif {$check ne "" && [string match "*VIOLATED*" $line]} {
-      dict incr counts $check
+      lappend violators $check [lindex $line 0]
     }
   }
   close $file
+  return $violators
+}
+
+# Count the pins over their slew and capacitance limits at the slow corner
+proc slow_violations {report} {
+  set counts {slew 0 capacitance 0}
+  foreach {check pin} [slow_violators $report] {
+    dict incr counts $check
+  }
   return $counts
 }
 
@@ -103,10 +112,130 @@ proc instance_state {instance} {
   return [list [$instance getLocation] [$instance getOrient] [[$instance getMaster] getName]]
 }
 
+# Give a net's loads to a new buffer beside its driver: all of them, or the listed pins
+proc buffer_loads {net master_name {loads {}}} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set count [incr ::mended_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] eco_mend_buffer_$count]
+  set output [odb::dbNet_create $block eco_mend_net_$count]
+  if {![llength $loads]} {
+    foreach pin [$net getITerms] {
+      if {$pin ne $driver} {
+        lappend loads $pin
+      }
+    }
+  }
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# Mend the drivers that the repair left too weak for their extracted wires
+# The repair judges the nets that it changes on placement estimates, which miss the route round a stack's end. A buffer
+# that it puts above a stack then drives pins in the channel over a millimetre of wire (A_DIN[35] of CAL0 and CAL1,
+# 0.94 ns of slew against 0.60, run 07g), and a gate that it leaves small drives a channel register over such a wire
+# (2.24 ns of slew, -0.115 ns of setup, run 07g). On the extracted wires, each driver of a pin over its slew or
+# capacitance limit is sized up to ECO_MEND_BUFFER if it is a buffer or an inverter, any other cell gets a new buffer
+# beside it for all its loads, and a slice or capture register, which keeps its size, gives its farthest load to a new
+# buffer. On each path under ECO_MEND_SLACK, the slowest output over ECO_MEND_SLEW is mended in the same way.
+proc mend_drivers {report} {
+  set block [ord::get_db_block]
+  set strong $::env(ECO_MEND_BUFFER)
+  regexp {_(\d+)$} $strong -> strong_size
+  set instances {}
+  foreach instance [$block getInsts] {
+    dict set instances [plain_name $instance] $instance
+  }
+
+  # Collect the drivers of the pins over their limits
+  set drivers {}
+  foreach {check name} [slow_violators $report] {
+    set slash [string last / $name]
+    if {$slash < 0} {
+      continue
+    }
+    set pin [[dict get $instances [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![dict exists $drivers $driver]} {
+      dict set drivers $driver electrical
+    }
+  }
+
+  # Collect the slowest data output of each path that misses the setup target
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -slack_max $::env(ECO_MEND_SLACK)] {
+    set slowest ""
+    set slowest_slew $::env(ECO_MEND_SLEW)
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      set instance [$db_pin getInst]
+      if {[[$db_pin getNet] getSigType] eq "CLOCK" || [$instance getPlacementStatus] eq "FIRM" || [[$instance getMaster] isBlock]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $slowest_slew} {
+        set slowest $db_pin
+        set slowest_slew $slew
+      }
+    }
+    if {$slowest ne "" && ![dict exists $drivers $slowest]} {
+      dict set drivers $slowest setup
+    }
+  }
+
+  # Size up buffers and inverters, buffer the other gates, and relieve registers of their farthest load
+  set counts {resized 0 buffered 0 relieved 0}
+  dict for {driver reason} $drivers {
+    set instance [$driver getInst]
+    set master_name [[$instance getMaster] getName]
+    set net [$driver getNet]
+    if {[regexp {^(.*_(buf|inv))_(\d+)$} $master_name -> stem - size] && $size < $strong_size
+        && [$instance getPlacementStatus] ne "FIRM"} {
+      $instance swapMaster [[ord::get_db] findMaster ${stem}_$strong_size]
+      dict incr counts resized
+      report_line "mend $reason: [plain_name $instance] $master_name to ${stem}_$strong_size"
+    } elseif {[$instance getPlacementStatus] ne "FIRM" && ![[$instance getMaster] isBlock]} {
+      buffer_loads $net $strong
+      dict incr counts buffered
+      report_line "mend $reason: [plain_name $instance] ($master_name) buffered by $strong"
+    } elseif {[[$instance getMaster] isSequential] && [llength [$net getITerms]] > 2} {
+      set farthest ""
+      set distance -1
+      set driver_box [$driver getBBox]
+      foreach pin [$net getITerms] {
+        set box [$pin getBBox]
+        set x [expr {[$box xMin] - [$driver_box xMin]}]
+        set y [expr {[$box yMin] - [$driver_box yMin]}]
+        set length [expr {abs($x) + abs($y)}]
+        if {$pin ne $driver && $length > $distance} {
+          set farthest $pin
+          set distance $length
+        }
+      }
+      buffer_loads $net $::env(ECO_RELIEF_BUFFER) [list $farthest]
+      dict incr counts relieved
+      report_line "mend $reason: [plain_name $instance] gives [plain_name [$farthest getInst]]/[[$farthest getMTerm] getName] to a $::env(ECO_RELIEF_BUFFER)"
+    } else {
+      report_line "mend $reason: [plain_name $instance] ($master_name) left as it is"
+    }
+  }
+  report_line "mended: [dict get $counts resized] resized, [dict get $counts buffered] buffered, [dict get $counts relieved] registers relieved"
+}
+
 extract_routes
 report_figures "routed" 0
 
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+# Repair in the first rounds, and mend the remaining weak drivers in the last
+set last_round [expr {$::env(ECO_ROUNDS) + 1}]
+for {set round 1} {$round <= $last_round} {incr round} {
   set start [clock seconds]
 
   # Note where every instance stands and what it is, and the pins of every net
@@ -176,37 +305,42 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
   }
 
-  # Time the nets that the repair changes on placement estimates, and all others on the extracted wires
-  # Without an estimate the repair sees changed nets without wires, and its buffering fails (RSZ-0075).
-  estimate_parasitics -placement
-  read_corner_spefs
+  if {$round <= $::env(ECO_ROUNDS)} {
+    # Time the nets that the repair changes on placement estimates, and all others on the extracted wires
+    # Without an estimate the repair sees changed nets without wires, and its buffering fails (RSZ-0075).
+    estimate_parasitics -placement
+    read_corner_spefs
 
-  # Repair slew and capacitance with the scan controls free, then setup, then hold with them free again
-  # The repair judges the nets that it changes on placement estimates, which miss the route round a stack's end, so it
-  # keeps a margin. Without one, the last round's repairs of 15 nets left 8 slew and 4 capacitance pins over (run 06k).
-  # Under case analysis the repair left the scan enable's fanout trees at up to 3.2 ns of slew (run 06h).
-  # The slice and capture registers keep their size, because a resized one overlaps its neighbour in its row and
-  # legalizing it past the locked neighbours put two bits of gen_lane[3].u_lane.u_proj0.h4_res_q out of order (run 06k).
-  # Their cells are kept out of the repair's choice. Marked untouchable instead, they stopped the repair where it
-  # buffered a net in front of one of their scan inputs (RSZ-3006 on u_regs.tolerance_q[14], run 07d).
-  set fixed_masters {}
-  foreach instance [$block getInsts] {
-    if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
-      dict set fixed_masters [[$instance getMaster] getName] 1
+    # Repair slew and capacitance with the scan controls free, then setup, then hold with them free again
+    # The repair judges the nets that it changes on placement estimates, which miss the route round a stack's end, so it
+    # keeps a margin. Without one, the last round's repairs of 15 nets left 8 slew and 4 capacitance pins over (run 06k).
+    # Under case analysis the repair left the scan enable's fanout trees at up to 3.2 ns of slew (run 06h).
+    # The slice and capture registers keep their size, because a resized one overlaps its neighbour in its row and
+    # legalizing it past the locked neighbours put two bits of gen_lane[3].u_lane.u_proj0.h4_res_q out of order (run 06k).
+    # Their cells are kept out of the repair's choice. Marked untouchable instead, they stopped the repair where it
+    # buffered a net in front of one of their scan inputs (RSZ-3006 on u_regs.tolerance_q[14], run 07d).
+    set fixed_masters {}
+    foreach instance [$block getInsts] {
+      if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
+        dict set fixed_masters [[$instance getMaster] getName] 1
+      }
     }
+    set_dont_use [dict keys $fixed_masters]
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -max_passes 4
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    unset_dont_use [dict keys $fixed_masters]
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    report_line [format "round %d repaired: setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
+  } else {
+    mend_drivers [file join $report_folder electrical_mend.rpt]
+    report_line [format "round %d mended: setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
   }
-  set_dont_use [dict keys $fixed_masters]
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -max_passes 4
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  unset_dont_use [dict keys $fixed_masters]
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  report_line [format "round %d repaired: setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
 
   # Legalize the new and resized cells alone
   # Every other cell is locked, so that its wires stay valid. In run 05d legalizing moved 1,360 nets' cells, whose
@@ -264,7 +398,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Repair the antennas that the new wires leave, in the last round only
   set antenna_round 0
-  while {$round == $::env(ECO_ROUNDS) && [check_antennas] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
+  while {$round == $last_round && [check_antennas] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
     incr antenna_round
     repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
     set drc_report [file join $report_folder drc_${round}_$antenna_round.rpt]
