@@ -409,3 +409,23 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers, DRC 3 of 3 clean, LVS clean, no antenna net
      - 1,050,563 (sign-off)
      - r07_link_registers_and_tie_cells.rst
+   * - 08a
+     - b121031, development build
+     - ECO's last round alone, on the ECO database of 07g
+     - +0.015 (ECO's own extraction)
+     - 0.000
+     - +0.031 (ECO)
+     - not run
+     - 0 router markers
+     - not recorded
+     - r08_mended_drivers.rst
+   * - 08b
+     - 37819a0 to detailed routing, b121031 from the ECO on, clean checkout
+     - sign-off, stopped after its timing, electrical and placement checks (see the record)
+     - +0.014
+     - 0.000
+     - met in both modes at every corner, worst +0.031 (fast)
+     - 0
+     - 0 router markers; DRC and LVS not finished
+     - not recorded
+     - r08_mended_drivers.rst

@@ -10,25 +10,27 @@ flat hard macro in IHP SG13G2 at 137 MHz (7.30 ns at the slow corner) with six S
 The picture shows the final database of run 07g (three SRAM stacks on the south edge with the free middles of their
 channels, the lane slices above stacks A and C, and the centre band above stack B). It is made by `make picture`.
 
-**Status: not signed off.** Run 07g took commit af67ea8 from a clean checkout through every stage to a routed, filled
-GDS, then ran the sign-off command and the project's own checks side by side on that build (8 threads). Setup at the
-slow corner misses by 0.115 ns on one endpoint behind `in_valid` (run 06k: 0.588 ns on 10), two write word pins of
-stack A's calibration macros are over their slew limit and one register output is 1.6 fF over its capacitance limit.
-Antennas, clock slew, hold, DRC and LVS pass, and the power at the workload is 63.0 mW at the typical corner. The command's verdict for the run is FAIL, because the pending list of
-that commit still named the antenna and clock slew misses of run 06k, which no longer fail; `signoff/pending` now lists
-only the remaining misses. The RTL changed four times since its freeze at 3a544bf (see the specification, section RTL
-freeze).
+**Status: not signed off.** Run 08b took a clean checkout through every stage to a routed, filled GDS (commit
+37819a0 to detailed routing, b121031 from the ECO on, since b121031 changes only the ECO) and started `make signoff`
+on it (8 threads). Setup now passes at every corner, worst +0.014 ns at the slow corner, and slew passes. One register
+output, `u_beat_ctrl.cal_address_q[26]`, is 1.5 fF over its 300 fF capacitance limit, the one item in
+`signoff/pending`. The sign-off run was stopped at the end of its session before DRC, LVS, IR drop, power, mutants
+and gate-level simulation had finished, so those figures are still run 07g's (commit af67ea8, clean checkout), whose
+layout differs from 08b's only in the ECO: 08b mends 3 drivers in a third round and repairs antennas there
+instead of in the second. The RTL changed four times since its freeze at
+3a544bf (see the specification, section RTL freeze).
 
 ## Targets and results
 
-Figures are from run 07g (commit af67ea8, clean checkout) unless the row says otherwise.
+Figures are from run 07g (commit af67ea8, clean checkout) unless the row names run 08b (commit b121031, clean
+checkout, sign-off not finished).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 7.30 ns at slow, 5% OCV, 0.22 ns uncertainty | WNS -0.115 ns, 1 of 17,837 endpoints (`in_valid` to `u_beat_ctrl.lb_read_address_q[2]`); typical +1.615 ns, fast +2.614 ns | open |
-| Hold | 50 ps uncertainty, every corner | met in both modes at every corner, worst +0.031 ns (fast) | closed |
+| Core clock, setup | 7.30 ns at slow, 5% OCV, 0.22 ns uncertainty | run 08b: WNS +0.014 ns (`u_offsets.h1_offset_q[4]`); typical +1.707 ns, fast +2.615 ns | closed |
+| Hold | 50 ps uncertainty, every corner | run 08b: met in both modes at every corner, worst +0.031 ns (fast) | closed |
 | Scan shift | 25 MHz, hold in shift mode | setup and hold met at every corner; 9 of 9 chains flushed on the scan-inserted and on the final netlist (`scan-shift`, `scan-shift-final`) | closed |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew over at 2 pins at slow and typical (A_DIN[35] of gen_cal[0] and gen_cal[1], 0.936 ns against 0.595 at slow); capacitance over at 1 pin (u_beat_ctrl.cal_address_q[26], 301.6 fF against 300); fanout met | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 08b: slew and fanout met; capacitance over at 1 pin at slow (`u_beat_ctrl.cal_address_q[26]`, 301.5 fF against 300) | open |
 | Clocks | built tree, clock slew at most 150 ps at typical | met at every clock pin; port registers within 0.5 ns of the mean arrival at every corner | closed |
 | Cells | about 33,000, at most 66,000 | 36,715 logic cells, 46,277 with buffers and ties (synthesis) | closed |
 | Throughput | 4.0 pixels per cycle within a line | 4.00 | closed |
@@ -70,7 +72,7 @@ OpenROAD-flow-scripts (IHP SG13G2 platform), Verilator, Icarus Verilog, KLayout,
 
 Each own check has a `-bad` target that shows it failing on a damaged input. Build results go to `build/`, which you
 can make a link to a scratch folder. A full `make signoff` takes about three hours on 8 threads: about an hour and a
-quarter to the GDS (the ECO's two rounds take half an hour of it), and most of the rest in the kit's DRC deck, whose
+half to the GDS (the ECO's three rounds take 45 minutes of it), and most of the rest in the kit's DRC deck, whose
 two longest rule sets run on one core each. The project's own checks take about 25 minutes. Every stage times the
 slow and fast corners with 1.12 and 0.88 times the platform's wire capacitance, as the sign-off scales the kit's
 nominal extraction.
@@ -86,19 +88,14 @@ nominal extraction.
 
 ## Open items
 
-- Setup at the slow corner, -0.115 ns on one endpoint (run 07g): `in_valid` to `u_beat_ctrl.lb_read_address_q[2]`,
-  whose data input comes from an `sg13g2_o21ai_1` above stack B that drives 148 fF round the stack's end into the
-  channel. The ECO's repair left it. The next fix is to size the drivers of the channels' address registers for their
-  planned wire in the slice stage, as the capture registers are sized.
-- Slew at A_DIN[35] of both calibration macros of stack A (0.936 ns against 0.595 ns) and capacitance at
-  `u_beat_ctrl.cal_address_q[26]` (301.6 fF against 300 fF). The write word registers stand outside the stack
-  channels, and the ECO's repair judges its new nets on estimates that miss the route round a stack's end.
+- Capacitance at `u_beat_ctrl.cal_address_q[26]` (301.5 fF against 300 fF, run 08b). The ECO's last round mends
+  drivers on the wires of the round before, and its antenna repair afterwards adds diodes to this net. The next run
+  mends pins within a margin of their limits, or repairs antennas before mending.
+- Run 08b's sign-off run did not finish: DRC, LVS, IR drop, power, mutants and gate-level simulation are run 07g's
+  figures, and release 1.0 waits for a run that passes every check.
 - The 40 um strips by which the centre band reaches over stacks A and C hold 166 slice flip-flops of lanes 1 and 2
   (design review, R22).
 - The die is 3.90:1 (the core 3.99:1), since the 10 um margin is added to a 4:1 core; the outline is frozen.
 - Testbench: mutants that no run can see at the ports survive at seeds 4, 5 and 7 and at the default seed (see the
   specification's verification section); the RTL bench starts from zeros, so a reset from a random state is seen only
   in the gate-level runs.
-- Run 07g's sign-off command and own checks ran side by side on the clean checkout's build instead of one after the
-  other inside `make signoff`, to save time. Its verdict is FAIL only because the pending list of its commit named two
-  misses that had been closed.
