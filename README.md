@@ -7,15 +7,16 @@ flat hard macro in IHP SG13G2 at 137 MHz (7.30 ns at the slow corner) with six S
 
 ![Routed HFU: SRAM macros in yellow, flip-flops in red, other cells in blue](doc/images/hfu_layout.png)
 
-The picture shows the final database of run 07g (three SRAM stacks on the south edge with the free middles of their
+The picture shows the final database of run 08b (three SRAM stacks on the south edge with the free middles of their
 channels, the lane slices above stacks A and C, and the centre band above stack B). It is made by `make picture`.
 
 **Status: not signed off.** Run 08b took a clean checkout through every stage to a routed, filled GDS (commit
 37819a0 to detailed routing, b121031 from the ECO on, since b121031 changes only the ECO) and started `make signoff`
 on it (8 threads). Setup now passes at every corner, worst +0.014 ns at the slow corner, and slew passes. One register
 output, `u_beat_ctrl.cal_address_q[26]`, is 1.5 fF over its 300 fF capacitance limit, the one item in
-`signoff/pending`. The sign-off run was stopped at the end of its session before DRC, LVS, IR drop, power, mutants
-and gate-level simulation had finished, so those figures are still run 07g's (commit af67ea8, clean checkout), whose
+`signoff/pending`. Bench, gate-level simulation, mutants, equivalence, crossings, IR drop and every own check also
+pass on 08b. The sign-off run was stopped at the end of its session before DRC, LVS, power and routing had finished,
+so those figures are still run 07g's (commit af67ea8, clean checkout), whose
 layout differs from 08b's only in the ECO: 08b mends 3 drivers in a third round and repairs antennas there
 instead of in the second. The RTL changed four times since its freeze at
 3a544bf (see the specification, section RTL freeze).
@@ -49,7 +50,7 @@ checkout, sign-off not finished).
 | Slice report | every lane register in its slice and in order | 4,252 of 4,252 bits pass, with 320 capture row bits (`slice-report`, and in `make handoff`) | closed |
 | Macro clocks | within the window of the specification (Memory timing) | 1.13 to 1.20 ns ahead of their capture rows at slow (window 4.98 to 0.83), 0.47 to 0.54 ns at fast (window 1.80 to 0.35), `measure` | closed |
 | Reset | no control output unknown after reset | 3 of 3 release orders clean, RTL and netlist | closed |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, slice report | all built by `make handoff` (run 07g); `lef-check` passes, `liberty-check` 1,955 arcs a corner within 10 ps (largest 3.2 ps) | closed |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, slice report | all built by `make handoff` (run 08b); `lef-check` passes, `liberty-check` 1,955 arcs a corner within 10 ps (largest 3.2 ps) | closed |
 
 The design is flat, so there is no separate flat timing across a hierarchy: the sign-off timing is the flat timing.
 
@@ -66,7 +67,7 @@ OpenROAD-flow-scripts (IHP SG13G2 platform), Verilator, Icarus Verilog, KLayout,
 | `make synth`, `floorplan`, `macros`, `pins`, `power`, `slices`, `place`, `scan`, `resize` | one flow stage each up to placement, rerun when the content of its inputs changes |
 | `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | clock tree, global and detailed routing, the ECO on the routed database, fill, and the GDS |
 | `make signoff` | every stage to the GDS, then `signoff run signoff/hfu.toml`, the hand-off views and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners (maximum and minimum RC), the final netlist with and without supplies, the SDC of both modes and the slice report in `build/handoff/`; last built by run 07g |
+| `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners (maximum and minimum RC), the final netlist with and without supplies, the SDC of both modes and the slice report in `build/handoff/`; last built by run 08b |
 | `make scan-shift`, `scan-shift-final`, `reset-x`, `reset-x-gate`, `slice-report`, `pin-order`, `measure`, `lef-check`, `liberty-check` | the project's own checks: scan flush on the scan-inserted and the final netlist, four-state reset, slice report, pin tables, clock, macro clock window and utilization figures, the LEF abstract against the block, and the Liberty models against a full timing run (10 ps tolerance) |
 | `make report`, `check-floorplan`, `picture` | setup and congestion after placement, the floorplan and scan check, the layout picture |
 
@@ -91,8 +92,8 @@ nominal extraction.
 - Capacitance at `u_beat_ctrl.cal_address_q[26]` (301.5 fF against 300 fF, run 08b). The ECO's last round mends
   drivers on the wires of the round before, and its antenna repair afterwards adds diodes to this net. The next run
   mends pins within a margin of their limits, or repairs antennas before mending.
-- Run 08b's sign-off run did not finish: DRC, LVS, IR drop, power, mutants and gate-level simulation are run 07g's
-  figures, and release 1.0 waits for a run that passes every check.
+- Run 08b's sign-off run did not finish: DRC, LVS, power and routing are run 07g's figures, and release 1.0 waits
+  for a run that passes every check.
 - The 40 um strips by which the centre band reaches over stacks A and C hold 166 slice flip-flops of lanes 1 and 2
   (design review, R22).
 - The die is 3.90:1 (the core 3.99:1), since the 10 um margin is added to a 4:1 core; the outline is frozen.
