@@ -426,6 +426,6 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0.000
      - met in both modes at every corner, worst +0.031 (fast)
      - 0
-     - 0 router markers; DRC and LVS not finished
+     - 0 router markers, LVS clean, no antenna net; DRC not finished
      - not recorded
      - r08_mended_drivers.rst

@@ -97,9 +97,10 @@ looked at it, and the diodes of the last round's antenna repair put it over agai
      - 44 minutes, three rounds
 
 By the time the session had to land, the sign-off run had passed lock, design, size, structure, equiv, crossings,
-coverage, bench (16 of 16), antenna, parasitics, slack (39 of 39), corners, grid, placement, macros, ir, gatesim
-(24 of 24), rtl and mutants (survivor 103 at the default seed, as in 07g), and failed electrical on the one pin above.
-DRC, LVS, power, routing, clocks and the remaining checks had not finished and were stopped with the run, so its
+coverage, bench (16 of 16), antenna, parasitics, slack (39 of 39), corners, grid, placement, macros, exceptions,
+constrained, clocks, sdc, power, routing, lvs (11 of 11), ir, gatesim (24 of 24), rtl and mutants (survivor 103 at
+the default seed, as in 07g), and failed electrical on the one pin above. DRC and the items that follow it had not
+finished and were stopped with the run, so its
 verdict and its line in ``runs/signoff.csv`` were not written. The project's own checks ran beside it on the same
 build (4 threads) and all passed: ``handoff``, ``lef-check``, ``liberty-check`` (1,955 arcs a corner within 10 ps,
 largest 3.2 ps at slow), ``scan-shift`` and ``scan-shift-final`` (9 of 9 chains), ``reset-x``, ``reset-x-gate``,

@@ -14,9 +14,9 @@ channels, the lane slices above stacks A and C, and the centre band above stack 
 37819a0 to detailed routing, b121031 from the ECO on, since b121031 changes only the ECO) and started `make signoff`
 on it (8 threads). Setup now passes at every corner, worst +0.014 ns at the slow corner, and slew passes. One register
 output, `u_beat_ctrl.cal_address_q[26]`, is 1.5 fF over its 300 fF capacitance limit, the one item in
-`signoff/pending`. Bench, gate-level simulation, mutants, equivalence, crossings, IR drop and every own check also
-pass on 08b. The sign-off run was stopped at the end of its session before DRC, LVS, power and routing had finished,
-so those figures are still run 07g's (commit af67ea8, clean checkout), whose
+`signoff/pending`. Every other finished item of the sign-off run passes on 08b, LVS, routing, clocks, IR drop, power,
+bench, gate-level simulation and mutants among them, and so does every own check. The run was stopped at the end of
+its session before DRC had finished, so the DRC figure is still run 07g's (commit af67ea8, clean checkout), whose
 layout differs from 08b's only in the ECO: 08b mends 3 drivers in a third round and repairs antennas there
 instead of in the second. The RTL changed four times since its freeze at
 3a544bf (see the specification, section RTL freeze).
@@ -92,8 +92,8 @@ nominal extraction.
 - Capacitance at `u_beat_ctrl.cal_address_q[26]` (301.5 fF against 300 fF, run 08b). The ECO's last round mends
   drivers on the wires of the round before, and its antenna repair afterwards adds diodes to this net. The next run
   mends pins within a margin of their limits, or repairs antennas before mending.
-- Run 08b's sign-off run did not finish: DRC, LVS, power and routing are run 07g's figures, and release 1.0 waits
-  for a run that passes every check.
+- Run 08b's sign-off run did not finish: its DRC is unjudged (run 07g's passed), and release 1.0 waits for a run that
+  passes every check.
 - The 40 um strips by which the centre band reaches over stacks A and C hold 166 slice flip-flops of lanes 1 and 2
   (design review, R22).
 - The die is 3.90:1 (the core 3.99:1), since the 10 um margin is added to a 4:1 core; the outline is frozen.
