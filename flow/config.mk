@@ -128,11 +128,12 @@ export HOLD_MARGIN = 0.05
 # ECO on the routed database: rounds of repair, incremental routing and extraction
 # The third round's setup repair crashed in its buffer removal (signal 11, runs 06i and 06l), and without buffer
 # removal the rounds stayed at -0.96 ns (run 06k), so the ECO runs two rounds with it and a third that only mends
-# drivers on the extracted wires.
+# drivers on the extracted wires; a second mend round runs if the first leaves a miss (its antenna diodes, run 08b).
 export ECO_ROUNDS = 2
+export ECO_MEND_ROUNDS = 2
 # Margin in percent on the slew and capacitance limits in the ECO's repair
 export ECO_ELECTRICAL_MARGIN = 20
-# Last ECO round: drivers sized up to this buffer, a buffer to take a register's farthest load, the setup slack under
+# Mend rounds: drivers sized up to this buffer, a buffer to take a register's farthest load, the setup slack under
 # which a path is mended, and the output slew in ns above which its slowest driver is mended
 export ECO_MEND_BUFFER = sg13g2_buf_8
 export ECO_RELIEF_BUFFER = sg13g2_buf_2

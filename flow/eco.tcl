@@ -85,6 +85,7 @@ proc report_figures {label suffix} {
   report_line [format "%s: setup %.3f ns (total %.3f ns), hold %.3f ns, slow slew %d and capacitance %d pins over" \
     $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
     [dict get $counts slew] [dict get $counts capacitance]]
+  return $counts
 }
 
 # Count the markers of a detailed-routing report
@@ -233,8 +234,11 @@ proc mend_drivers {report} {
 extract_routes
 report_figures "routed" 0
 
-# Repair in the first rounds, and mend the remaining weak drivers in the last
-set last_round [expr {$::env(ECO_ROUNDS) + 1}]
+# Repair in the first rounds, and mend the remaining weak drivers in the last ones
+# A mend round repairs the antennas of its new wires, and the diodes load the nets beside them: run 08b's one mend
+# round left u_beat_ctrl.cal_address_q[26] at 301.5 fF against 300. The mend rounds therefore go on until one of them
+# leaves setup, hold, slew and capacitance met on its extracted wires, or ECO_MEND_ROUNDS have run.
+set last_round [expr {$::env(ECO_ROUNDS) + $::env(ECO_MEND_ROUNDS)}]
 for {set round 1} {$round <= $last_round} {incr round} {
   set start [clock seconds]
 
@@ -396,9 +400,9 @@ for {set round 1} {$round <= $last_round} {incr round} {
   set drc_report [file join $report_folder drc_$round.rpt]
   detailed_route -output_drc $drc_report {*}$route_options
 
-  # Repair the antennas that the new wires leave, in the last round only
+  # Repair the antennas that the new wires leave, in the mend rounds only
   set antenna_round 0
-  while {$round == $last_round && [check_antennas] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
+  while {$round > $::env(ECO_ROUNDS) && [check_antennas] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
     incr antenna_round
     repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
     set drc_report [file join $report_folder drc_${round}_$antenna_round.rpt]
@@ -408,9 +412,14 @@ for {set round 1} {$round <= $last_round} {incr round} {
 
   # Extract the new wires and judge the round on them
   extract_routes
-  report_figures "round $round routed" $round
+  set counts [report_figures "round $round routed" $round]
   report_line "round $round: [dict size $changed] nets rerouted, $drc routing violations,\
     $antenna_round antenna rounds, [expr {[clock seconds] - $start}] s"
+  if {$round > $::env(ECO_ROUNDS) && [worst_slack -max] >= 0 && [worst_slack -min] >= 0
+      && [dict get $counts slew] == 0 && [dict get $counts capacitance] == 0} {
+    report_line "round $round left nothing to mend"
+    break
+  }
 }
 
 # Check the final wires
