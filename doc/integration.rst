@@ -8,13 +8,15 @@ and the height-map packer on its south edge. The APB port and the scan ports are
 has no pins.
 
 The function, the registers and the reasons behind the rules below are given in the HFU specification and the HFU
-interface. Figures measured on the layout come from run 04d, the sign-off of commit fba6f77.
+interface. Figures measured on the layout come from run 09b, the sign-off of commit e4eef47 from a clean checkout,
+unless a row names another run.
 
 Outline and pins
 ----------------
 
-The outline follows from the cell area at 54% utilization, so the die and core sizes are taken from the final
-layout. The LEF of the hand-off is the reference for every shape.
+The outline was sized for 54% utilization of the netlist frozen at run 04 and has been fixed since then; the final
+layout of run 09b fills 51.44% of the core area outside the macros. The LEF of the hand-off is the reference for every
+shape.
 
 .. list-table::
    :header-rows: 1
@@ -22,9 +24,9 @@ layout. The LEF of the hand-off is the reference for every shape.
    * - Figure
      - Value
    * - die size
-     - 3,243.84 x 831.60 um (2.698 mm2), run 04d
+     - 3,243.84 x 831.60 um (2.698 mm2)
    * - core size
-     - 3,223.68 x 808.92 um, four times as wide as tall, run 04d
+     - 3,223.68 x 808.92 um, four times as wide as tall
    * - SRAM macros
      - 6, in three stacks along the south core edge, 565,255 um2 together
    * - north edge
@@ -133,7 +135,7 @@ at the chip level other than treating them as asynchronous. The jitter of the cl
 the uncertainty above.
 
 The clock enters at its pin and is distributed by the block's own tree. Its insertion delay from the pin to the
-registers, as the timing models give it (run 04d), is the figure that your clock tree allows for:
+registers, as the timing models give it (run 09b), is the figure that your clock tree allows for:
 
 .. list-table::
    :header-rows: 1
@@ -142,11 +144,11 @@ registers, as the timing models give it (run 04d), is the figure that your clock
      - Slow corner, earliest to latest
      - Fast corner, earliest to latest
    * - ``clk``
-     - 1.334 to 2.574 ns
-     - 0.619 to 1.240 ns
+     - 1.199 to 2.539 ns
+     - 0.598 to 1.148 ns
    * - ``pclk``
-     - 0.390 to 0.417 ns
-     - 0.181 to 0.195 ns
+     - 0.693 to 0.783 ns
+     - 0.328 to 0.369 ns
 
 Resets
 ------
@@ -267,13 +269,13 @@ enables from the chains, so the calibration is undefined after a scan test and m
 
    * - Chains
      - Clock
-     - Flip-flops each (run 04d)
-   * - 0, 1, 2, 4, 5, 6
+     - Flip-flops each (run 09b)
+   * - 0, 2, 5
      - ``clk``
-     - 1,026
-   * - 3, 7
+     - 1,048
+   * - 1, 3, 4, 6, 7
      - ``clk``
-     - 1,027
+     - 1,049
    * - 8
      - ``pclk``
      - 88
@@ -292,7 +294,7 @@ and through Metal5 straps to the SRAM macros. Connect each stripe to your TopMet
    :header-rows: 1
 
    * - Figure
-     - Value (run 07g)
+     - Value (run 09b)
    * - power at the workload
      - 63.0 mW at the typical corner
    * - static drop, ``VDD``
@@ -343,7 +345,7 @@ What the chip must do
      - ``VDD`` and ``VSS`` joined to the TopMetal1 stripes from TopMetal2
    * - fill and density
      - metal and active fill over the block and its surroundings, and the density rules checked at the chip level.
-       The block's DRC run (run 04d, 862 rules, no violation) did not check density
+       The block's DRC run (run 09b, 862 rules, no violation) did not check density
    * - antennas
      - a diode (sg13g2_antennanp) on each net across the block's edge, beside the block's input pin and beside each
        gate that a block output drives. The LEF carries no antenna figures, so the chip's antenna repair cannot see
@@ -383,7 +385,8 @@ the shift SDC.
 
 The block's 5% derates are left out of the models. Clock-to-output and insertion arcs are cell delays and take your
 ``set_timing_derate -cell_delay``. Setup and hold arcs are checks, which that derate leaves alone. The block's
-derates would raise them as follows (run 04d), and the block's sign-off covers this share as long as each port is
+derates would raise them as follows (run 09b, ``make liberty-check``), and the block's sign-off covers this share as
+long as each port is
 kept within its budget:
 
 .. list-table::
@@ -393,17 +396,17 @@ kept within its budget:
      - Slow corner
      - Fast corner
    * - setup
-     - up to 0.240 ns (``in_valid``)
-     - up to 0.102 ns
+     - up to 0.259 ns (``in_sol``)
+     - up to 0.107 ns (``in_valid``)
    * - hold
-     - up to 0.147 ns (``scan_in[3]``)
-     - up to 0.066 ns
+     - up to 0.147 ns (``scan_in[6]``)
+     - up to 0.065 ns (``scan_in[6]``)
    * - clock-to-output
-     - up to 0.207 ns (``scan_out[3]``)
-     - up to 0.082 ns
+     - up to 0.197 ns (``scan_out[5]``)
+     - up to 0.081 ns (``scan_out[5]``)
    * - ``clk`` insertion
-     - up to 0.129 ns
-     - up to 0.062 ns
+     - up to 0.127 ns
+     - up to 0.057 ns
 
 ``make liberty-check`` compares every arc of each model with a full timing run of the block at its corner, with the
 same SDC and SPEF and a load of 20 fF on each output. For an input the full run gives the data delay from the pin to
@@ -413,8 +416,8 @@ difference above 10 ps and on any arc that one side has and the other lacks.
 
 Setup, hold and insertion figures agree to the models' five decimals. Clock-to-output differs because the model
 puts the table of each output's last buffer behind a fixed delay, at the input slew that the buffer had in the full
-run, so the wire between buffer and pin is only approximated. The largest difference is -4.3 ps at the slow corner
-and -2.2 ps at the fast corner, both at ``apb_rdata[23]`` (run 04d). The earliest clock-to-output lies within 0.3 ps
+run, so the wire between buffer and pin is only approximated. The largest difference is -3.2 ps at the slow corner
+and -1.3 ps at the fast corner, both at ``out_height[32]`` (run 09b). The earliest clock-to-output lies within 0.3 ps
 of the latest, so one table serves both setup and hold. The tolerance of 10 ps leaves room for that lookup error
 and is a fifth of the 50 ps hold uncertainty, which the chip's hold checks on these ports carry.
 
@@ -422,7 +425,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views to ``build/handoff/`` from the final routed database, each one only when its
-inputs have changed. None of them is committed. The build times are those of run 04d on 3 threads, 75 s for the
+inputs have changed. None of them is committed. The build times are those of run 09b on 2 threads, 113 s for the
 whole set.
 
 .. list-table::
@@ -440,19 +443,19 @@ whole set.
    * - LEF
      - ``hfu.lef``
      - the abstract with size, pins and obstructions
-     - 6 s
+     - 10 s
    * - netlist
      - ``hfu.v``, ``hfu_power.v``
      - the scan-inserted final netlist, without and with supply connections
-     - 3 s
+     - 4 s
    * - Liberty and SPEF, slow
      - ``hfu_slow.lib``, ``hfu_slow.spef``
      - timing model and parasitics at the slow corner, with maximum RC
-     - 32 s
+     - 46 s
    * - Liberty and SPEF, fast
      - ``hfu_fast.lib``, ``hfu_fast.spef``
      - timing model and parasitics at the fast corner, with minimum RC
-     - 31 s
+     - 46 s
    * - SDC
      - ``hfu_func.sdc``, ``hfu_shift.sdc``
      - the constraints of the function and shift modes
@@ -460,7 +463,7 @@ whole set.
    * - slice report
      - ``slices.rpt``
      - every lane register in its slice and in order, and the capture rows along their macros
-     - 3 s
+     - 7 s
 
 The SPEF files hold the parasitics of one extraction from the final layout with the kit's RC rules, the
 capacitance raised by 12% at the slow corner and lowered by 12% at the fast corner. These are the maximum and
@@ -471,8 +474,8 @@ minimum RC of the block's sign-off timing, and the files equal its parasitics ne
    :widths: 28 56 16
 
    * - Check
-     - What it shows (run 04d)
-     - Run time
+     - What it shows (run 09b)
+     - Run time (run 04d, 3 threads)
    * - ``make lef-check``
      - the LEF has the die's size, every signal pin on its edge, layer and place in the pin order, ``VDD`` and
        ``VSS`` with the database's TopMetal1 shapes, obstructions over the block's shapes on Metal1 to Metal5 and
@@ -487,7 +490,7 @@ minimum RC of the block's sign-off timing, and the files equal its parasitics ne
      - 123 s slow, 133 s fast
    * - ``make liberty-check-bad``
      - the comparison fails on a copy of the slow model whose rising clock-to-output table of ``out_height[0]`` is
-       scaled by 1.02 (43 ps), and on that arc alone
+       scaled by 1.02 (54 ps), and on that arc alone
      - 123 s
    * - ``make slice-report``
      - 4,252 of 4,252 register bits pass, 320 of them in capture rows

@@ -429,3 +429,23 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers, LVS clean, no antenna net; DRC not finished
      - not recorded
      - r08_mended_drivers.rst
+   * - 09a
+     - 01e0cc6, development build
+     - ECO with two mend rounds, on the routed database of 08b (6 threads)
+     - +0.014 (ECO's own extraction)
+     - 0.000
+     - +0.031 (ECO)
+     - not run
+     - 0 router markers
+     - not recorded
+     - r09_mend_until_clean.rst
+   * - 09b
+     - e4eef47, clean checkout
+     - sign-off and release run, SIGNOFF PASS
+     - +0.014
+     - 0.000
+     - met in both modes at every corner, worst +0.031 (fast)
+     - 0
+     - 0 router markers, DRC 3 of 3 clean (862 rules), LVS clean, no antenna net
+     - 1,050,659 (sign-off)
+     - r09_mend_until_clean.rst

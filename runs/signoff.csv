@@ -1,16 +1,16 @@
 name,figure,value
 hfu,bench_latency_cycles,12
 hfu,bench_pixels_per_cycle,4
-hfu,cell_area_um2,1.05056e+06
+hfu,cell_area_um2,1.05066e+06
 hfu,core_area_um2,2.6077e+06
 hfu,die_area_um2,2.69758e+06
 hfu,excepted_endpoints,1478
 hfu,exceptions,14
-hfu,hold_slack_ns,0.030835
+hfu,hold_slack_ns,0.030829
 hfu,max_delays_ns,47.3
 hfu,period_ns,7.3
-hfu,power_mw,62.9657
-hfu,setup_slack_ns,-0.115444
+hfu,power_mw,62.9639
+hfu,setup_slack_ns,0.014198
 hfu,synth_cells,44811
 hfu,timed_endpoints,35926
-hfu,wire_length_um,3.70346e+06
+hfu,wire_length_um,3.70366e+06
