@@ -84,7 +84,14 @@ min = 4.0
 figure = "bench_latency_cycles"
 max = 12
 
-# outline frozen at RTL freeze: 3,243.84 x 831.60 um die, 54% starting utilization
+# outline: the area that 54% starting utilization gave the frozen netlist
 [[goal]]
 figure = "die_area_um2"
 max = 2697600
+
+# outline: a 4:1 rectangle, long edges facing the two neighbours
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.995
+max = 4.005
