@@ -38,9 +38,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 7300
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# Outline frozen at the RTL freeze (run 04): 54% of the scan netlist then, a 4:1 core, a 10 um margin on the site grid
-export DIE_AREA = 0 0 3243.84 831.60
-export CORE_AREA = 10.08 11.34 3233.76 820.26
+# Outline of release 1.1: a 4:1 die within the die area of the RTL freeze (run 04), a 10 um margin on the site grid
+export DIE_AREA = 0 0 3281.28 820.26
+export CORE_AREA = 10.08 11.34 3271.20 808.92
 export CORE_UTILIZATION = 54
 export UTILIZATION_TOLERANCE = 0.5
 export PLACE_SITE = CoreSite
@@ -84,6 +84,8 @@ export CAPTURE_STRONG_FLOP = sg13g2_sdfrbpq_2
 # Shared units bounded to the centre band above stack B, by instance name prefix
 export CENTRE_UNITS = u_accum. u_divider. u_offsets. u_beat_ctrl. u_regs.offset_value_q u_regs.offset_clear_q
 export CENTRE_BAND_OVERHANG = 40
+# Calibration stack copies bounded to their stack, its channel and this many um around it
+export STACK_COPY_REACH = 40
 export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export GPL_TIMING_DRIVEN = 0
@@ -131,6 +133,10 @@ export HOLD_MARGIN = 0.05
 # drivers on the extracted wires; a second mend round runs if the first leaves a miss (its antenna diodes, run 08b).
 export ECO_ROUNDS = 2
 export ECO_MEND_ROUNDS = 2
+# Setup margin of the ECO's repair, and the setup slack at slow that a mend round must leave to end the ECO
+# The target is release 1.0's final slack (+0.014 ns, run 09b), so that the new outline gives no margin away.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_SETUP_TARGET = 0.014
 # Margin in percent on the slew and capacitance limits in the ECO's repair
 export ECO_ELECTRICAL_MARGIN = 20
 # Mend rounds: drivers sized up to this buffer, a buffer to take a register's farthest load, the setup slack under

@@ -237,7 +237,8 @@ report_figures "routed" 0
 # Repair in the first rounds, and mend the remaining weak drivers in the last ones
 # A mend round repairs the antennas of its new wires, and the diodes load the nets beside them: run 08b's one mend
 # round left u_beat_ctrl.cal_address_q[26] at 301.5 fF against 300. The mend rounds therefore go on until one of them
-# leaves setup, hold, slew and capacitance met on its extracted wires, or ECO_MEND_ROUNDS have run.
+# leaves hold, slew and capacitance met and setup at ECO_SETUP_TARGET or more on its extracted wires, or
+# ECO_MEND_ROUNDS have run.
 set last_round [expr {$::env(ECO_ROUNDS) + $::env(ECO_MEND_ROUNDS)}]
 for {set round 1} {$round <= $last_round} {incr round} {
   set start [clock seconds]
@@ -334,7 +335,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
     repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
-    repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -max_passes 4
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 4
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     unset_dont_use [dict keys $fixed_masters]
@@ -415,7 +416,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
   set counts [report_figures "round $round routed" $round]
   report_line "round $round: [dict size $changed] nets rerouted, $drc routing violations,\
     $antenna_round antenna rounds, [expr {[clock seconds] - $start}] s"
-  if {$round > $::env(ECO_ROUNDS) && [worst_slack -max] >= 0 && [worst_slack -min] >= 0
+  if {$round > $::env(ECO_ROUNDS) && [worst_slack -max] >= $::env(ECO_SETUP_TARGET) && [worst_slack -min] >= 0
       && [dict get $counts slew] == 0 && [dict get $counts capacitance] == 0} {
     report_line "round $round left nothing to mend"
     break

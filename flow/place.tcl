@@ -14,16 +14,13 @@ set micron [$block getDbUnitsPerMicron]
 # The band reaches over the upper parts of the lane 1 and 2 channels, as the floorplan gives them to the centre, and
 # over the inner ends of stacks A and C by CENTRE_BAND_OVERHANG um. Between the stacks' ends alone the placer found
 # the units at 100.04% of the band's free area in run 07d, and refused 100.14% in run 07e (GPL-0301).
-lassign [stack_plan] - stack_a - - stack_b - - stack_c -
 lassign [core_outline] core_x0 core_y0 core_x1 core_y1
 lassign $::env(MACRO_HALO) halo_x halo_y
-set band_x0 [expr {[lindex [outline $stack_a] 2] + $halo_x - $::env(CENTRE_BAND_OVERHANG)}]
-set band_x1 [expr {[lindex [outline $stack_c] 0] - $halo_x + $::env(CENTRE_BAND_OVERHANG)}]
-set band_y0 [expr {[lindex [outline $stack_b] 3] + $halo_y}]
-set region [odb::dbRegion_create $block centre_units]
-odb::dbBox_create $region [expr {round($band_x0 * $micron)}] [expr {round($band_y0 * $micron)}] \
+lassign [centre_band] band_x0 band_x1 band_y0
+set centre_region [odb::dbRegion_create $block centre_units]
+odb::dbBox_create $centre_region [expr {round($band_x0 * $micron)}] [expr {round($band_y0 * $micron)}] \
   [expr {round($band_x1 * $micron)}] [expr {round($core_y1 * $micron)}]
-set group [odb::dbGroup_create $region centre_units]
+set group [odb::dbGroup_create $centre_region centre_units]
 
 proc is_register {instance} {
   return [expr {[$instance findITerm CLK] ne "NULL" || [[$instance getMaster] isBlock]}]
@@ -43,8 +40,42 @@ proc drives_macro {instance} {
   return 0
 }
 
+# Add to a set of registers the logic that feeds them, up to the next flip-flop, port or macro
+proc add_input_cones {members taken} {
+  set pending [dict values $members]
+  while {[llength $pending]} {
+    set instance [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach pin [$instance getITerms] {
+      set net [$pin getNet]
+      if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach source [$net getITerms] {
+        set driver [$source getInst]
+        set name [$driver getName]
+        if {![$source isOutputSignal] || [is_register $driver] || [dict exists $members $name] || [dict exists $taken $name]} {
+          continue
+        }
+        dict set members $name $driver
+        lappend pending $driver
+      }
+    }
+  }
+  return $members
+}
+
+# Put a set of instances in a group and return their area
+proc group_area {group members} {
+  set area 0.0
+  dict for {name instance} $members {
+    $group addInst $instance
+    set area [expr {$area + [instance_area $instance]}]
+  }
+  return $area
+}
+
 set members {}
-set pending {}
 foreach instance [$block getInsts] {
   set name [plain_name $instance]
   if {![is_register $instance] || [string match *gen_stack* $name] || [drives_macro $instance]} {
@@ -53,38 +84,59 @@ foreach instance [$block getInsts] {
   foreach unit $::env(CENTRE_UNITS) {
     if {[string first $unit $name] == 0} {
       dict set members [$instance getName] $instance
-      lappend pending $instance
     }
   }
 }
 set registers [dict size $members]
-while {[llength $pending]} {
-  set instance [lindex $pending end]
-  set pending [lrange $pending 0 end-1]
-  foreach pin [$instance getITerms] {
-    set net [$pin getNet]
-    if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach source [$net getITerms] {
-      set driver [$source getInst]
-      if {![$source isOutputSignal] || [is_register $driver] || [dict exists $members [$driver getName]]} {
-        continue
-      }
-      dict set members [$driver getName] $driver
-      lappend pending $driver
-    }
-  }
-}
-set area 0.0
-dict for {name instance} $members {
-  $group addInst $instance
-  set area [expr {$area + [instance_area $instance]}]
-}
+set members [add_input_cones $members {}]
+set area [group_area $group $members]
 set band_area [expr {($band_x1 - $band_x0) * ($core_y1 - $band_y0)}]
 report_line [format "centre units %s: %d flip-flops and %d cells of logic, %.0f um2 in %.0f x %.0f um (%.0f%%)" \
   $::env(CENTRE_UNITS) $registers [expr {[dict size $members] - $registers}] $area [expr {$band_x1 - $band_x0}] \
   [expr {$core_y1 - $band_y0}] [expr {100.0 * $area / $band_area}]]
+set taken $members
+
+# Bound each calibration stack's copies to its stack
+# Left free, the placer drew stack C's read-select register and its copy of the column counter more than 1 mm west
+# of the stack, and spread the write words over 2 mm (run 09b). The copies, the staging and read-select registers and
+# the logic in front of them are kept to the stack's channel, the band just above the stack and STACK_COPY_REACH um
+# of the lane channels at its two ends. The channel alone left the placer no free area (run 06b).
+set stack_groups {}
+if {$::env(STACK_COPY_REACH) > 0} {
+  foreach {stack upper lower} [stack_plan] {
+    set master_name [[$upper getMaster] getName]
+    if {$master_name ne $::env(CAL_MACRO)} {
+      continue
+    }
+    regexp {gen_cal\[(\d+)\]} [plain_name $upper] -> macro
+    set copy "u_beat_ctrl.gen_stack\[[expr {$macro / 2}]\]."
+    set members {}
+    foreach instance [$block getInsts] {
+      if {[is_register $instance] && [string first $copy [plain_name $instance]] == 0} {
+        dict set members [$instance getName] $instance
+      }
+    }
+    if {![dict size $members]} {
+      error "no registers of $copy for stack $stack"
+    }
+    set registers [dict size $members]
+    set members [add_input_cones $members $taken]
+    set taken [dict merge $taken $members]
+    lassign [outline $lower] x0 y0 x1 -
+    lassign [outline $upper] - - - stack_top
+    set region_x0 [expr {max($core_x0, $x0 - $halo_x - $::env(STACK_COPY_REACH))}]
+    set region_x1 [expr {min($core_x1, $x1 + $halo_x + $::env(STACK_COPY_REACH))}]
+    set region_y1 [expr {min($band_y0, $stack_top + $halo_y + $::env(STACK_COPY_REACH))}]
+    set region [odb::dbRegion_create $block stack_$stack]
+    odb::dbBox_create $region [expr {round($region_x0 * $micron)}] [expr {round($core_y0 * $micron)}] \
+      [expr {round($region_x1 * $micron)}] [expr {round($region_y1 * $micron)}]
+    set stack_group [odb::dbGroup_create $region stack_$stack]
+    set area [group_area $stack_group $members]
+    lappend stack_groups $stack_group $region
+    report_line [format "stack %s copies %s: %d flip-flops and %d cells of logic, %.0f um2 in x %.0f to %.0f, y up to %.0f um" \
+      $stack $copy $registers [expr {[dict size $members] - $registers}] $area $region_x0 $region_x1 $region_y1]
+  }
+}
 
 # Place the logic around the slices, the pins and the macros
 set options {}
@@ -101,7 +153,11 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SIT
 # The detailed placer keeps every cell outside a group out of the group's region, so buffers that repair adds
 # among the units could not be legalized (DPL-0036 on 236 fanout buffers in the resize stage).
 odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
+odb::dbRegion_destroy $centre_region
+foreach {stack_group region} $stack_groups {
+  odb::dbGroup_destroy $stack_group
+  odb::dbRegion_destroy $region
+}
 
 # Tie each run of neighbouring macro pins to one tie cell beside them
 # The placer left the tie cells of gen_cal[0]'s test pins above stack A, up to 580 um from their pins, and those wires

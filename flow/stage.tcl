@@ -113,6 +113,16 @@ proc core_outline {} {
     [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
 }
 
+# Centre band above stack B in um: west edge, east edge and south edge
+# It reaches over the inner ends of stacks A and C by CENTRE_BAND_OVERHANG um from their halos.
+proc centre_band {} {
+  lassign [stack_plan] - stack_a - - stack_b - - stack_c -
+  lassign $::env(MACRO_HALO) halo_x halo_y
+  return [list [expr {[lindex [outline $stack_a] 2] + $halo_x - $::env(CENTRE_BAND_OVERHANG)}] \
+    [expr {[lindex [outline $stack_c] 0] - $halo_x + $::env(CENTRE_BAND_OVERHANG)}] \
+    [expr {[lindex [outline $stack_b] 3] + $halo_y}]]
+}
+
 # Lane regions from the placed stacks: the channel beside the stacks and the band above the calibration
 # stack (x ranges), and the top of that stack
 proc lane_regions {} {
@@ -132,7 +142,12 @@ proc lane_regions {} {
     [list [expr {$a1 + $halo_x}] [expr {$b0 - $halo_x}]] \
     [list [expr {$b1 + $halo_x}] [expr {$c0 - $halo_x}]] \
     [list [expr {$c1 + $halo_x}] $core_x1]]
-  set bands [list [list $a0 $a_mid] [list $a_mid $a1] [list $c0 $c_mid] [list $c_mid $c1]]
+  # Keep the wide slices of lanes 1 and 2 out of the centre band's strips over stacks A and C
+  # With the bands up to the stacks' inner ends, 166 slice flip-flops of the two lanes stood in the strips and
+  # took their area from the centre units (design review R22).
+  lassign [centre_band] centre_x0 centre_x1
+  set bands [list [list $a0 $a_mid] [list $a_mid [expr {min($a1, $centre_x0)}]] \
+    [list [expr {max($c0, $centre_x1)}] $c_mid] [list $c_mid $c1]]
   set regions {}
   for {set lane 0} {$lane < 4} {incr lane} {
     dict set regions $lane channel [lindex $channels $lane]
