@@ -1,10 +1,10 @@
 HFU design review
 =================
 
-The plan was reviewed four times against the statement of work by working concrete cases through it. Each row below
+The plan was reviewed five times against the statement of work by working concrete cases through it. Each row below
 is a fault that was shown by such a case, the fix now in the HFU specification or the HFU interface (or the reason for
-none), and the test or run that covers it. No requirement was eased, apart from the die outline of R19. Testbench runs
-are named by their plusargs.
+none), and the test or run that covers it. No requirement was eased. The die outline of R19 stood at 3.90:1 in
+release 1.0 and is 4:1 from release 1.1. Testbench runs are named by their plusargs.
 
 First review
 ------------
@@ -300,12 +300,11 @@ the Fix column says whether the design or only the plan was at fault. F1 is the 
      - The statement of work asks for a 4:1 outline. The die is 3,243.84 um by 831.60 um (3.90:1), and only the core is
        close to 4:1 (3.99:1).
      - minor
-     - No change. The outline was fixed at the RTL freeze as figures in the flow and in the die area goal of the limits,
-       and the pin order and integration notes are written for it. The core was sized at 4:1, and the margin of about
-       10 um on every side adds relatively more to the height. A 4:1 die at the same height (3,326.40 um wide) would
-       reopen the frozen outline. The die stays at 3.90:1 unless the limits record a tolerance or the outline is
-       reopened, and neither is done here.
-     - no test or run. The floorplan check holds the outline to its frozen figures, and no check compares it with 4:1.
+     - No change in release 1.0, whose outline was fixed at the RTL freeze. Release 1.1 reopens it: the die is
+       3,281.28 um by 820.26 um (4.0003:1) within the same die area limit, three rows lower and 37.44 um wider, and the
+       pin order and integration notes are written for it (fifth review).
+     - the sign-off's goal ``die_aspect`` (3.995 to 4.005) in the limits, and the floorplan check of the outline's
+       figures, run 10c
    * - R20
      - With ``ACCUM_EN`` written from 1 to 0 at ``E`` and the ``in_eof`` beat accepted between ``E - 7`` and ``E``, the
        division becomes pending but the beat's own residuals are not added, while the plan started the divider only once
@@ -350,10 +349,10 @@ against the RTL and the placement.
      - The band's 40 um strips over stacks A and C lie on the wide slices of lanes 1 and 2, so less area is gained
        than the change assumes.
      - moderate
-     - Confirmed: 166 slice flip-flops of lanes 1 and 2 (8,321 um2) stand in the strips. They are placed before the
-       centre units and stay, and the placer takes the units at 91.3% of the band's free area. No change now. Moving
-       the two lanes' slices 40 um away from the stacks' ends would leave the strips free.
-     - the placement of run 07g and its slice report
+     - Confirmed: 166 slice flip-flops of lanes 1 and 2 (8,321 um2) stood in the strips in release 1.0, and the placer
+       took the units at 91.3% of the band's free area. From release 1.1 the wide slices of lanes 1 and 2 end at the
+       band's edges, so no slice register stands in the band and the units fill 66% of it.
+     - the placement of run 07g and its slice report; for release 1.1 the placement and slice report of run 10c
    * - R23
      - The plan's enable of the line count's gate has no core reset, so the count would not be cleared by ``rst_n``
        and would stay unknown after power-up in a four-state simulation.
@@ -374,4 +373,77 @@ against the RTL and the placement.
      - minor, plan text only
      - The floorplan now says that the staging and read-select registers stand outside the channels, and the table
        names the sequencer.
+     - no test or run
+
+Fifth review
+------------
+
+These rows come from a review of the floorplan of release 1.1 (the 4:1 die, the wide slices of lanes 1 and 2 ending at
+the centre band's edges, and each calibration stack's copies bounded to their stack), in which concrete cases were
+worked through the statement of work and the changed floorplan section of the HFU specification alone, by reading
+and arithmetic. Each case was then checked against the placement of run 10. The review found no fault in the die and
+core figures, their grids, the margins, the stack heights and channel tracks, the fit of the wide and narrowed slices,
+the capture rows, the room inside the stack bounds and the pin counts against the edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - Four lane channels that each grow by 9.60 um add 38.40 um, more than the 37.44 um by which the core grows, so
+       the stacks would have to shrink.
+     - moderate, plan text only
+     - Not a fault of the layout. Each channel is the free width's quarter rounded down to whole sites (247.20 um,
+       against 237.60 um), and the rounding's remainder falls to the east end of lane 3's channel (0.53 um, against
+       1.49 um). The specification now says so.
+     - the macro placement of run 10c (``macros`` stage report)
+   * - R27
+     - The 54.77% utilization at the floorplan does not say over what area it is taken, and the die area limit was
+       derived from 54% at the core with a margin added, so the two figures seem to disagree.
+     - minor, plan text only
+     - The specification now gives the basis: cell area of the scan-inserted netlist with buffers and ties, plus the
+       macros, over the core area. The floorplan check holds the same figure at 54% or more, less a tolerance of 0.5.
+     - ``make check-floorplan`` in CI, run 10c
+   * - R28
+     - The centre band's span between the stacks' ends was given as 1,158 um, the release 1.0 figure, and its fill of
+       66% of the band's area was not comparable with the 100.14% of the free area at which run 07e failed.
+     - moderate, plan text only
+     - The specification now gives the band of release 1.1 (1,256.96 um by 420.36 um) and says that no slice register
+       stands in it, so its area is all free and the units fill 66% of it.
+     - the placement of run 10c
+   * - R29
+     - The bound of the stack copies is justified by a global-route slack that is still negative (-0.073 ns), and the
+       longer path from the register file to stack C is not named.
+     - moderate
+     - The worst paths after the global-route repair are the accumulator's row sums in the centre band, not the paths
+       to stack C (run 10b). The ECO on the routed wires must leave at least +0.014 ns at the slow corner, which it
+       checks before it ends (``ECO_SETUP_TARGET``).
+     - the routed timing, the ECO and the sign-off of run 10c
+   * - R30
+     - The top of the stack-copy bound was not given, and the text said that the staging registers do not fit beside
+       the capture rows but are bounded to the channel's strips.
+     - minor, plan text only
+     - The bound ends at 388.56 um, the centre band's south edge, 41.38 um above stacks A and C. The specification now
+       says that only a few copies fit in the strips and most stand above the stack and beside its ends.
+     - the placement report of run 10c
+   * - R31
+     - The core of release 1.0 was called 4:1, but 3,223.68 um by 808.92 um is 3.985:1.
+     - minor, plan text only
+     - Corrected in the specification.
+     - no test or run
+   * - R32
+     - The statement of work says that the macros block Metal1 to Metal4, the plan said Metal2 to Metal4.
+     - minor, plan text only
+     - The macros' views obstruct Metal1 to Metal4. The specification now says so. Signals are routed from Metal2, so
+       the channel crossing rules do not change.
+     - no test or run
+   * - R33
+     - "109 rows at 8 bits a row in every second row" reads as 109 register rows, which would span 217 rows.
+     - minor, plan text only
+     - Reworded: 55 register rows of 8 bits, one in every second row, spanning 109 rows.
      - no test or run

@@ -475,17 +475,53 @@ are nine chains: eight on ``clk`` and one on ``pclk``. No chain mixes clocks, so
 Floorplan
 ---------
 
-The outline was sized once, at the RTL freeze, from utilization. The cell area of the scan-inserted netlist plus the
-565,254 um2 of the six macros, divided by 0.54, gave the core area, and the core is four times as wide as it is tall.
-With the lane copies kept (run 04) this gave a core of 3,223.68 um by 808.92 um inside a 10 um margin, and a die of
-3,243.84 um by 831.60 um (2.698 mm2). The core is 3.99:1, and the margin of about 10 um on every side makes the die
-3.90:1. The outline is now fixed at these figures, so that cells added for closure raise the utilization instead of
-growing the block. The README gives the utilization of the latest run.
+The die is a 4:1 rectangle of 3,281.28 um by 820.26 um (2,691,503 um2, 4.0003:1), with its long edges facing the
+phase-extraction block and the packer. Its area stays within the 2,697,600 um2 that the RTL freeze gave: the cell
+area of the scan-inserted netlist plus the 565,254 um2 of the six macros, divided by 0.54 (run 04). The core is
+3,261.12 um by 797.58 um, which is 6,794 sites of 0.48 um by 211 rows of 3.78 um. The margin between die and core is
+10.08 um at the west and east edges and 11.34 um (three rows) at the north and south edges, so that the pins and
+their access stay clear of the rows. Utilization at the floorplan is 54.77%, which is the cell area of the
+scan-inserted netlist, buffers and ties included, plus the macros, over the core area (run 10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - die
+     - 3,243.84 x 831.60 um, 3.90:1
+     - 3,281.28 x 820.26 um, 4.0003:1
+   * - core
+     - 3,223.68 x 808.92 um, 214 rows
+     - 3,261.12 x 797.58 um, 211 rows
+   * - lane channel width
+     - 237.60 um
+     - 247.20 um
+   * - stack channel height
+     - 98.28 um
+     - 98.28 um
+   * - band above stacks A and C, and above stack B
+     - 468.08 um, 431.70 um
+     - 456.74 um, 420.36 um
+   * - utilization at the floorplan
+     - 54.63%
+     - 54.77%
+
+Release 1.0 kept a core of 3.985:1 inside the margin, which made the die 3.90:1. Release 1.1 is three rows lower and
+37.44 um wider. The three rows are taken from the band above the stacks, because everything below it is set by the
+macros. The stacks stand flush with the south core edge, and each is two macros high with the stack channel between
+them, whose height is set by the wires that cross it (below). The band keeps room for the wide slices. Lane 0's
+projector slices hold 55 register rows of 8 bits, one in every second row, so they span 109 rows (412 um) of the
+456.74 um above stacks A and C. The extra width goes to the four lane channels, which hold the narrow stages. Each
+channel is the free width's quarter rounded down to whole sites, 247.20 um against 237.60 um, and the sites that the
+rounding leaves (0.53 um, against 1.49 um) fall to the east end of lane 3's channel. The figures are fixed in the
+flow.
 
 The macros are placed R0 and MX only, in three stacks flush with the south core edge. Each stack holds two macros whose
 pin edges face a shared channel of about 100 um, where the capture rows and address registers are placed. A
 calibration stack's staging registers and read-select register were planned there too, but do not fit beside the
-capture rows, so they stand outside the channel (see Memory timing). The channel carries the 128 read bits
+capture rows, so they stand at the stack (below). The channel carries the 128 read bits
 of two calibration macros, the address, data and mask buses driven from the staging registers, and the capture rows.
 Signals cross it horizontally on Metal3 and Metal5, at a pitch of 0.42 um. A channel of 49.14 um, with 117 tracks a
 layer, overflowed at the first trial placement (run 02), so the channel is twice as high. At 98.28 um on the row grid it
@@ -493,7 +529,7 @@ has 234 tracks a layer, 138 of them over its free middle. In the detailed routin
 channel end on these two layers number 271 at the west end of stack A (144 of them over the middle) and 162 at its east
 end, 178 and 135 at stack B, and 144 and 99 at stack C, against 468 tracks (276 over the middle). Cells are placed in a
 channel only in the 20 um strips along its two pin edges, which hold three full rows each beyond the macros' 5 um halo.
-Its middle is kept free of cells, because the macros block Metal2 to Metal4, so any other logic placed there has its
+Its middle is kept free of cells, because the macros block Metal1 to Metal4, so any other logic placed there has its
 nets leave the channel round the stack's end (run 04d). A read register whose planned wire to its lane is longer than
 500 um is placed as the stronger flip-flop (``sg13g2_sdfrbpq_2``, 600 fF against 300 fF), with room for it in its row.
 
@@ -519,14 +555,30 @@ nets leave the channel round the stack's end (run 04d). A read register whose pl
      - lane 3 narrow stages
 
 The column counter, the calibration sequencer, the accumulator, the divider and the offsets stand in the centre band,
-which reaches above the stacks from 40 um west of stack A's east end to 40 um east of stack C's west end (1,238 um by
-432 um). Between the stacks' ends alone (1,158 um) the placer refused the units at 100.14% of the band's free area
-(run 07e). The
-placer keeps them there, with the logic that feeds their flip-flops, the register file's offset read register and
-its offset clear pulse, but not the registers that drive macro pins or the stacks' staging and read-select registers,
-which belong in the channels. Left free, the placer drew the accumulator's gather registers towards the lanes and
-spread its first sum over 1.5 mm (run 04d), and a band for the accumulator and divider alone pushed the counter and
-the offsets out of the centre (run 05).
+which reaches above the stacks from 40 um west of stack A's east end to 40 um east of stack C's west end (1,256.96 um
+by 420.36 um, run 10). In release 1.0, between the stacks' ends alone (then 1,158 um), the placer refused the units at
+100.14% of the band's free area (run 07e). The placer keeps them there, with the logic that feeds their flip-flops,
+the register file's offset read register and its offset clear pulse, but not the registers that drive macro pins or
+the stacks' copies. Their cells take 346,853 um2, 66% of the band's area, and no slice register stands in the band, so
+its area is all free (run 10). In release 1.0 the same units took 91.3% of the band's free area (run 07g). Left free,
+the placer drew the accumulator's gather registers towards the lanes and spread its first sum over 1.5 mm (run 04d),
+and a band for the accumulator and divider alone pushed the counter and the offsets out of the centre (run 05). The
+wide slices of lanes 1 and 2 end at the band's edges, so the two 40 um strips over stacks A and C hold no slice
+register. Up to the stacks' inner ends, 166 slice flip-flops of those lanes stood in the strips (run 07g). Those two
+lanes' wide slices are therefore 362.3 um wide, against 392.2 um for lanes 0 and 3.
+
+Each calibration stack's copies stand at their stack: the copy of the column counter and of ``in_ready`` that finds
+the stack's read entry, the staging registers, the read-select register and the logic in front of them. The placer
+keeps them within the stack's own extent and 40 um beyond it (``STACK_COPY_REACH``), from the south core edge up to
+388.56 um, the centre band's south edge, which is 41.38 um above stacks A and C. The channel's strips have room for
+only a few of them beside the capture rows and the address registers, so most stand in the lowest rows above the stack
+and in the lane channels next to the stack's ends. Left free, the placer drew stack C's counter copy and read-select
+register more than 1 mm west of the stack, above lane 1's channel and stack A's east end, and spread the write words
+over 2 mm (run 09b). A region of the channel alone left no free area, and the global placer diverged (run 06b). The
+bound adds 7% to the wire length at global route, since the register file's request and read word now cross the strip
+to stack C, but the slack after the global-route repair rose from -0.134 ns to -0.073 ns (runs 10a and 10b). The worst
+paths at that point are the accumulator's row sums in the centre band, not the paths to stack C, and the ECO on the
+routed wires closes them (run 10).
 
 Each lane's registers form two bit slices, one per projector, from its input pins on the north edge to its output pins
 on the south edge. A slice is wide in the band above the stacks, where IN to H2 stand, and narrow in the lane channel,
