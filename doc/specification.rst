@@ -669,22 +669,99 @@ states and from all ones. The worst case of the minimum APB reset, in which the 
 fourth edge and samples the acknowledge at the second, needs the APB reset synchronizer to resolve a metastable sample
 late, which the simulation does not model, so the 80 ns figure rests on the count under Clocks and resets.
 
-The mutants drawn by the sign-off command at seed 6 are all caught. At seed 7, four survive: two in the divider's
-fetch flag (``hfu_divider.sv`` lines 64 and 70), which change no output that any run shows, since the next division
-sets the flag again, and two in bit 6 of the accumulator's high count (``hfu_accum.sv`` lines 192 and 280), which only
-a region with 262,144 residuals in one frame reaches, about a million beats.
+The model takes the end of a division from the figures under Region offset as exact. The shadow set is ready 626
+cycles after the ``in_eof`` beat is accepted, and an ``in_sof`` beat reaches offset selection 4 cycles after its own
+acceptance, so an ``in_sof`` beat accepted 622 cycles or more after the ``in_eof`` beat takes the new offsets, and one
+accepted earlier keeps the old ones and sets ``STATUS.OFFSET_LATE``. Between 16 and 768 cycles the interface
+description leaves either outcome open, so the model is stricter there. The run ``offsets`` starts one frame 621
+cycles and the next one 622 cycles after the ``in_eof`` beat before it.
 
-The RTL of commit c952faf draws the mutants afresh, and one control mutant survives at each of the default seed and
-seeds 4 and 5 (run 07). At seed 4 it is the read skip's compare of the counter with 1 stuck at 0 (``hfu_beat_ctrl.sv``
-line 600). The skip then fails only for an ``in_sol`` beat at counter 1, which is unaligned and makes the line buffer
-invalid, so the read that meets the write is never used. At seed 5 it is the divider's fetch flag kept set after row
-31 (``hfu_divider.sv`` line 81). The divider then fetches row 0 once more before the last result stops its clock,
-which no run shows at the ports. At the default seed it is the alignment term of stack 0's copy of the counter stuck
-at 1 (``hfu_beat_ctrl.sv`` line 472). The copy then moves on at an unaligned beat where the shared counter restarts,
-so stack 0's next read takes another entry. Every beat that can use that read follows the unaligned beat, which has
-made the line buffer invalid, so it leaves masked and adds no residual, and the copy is synchronized again by the next
-``in_sol``. No run can see it at the ports. The simulation check of the copies against the shared counter fails on a
-copy damaged in this way (run 07), but the mutant runs leave such checks out.
+A region's count reaches its largest value, 262,144 residuals of one projector, only in a frame of 4,096 lines in
+which every line is complete and unmasked. The first line of a frame is unmasked only when a complete line outside
+any frame comes just before the ``in_sof`` beat, because the line buffer stays valid from that line. With the plusarg
+``+full_frame``, the run ``offsets`` ends with such a frame after ``CTRL.OFFSET_CLEAR``, with a residual from every
+pixel of both projectors, and the heights of the next frame and the ``OFFSET`` reads then show the new offsets. The
+frame is 1,048,832 beats and takes 19 to 23 s in Verilator. With it the twelve runs of the bench, which take 18 to
+22 s, would need 37 to 45 s against the bench's budget of 40 s, and the gate-level runs of the sign-off command would
+repeat it eight times, so it is left out of the bench's list. Run it from the project's root with the bench that the
+sign-off command has built, and check that it ends with ``BENCH PASS``:
+
+.. code-block:: sh
+
+   build/signoff/hfu/bench/obj/bench +test=offsets +full_frame +period_ns=7.3
+
+With ``+full_frame`` the watchdog allows 12 ms of simulated time instead of 1.5 ms.
+
+The mutant runs of the sign-off command on the RTL of commit c952faf catch every mutant at seed 6 and leave the
+survivors below at the other seeds. The numbers are those of each run's mutant list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 52 28
+
+   * - Seed
+     - Mutant
+     - Change
+     - Verdict
+   * - default
+     - 102
+     - alignment term of stack 0's copy of the column counter stuck at 1 (``hfu_beat_ctrl.sv`` line 472)
+     - survives, not visible at the ports
+   * - 4
+     - 106
+     - the read skip's compare of the counter with 1 stuck at 0 (``hfu_beat_ctrl.sv`` line 600)
+     - survives, not visible at the ports
+   * - 5
+     - 107
+     - the divider's fetch flag inverted whenever no reset, cancel or start sets it (``hfu_divider.sv`` line 81)
+     - caught by ``offsets``
+   * - 7
+     - 2
+     - the fetch flag set instead of cleared at a reset or a cancel (``hfu_divider.sv`` line 64)
+     - survives, not visible at the ports
+   * - 7
+     - 93
+     - the fetch flag inverted whenever no reset or cancel clears it (``hfu_divider.sv`` line 70)
+     - survives, not visible at the ports
+   * - 7
+     - 24, 28
+     - bit 6 of the accumulator's high count stuck at 0, in its adder and in the register of projector 0, region 4
+       (``hfu_accum.sv`` lines 192 and 280)
+     - survive the bench, caught by ``offsets`` with ``+full_frame``
+
+Mutant 107 makes the fetch flag toggle in every divider cycle after the start. The first fetch then comes a cycle
+late, every later step follows it, and the shadow set is ready 627 cycles after the ``in_eof`` beat. The frame of
+``offsets`` that starts 622 cycles after its ``in_eof`` beat then keeps the old offsets, and its heights differ from
+the model's (the mutant run at seed 5).
+
+Mutant 93 clears the fetch flag at the start and then toggles it. The first fetch still comes in the same cycle,
+because the settle cycle after the start holds it back in any case, and every later row is fetched well before its
+division begins. After row 31 the flag fetches row 0 once more, but row 31's result stops the divider's clock before
+that extra division ends. The results and their cycles are unchanged, and both frames of ``offsets`` at the
+division's end pass (the mutant run at seed 7).
+
+Mutant 2 sets the fetch flag at a reset or a cancel. A cancel clears the busy flag at the same edge, so the divider's
+clock gate, which only busy, start or reset opens, stays closed until the next start, and the start sets the flag in
+any case. During a reset the clock runs and the flag lets the divider fetch, but only into the index and fetch
+registers, which the start and its first fetch load again before any use. No output changes (the mutant run at
+seed 7).
+
+Bit 6 of the high count is 1 only at a count of 262,144, so mutants 24 and 28 need the frame of ``+full_frame``. There
+the region's count reads 0, the region keeps its offset of 0, and the heights of the next frame differ from the
+model's. Run with ``+test=offsets +full_frame`` on the bench that the mutant run at seed 7 built, both end with
+``BENCH FAIL``, and the same bench without a mutant passes.
+
+Mutant 106 lets the line buffer read go ahead where an ``in_sol`` beat finds the counter at 1. That beat is unaligned
+and makes the line buffer invalid, so the beat that uses the read leaves masked. The kit's two-port model still writes
+the entry and returns the old word to the read, and the next aligned complete line writes the entry again before any
+unmasked beat reads it (the mutant run at seed 4).
+
+Mutant 102 lets stack 0's copy of the counter move on at a beat without ``in_sol`` that the shared counter finds
+unaligned. Until the next ``in_sol`` beat, and for that beat itself, lanes 0 and 1 then read the calibration words of
+other entries. The shared counter waits at 0 in that time, so each of these beats is unaligned or follows the
+unaligned beat with no aligned complete line between, and leaves masked with no residual. The ``in_sol`` beat
+synchronizes the copy again (the mutant run at the default seed). The simulation check of the copies against the
+shared counter fails on a copy damaged in this way (run 07), but the mutant runs leave such checks out.
 
 Budgets
 -------

@@ -17,7 +17,7 @@ SCAN_CHAINS = $(BUILD)/scan/chains.txt
 SYNTH_NETLIST = $(BUILD)/synth/hfu.v
 RTL_SOURCES = $(sort $(wildcard rtl/*.sv))
 
-.PHONY: scan-shift scan-shift-final scan-shift-bad reset-x reset-x-bad reset-x-gate
+.PHONY: scan-shift scan-shift-final scan-shift-bad reset-x reset-x-bad reset-x-gate full-frame
 
 # Delay every flip-flop output by 0.1 ns in a copy of the cell models.
 # With the kit's zero-delay outputs, a flip-flop behind a clock gate can take the new value of an ungated
@@ -109,3 +109,18 @@ reset-x-bad:
 	done
 	@grep '^reset-x: .* release orders clean' $(CHECKS_DIR)/reset_x_bad.log
 	@echo "reset-x-bad: the check failed as expected"
+
+# Run the largest frame on the sign-off command's RTL bench
+# The frame is left out of the bench's list for its length (specification, section Verification), so it runs here on
+# the bench that the sign-off run has built.
+FULL_FRAME_BENCH = $(SIGNOFF_OUT)/bench/obj/bench
+full-frame:
+	@test -x $(FULL_FRAME_BENCH) || { echo "full-frame: no bench $(FULL_FRAME_BENCH), run the sign-off first"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== full-frame, log in $(CHECKS_DIR)/full_frame.log"
+	@start=$$(date +%s); \
+	$(FULL_FRAME_BENCH) +test=offsets +full_frame +period_ns=7.3 > $(CHECKS_DIR)/full_frame.log 2>&1 || true; \
+	grep -E "full frame|offsets frame" $(CHECKS_DIR)/full_frame.log | tail -4; \
+	if grep -qE "BENCH FAIL|%Error|Assertion failed" $(CHECKS_DIR)/full_frame.log || ! grep -q "^BENCH PASS$$" $(CHECKS_DIR)/full_frame.log; then \
+	  tail -n 5 $(CHECKS_DIR)/full_frame.log; echo "full-frame: the run did not pass"; exit 1; fi; \
+	echo "full-frame: BENCH PASS in $$(( $$(date +%s) - start )) s"

@@ -7,7 +7,11 @@ package hfu_model_pkg;
   localparam int REGIONS = 16;
   localparam int LATENCY = 12;
   localparam int BLANK_SAFE = 768;
-  localparam int BLANK_LATE = 16;
+
+  // The shadow set is ready 626 edges after its in_eof beat is accepted, and an in_sof beat reaches offset
+  // selection 4 edges after its own acceptance
+  localparam int SHADOW_READY = 626;
+  localparam int SOF_TO_SELECT = 4;
 
   localparam logic [13:0] ADDR_CTRL = 14'h2000;
   localparam logic [13:0] ADDR_THRESHOLD = 14'h2004;
@@ -217,7 +221,6 @@ package hfu_model_pkg;
     reset_state_e rstate;
     int rcount;
     int reset_choice;
-    int division_choice;
     bit bypass;
     int since_rise;
     string reason;
@@ -294,7 +297,6 @@ package hfu_model_pkg;
       rstate = ST_UNKNOWN;
       rcount = 0;
       reset_choice = 0;
-      division_choice = 0;
       bypass = 0;
       since_rise = 1000;
       reason = "";
@@ -458,20 +460,15 @@ package hfu_model_pkg;
       end
     endfunction
 
-    // Report a free outcome at edge n (1 reset timing, 2 division, 0 none)
-    function int fork_needed(longint n, bit fell, bit rose, bit accept, beat_t beat);
+    // Report a free outcome (1 reset timing, 0 none)
+    function int fork_needed(bit fell, bit rose);
       if (!known) return 0;
       if ((rstate == ST_ENTER || rstate == ST_EXIT) && !bypass && !fell && !rose && rcount + 1 == 3 && reset_choice == 0) return 1;
-      if (accept && beat.sof && pending && division_choice == 0) begin
-        longint blank = n - eof_edge;
-        if (blank >= BLANK_LATE && blank < BLANK_SAFE) return 2;
-      end
       return 0;
     endfunction
 
     function void choose(int kind, bit second);
       if (kind == 1) reset_choice = second ? 3 : 2;
-      if (kind == 2) division_choice = second ? 2 : 1;
     endfunction
 
     // Advance over clock edge n
@@ -686,7 +683,7 @@ package hfu_model_pkg;
       if (beat.sof) begin
         if (pending) begin
           longint blank = n - eof_edge;
-          bit apply = (blank >= BLANK_SAFE) || (blank >= BLANK_LATE && division_choice == 1);
+          bit apply = blank + SOF_TO_SELECT >= SHADOW_READY;
           if (apply) begin
             active = result;
           end else begin
@@ -701,7 +698,6 @@ package hfu_model_pkg;
           active = shadow;
           shadow_ready = 0;
         end
-        division_choice = 0;
       end
 
       // Heights, masks and residuals

@@ -9,6 +9,7 @@ module hfu_tb;
   // Run settings
   string test;
   bit trace;
+  bit full_frame;
   bit started;
   int seed;
   real period_ns;
@@ -247,6 +248,8 @@ module hfu_tb;
   int first_edge_beats;
   longint last_sof_edge;
   int sof_seen;
+  longint last_eof_edge;
+  longint sof_blank [2];
 
   function automatic beat_t junk_beat();
     /*verilator no_inline_task*/
@@ -352,13 +355,13 @@ module hfu_tb;
     hfu_model group [$];
     group.push_back(start);
     for (int i = 0; i < group.size(); i++) begin
-      int kind = group[i].fork_needed(clk_edges, fell, rose, accept, beat);
+      int kind = group[i].fork_needed(fell, rose);
       while (kind != 0) begin
         hfu_model other = group[i].clone();
         group[i].choose(kind, 0);
         other.choose(kind, 1);
         group.push_back(other);
-        kind = group[i].fork_needed(clk_edges, fell, rose, accept, beat);
+        kind = group[i].fork_needed(fell, rose);
       end
     end
     foreach (group[i]) begin
@@ -412,7 +415,9 @@ module hfu_tb;
     if (accept && driven.sof) begin
       last_sof_edge = clk_edges;
       sof_seen++;
+      sof_blank = '{sof_blank[1], clk_edges - last_eof_edge};
     end
+    if (accept && driven.eof) last_eof_edge = clk_edges;
 
     if (model_on) begin
       first_reason = "";
@@ -808,6 +813,7 @@ module hfu_tb;
     int region_target [REGIONS];
     int region_mode [REGIONS];
     int projector_shift;
+    beat_t full_line [BEATS];
 
     function logic [31:0] cal_word(int kind, int p, int column);
       int ref_phase;
@@ -942,6 +948,33 @@ module hfu_tb;
         end
       end
       return value;
+    endfunction
+
+    // Build one line in which every pixel of both projectors adds a residual, and which can repeat unchanged.
+    // Each pixel's coarse phase is taken from its own mid and fine phases, so the one stored by the line before fits.
+    function void plan_full_line();
+      for (int c = 0; c < BEATS; c++) begin
+        beat_t value = '0;
+        for (int l = 0; l < LANES; l++) begin
+          int column = c * LANES + l;
+          int region = column / 64;
+          int phase = wrap18(int'(cal_image[0][column][17:0]) + region_centre[region] + rand_range(-400, 400));
+          int height;
+          bit clipped;
+          for (int p = 0; p < 2; p++) begin
+            value.coarse[p][l] = 8'(phase >> 10);
+            value.mid[p][l] = 8'(phase >> 7);
+            value.fine[p][l] = 12'(phase);
+            value.modulation[p][l] = 8'hFF;
+            planned[p][column] = phase;
+            stored_coarse[p][column] = 8'(phase >> 10);
+          end
+          pixel_height(8'(phase >> 10), 8'(phase >> 7), 12'(phase), cal_image[0][column], height, clipped);
+          value.laser_valid[l] = 1;
+          value.laser[l] = 16'(clip16(height + region_target[region] + rand_range(-20, 20)));
+        end
+        full_line[c] = value;
+      end
     endfunction
 
     function int inner_gap(int gap_style);
@@ -1268,6 +1301,25 @@ module hfu_tb;
     note($sformatf("offsets frame %0d sent", frame));
   endtask
 
+  // Send a frame of 4,096 copies of the full line, after one copy outside any frame
+  task automatic send_full_frame(int first_gap);
+    for (int n = 0; n <= 4096; n++) begin
+      while (gen.beat_q.size() > BEATS) @(posedge clk);
+      for (int c = 0; c < BEATS; c++) begin
+        item_t entry;
+        entry.beat = gen.full_line[c];
+        entry.beat.sol = c == 0;
+        entry.beat.sof = n == 1 && c == 0;
+        entry.beat.eof = n == 4096 && c == BEATS - 1;
+        entry.gap = (n == 0 && c == 0) ? first_gap : 0;
+        gen.beat_q.push_back(entry);
+      end
+      if (n % 1024 == 0) note($sformatf("full frame at line %0d", n));
+    end
+    wait_sent();
+    note("full frame sent");
+  endtask
+
   task automatic read_offsets();
     logic [31:0] value;
     string text = "";
@@ -1323,6 +1375,33 @@ module hfu_tb;
     read_reg(ADDR_STATUS, value);
     write_reg(ADDR_STATUS, 32'hF);
     read_registers();
+
+    // Start one frame an edge before the division ends and the next at the edge where it ends
+    gen.plan_regions(13);
+    gen.push_frame(3, 5);
+    gen.plan_regions(14);
+    gen.push_frame(3, SHADOW_READY - SOF_TO_SELECT - 2);
+    gen.plan_regions(15);
+    gen.push_frame(3, SHADOW_READY - SOF_TO_SELECT - 1);
+    wait_drained();
+    note($sformatf("frames 14 and 15 started %0d and %0d edges after an in_eof beat", sof_blank[0], sof_blank[1]));
+    read_reg(ADDR_STATUS, value);
+    read_offsets();
+
+    // Fill every region of both projectors with 262,144 residuals, the most that one frame can add.
+    // The frame takes over a million cycles, about 20 s in Verilator, so it runs only with +full_frame.
+    if (full_frame) begin
+      write_reg(ADDR_CTRL, 32'h7);
+      for (int g = 0; g < REGIONS; g++) begin
+        gen.region_centre[g] = rand_range(-15000, 15000);
+        gen.region_target[g] = (g % 2) ? rand_range(100, 3000) : -rand_range(100, 3000);
+      end
+      gen.plan_full_line();
+      send_full_frame(5);
+      offsets_frame(16, BLANK_SAFE - 1);
+      wait_drained();
+      read_offsets();
+    end
   endtask
 
   task automatic run_arithmetic();
@@ -1971,6 +2050,7 @@ module hfu_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    full_frame = $test$plusargs("full_frame");
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.3;
     void'($urandom(seed));
     for (int i = 0; i < test.len(); i++) void'($urandom);
@@ -1999,6 +2079,8 @@ module hfu_tb;
     first_edge_beats = 0;
     sof_seen = 0;
     last_sof_edge = -1;
+    last_eof_edge = -1;
+    sof_blank = '{-1, -1};
     aimed_ticket = -1;
     gen = new();
     gen.laser_pct = 30;
@@ -2045,7 +2127,7 @@ module hfu_tb;
   // Watchdog
   initial begin
     wait (started);
-    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = (test == "calibration") ? 2500.0 : 1500.0;
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = (test == "calibration") ? 2500.0 : (full_frame ? 12000.0 : 1500.0);
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
   end
