@@ -154,7 +154,7 @@ gds: $(BUILD)/final/hfu.gds
 
 # Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/hfu
-SIGNOFF_CHECKS = handoff lef-check lef-check-bad liberty-check liberty-check-bad scan-shift scan-shift-final scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure measure-bad
+SIGNOFF_CHECKS = full-frame handoff lef-check lef-check-bad liberty-check liberty-check-bad sdc-check sdc-check-bad scan-shift scan-shift-final scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure measure-bad
 signoff: $(BUILD)/final/hfu.gds
 	@passed=0; failed=0; \
 	echo "== signoff run"; \

@@ -252,8 +252,33 @@ Constraints by mode
        registers to the calibration macros' data and mask pins
 
 Both files set the clocks, uncertainties, 5% derates early and late on cells and nets, drivers, loads and the port
-budgets above. They take the budgets from the mean register clock arrival through ``at_mean_arrival``, a helper of
-the sign-off command that each file sources from that command's installation, so read them where it is installed.
+budgets above. Each budget counts from a reference pin (``set_input_delay -reference_pin``), the clock pin of the
+block register whose clock arrives nearest the mean register arrival at both corners. A budget then starts at the
+clock's arrival at that pin instead of at the clock's edge on the ``clk`` or ``pclk`` port, so your timing of the
+block follows the block's own clock tree at every corner. Propagate the clocks after you read a file
+(``set_propagated_clock [all_clocks]``), because on an ideal clock the reference pins have no effect.
+
+In the project the constraint files find these pins at run time with ``at_mean_arrival``, a helper of the sign-off
+command. The hand-off files are generated from the final database by ``flow/handoff_sdc.tcl`` with the pins that the
+helper chose written out by their full names, and a comment in each file gives the arrivals that chose them. They
+load with the hand-off views alone (netlist, SPEF and the kit's cell and SRAM Liberty of one corner) and source no
+other file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin (run 09b)
+     - Arrival at slow, mean
+     - Arrival at fast, mean
+   * - ``clk``
+     - ``u_regs.wdata_q[13]$_DFF_P_/CLK``
+     - 2.0654 ns, 2.0641 ns
+     - 0.9437 ns, 0.9437 ns
+   * - ``pclk``
+     - ``u_apb.wdata_q[9]$_DFFE_PP_/CLK``
+     - 0.9517 ns, 0.9513 ns
+     - 0.4108 ns, 0.4111 ns
 
 Scan chains
 -----------
@@ -426,7 +451,8 @@ Hand-off views
 
 ``make handoff`` writes the views to ``build/handoff/`` from the final routed database, each one only when its
 inputs have changed. None of them is committed. The build times are those of run 09b on 2 threads, 113 s for the
-whole set.
+whole set when the SDC files were still copies. The generated SDC files were timed on run 09b's final database with
+4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +484,8 @@ whole set.
      - 46 s
    * - SDC
      - ``hfu_func.sdc``, ``hfu_shift.sdc``
-     - the constraints of the function and shift modes
-     - under 1 s
+     - the constraints of the function and shift modes, with the reference pins resolved on the final layout
+     - 50 s each
    * - slice report
      - ``slices.rpt``
      - every lane register in its slice and in order, and the capture rows along their macros
@@ -492,6 +518,18 @@ minimum RC of the block's sign-off timing, and the files equal its parasitics ne
      - the comparison fails on a copy of the slow model whose rising clock-to-output table of ``out_height[0]`` is
        scaled by 1.02 (54 ps), and on that arc alone
      - 123 s
+   * - ``make sdc-check``
+     - each SDC file loads in a fresh OpenSTA session with the hand-off netlist, SPEF and Liberty of one corner,
+       with no warning, no ``source`` command and no path under ``/opt``. Its worst setup and hold slacks, over all
+       paths and over the port paths, stay within 1 ps of those of the project's own file in a second session, beyond
+       the distance between the two files' reference registers, which must stay within 5 ps. That distance is
+       2.1 ps at the slow corner and 0.5 ps at the fast corner, because a session of one corner picks the register
+       nearest its own mean. All four modes and corners pass
+     - 30 s for each mode and corner (4 threads)
+   * - ``make sdc-check-bad``
+     - the check fails on copies of the function mode's file whose reference pins name no pin, which source the
+       helper again, and which have no reference pins (hold slack 1.82 ns off), each for its own reason
+     - 30 s for each copy (4 threads)
    * - ``make slice-report``
      - 4,252 of 4,252 register bits pass, 320 of them in capture rows
      - 3 s

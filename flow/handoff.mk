@@ -4,9 +4,10 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_DB = $(BUILD)/final/hfu.odb
 HANDOFF_CORNERS = slow fast
+HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(HANDOFF)/hfu.gds $(HANDOFF)/hfu.lef $(HANDOFF)/hfu.v $(HANDOFF)/hfu_power.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/hfu_$(corner).lib $(HANDOFF)/hfu_$(corner).spef) \
-  $(HANDOFF)/hfu_func.sdc $(HANDOFF)/hfu_shift.sdc $(HANDOFF)/slices.rpt
+  $(HANDOFF_MODES:%=$(HANDOFF)/hfu_%.sdc) $(HANDOFF)/slices.rpt
 
 # Capacitance of each corner against the kit's single set of RC rules.
 # These are the maximum and minimum RC of the sign-off timing, so the views agree with it.
@@ -34,7 +35,7 @@ $(HANDOFF_WORK):
 handoff: $(HANDOFF_VIEWS)
 	@echo "== handoff: views in $(HANDOFF)"
 	@ls -l $(HANDOFF_VIEWS)
-	@cat $(addprefix $(HANDOFF_WORK)/,gds.time lef.time netlist.time $(HANDOFF_CORNERS:=.time) sdc.time slices.time)
+	@cat $(addprefix $(HANDOFF_WORK)/,gds.time lef.time netlist.time $(HANDOFF_CORNERS:=.time) $(HANDOFF_MODES:%=sdc_%.time) slices.time)
 
 $(HANDOFF)/hfu.gds: $(BUILD)/final/hfu.gds | $(HANDOFF_WORK)
 	@$(call timed,gds,cp $< $@)
@@ -60,8 +61,13 @@ $(HANDOFF)/hfu_%.lib $(HANDOFF)/hfu_%.spef: $(HANDOFF_DB) flow/handoff.tcl $(HAN
 	  $(OPENROAD) -no_init -exit flow/handoff.tcl)
 	@grep "^$*:" $(HANDOFF_WORK)/$*.rpt
 
-$(HANDOFF)/hfu_func.sdc $(HANDOFF)/hfu_shift.sdc &: constraints/hfu_func.sdc constraints/hfu_shift.sdc | $(HANDOFF_WORK)
-	@$(call timed,sdc,cp $^ $(HANDOFF)/)
+# Write each mode's SDC with the reference pins that at_mean_arrival chooses on the final layout at both corners,
+# so that the file loads without the sign-off command's helper
+$(HANDOFF)/hfu_%.sdc: constraints/hfu_%.sdc $(HANDOFF_DB) $(HANDOFF_CORNERS:%=$(HANDOFF)/hfu_%.spef) flow/handoff_sdc.tcl \
+  | $(HANDOFF_WORK)
+	@$(call timed,sdc_$*,STAGE_INPUT=$(HANDOFF_DB) STAGE_REPORT=$(HANDOFF_WORK)/sdc_$*.rpt MODE_SDC=$(CURDIR)/$< \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$@ $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl)
+	@grep "^handoff-sdc" $(HANDOFF_WORK)/sdc_$*.rpt
 
 $(HANDOFF)/slices.rpt: $(HANDOFF_DB) flow/slice_report.tcl | $(HANDOFF_WORK)
 	@$(call timed,slices,STAGE_INPUT=$< STAGE_REPORT=$@ $(OPENROAD) -no_init -exit flow/slice_report.tcl)
@@ -127,3 +133,57 @@ liberty-check-bad: $(HANDOFF)/hfu_slow.lib $(HANDOFF)/hfu_slow.spef $(HANDOFF_WO
 	@if grep "FAIL " $(HANDOFF_WORK)/bad/liberty_check.log | grep -v "FAIL out_height\[0\] output against clk (rise)" \
 	  | grep -v "FAIL [0-9]* of"; then echo "liberty-check-bad: other arcs failed as well"; exit 1; fi
 	@echo "liberty-check-bad: the comparison failed on the scaled arc alone, as expected"
+
+# Largest difference in ns between the worst slacks of a hand-off SDC and of the mode's own constraint file, beyond
+# the distance between their reference registers, and the largest such distance
+# A session of one corner lets at_mean_arrival pick the register nearest that corner's own mean, while the hand-off
+# file keeps the one nearest the mean at both corners. The two clk registers were 2.1 ps apart at the slow corner,
+# which moved the port slacks by as much. The distance is held to 5 ps, so that a pin elsewhere in the tree fails.
+SDC_TOLERANCE = 0.001
+SDC_PIN_DISTANCE = 0.005
+SDC_LIBERTY_slow = $(SLOW_LIB_FILES)
+SDC_LIBERTY_fast = $(FAST_LIB_FILES)
+SDC_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc-check-$(mode)-$(corner)))
+STA ?= sta
+
+.PHONY: sdc-check sdc-check-bad $(SDC_CHECKS)
+
+# Load a hand-off SDC in a fresh sta session with the hand-off views of one corner, beside the mode's own constraint
+# file in a second session: (1) SDC, (2) mode, (3) corner, (4) folder of the constraints as read
+SDC_CHECK = CHECK_SDC=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) MODE_SDC=$(CURDIR)/constraints/hfu_$(2).sdc \
+  CHECK_LIBERTY="$(SDC_LIBERTY_$(3))" CHECK_NETLIST=$(HANDOFF)/hfu.v CHECK_SPEF=$(HANDOFF)/hfu_$(3).spef \
+  CHECK_WORK=$(4) SDC_TOLERANCE=$(SDC_TOLERANCE) SDC_PIN_DISTANCE=$(SDC_PIN_DISTANCE) \
+  $(STA) -no_init -no_splash -exit flow/sdc_check.tcl
+sdc-check: $(SDC_CHECKS)
+$(SDC_CHECKS): sdc-check-%: $(HANDOFF)/hfu.v $(HANDOFF_CORNERS:%=$(HANDOFF)/hfu_%.spef) $(HANDOFF_MODES:%=$(HANDOFF)/hfu_%.sdc)
+	@echo "== sdc-check $(subst -, ,$*), log in $(HANDOFF_WORK)/sdc_check_$*.log"
+	@if ! $(call SDC_CHECK,$(HANDOFF)/hfu_$(word 1,$(subst -, ,$*)).sdc,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(HANDOFF_WORK)) \
+	  > $(HANDOFF_WORK)/sdc_check_$*.log 2>&1; then \
+	  grep -E "^(sdc-check|Error)" $(HANDOFF_WORK)/sdc_check_$*.log; echo "sdc-check: $* failed"; exit 1; fi
+	@grep "^sdc-check" $(HANDOFF_WORK)/sdc_check_$*.log
+	@grep -q "^sdc-check $(subst -, ,$*): pass" $(HANDOFF_WORK)/sdc_check_$*.log || { echo "sdc-check: $* did not finish"; exit 1; }
+
+# Run the check on a damaged copy of the function mode's SDC at the slow corner, which must fail on (2) and on
+# nothing that matches (3): (1) copy
+BAD_SDC = $(HANDOFF_WORK)/bad/sdc
+SDC_CHECK_BAD = echo "== sdc-check-bad on $(1).sdc, log in $(BAD_SDC)/$(1).log"; mkdir -p $(BAD_SDC)/$(1); \
+  if $(call SDC_CHECK,$(BAD_SDC)/$(1).sdc,func,slow,$(BAD_SDC)/$(1)) > $(BAD_SDC)/$(1).log 2>&1; then \
+    grep "^sdc-check" $(BAD_SDC)/$(1).log; echo "sdc-check-bad: the check passed $(1).sdc"; exit 1; fi; \
+  grep "FAIL" $(BAD_SDC)/$(1).log || true; \
+  grep -qE "FAIL $(2)" $(BAD_SDC)/$(1).log || { echo "sdc-check-bad: $(1).sdc did not fail on $(2)"; exit 1; }; \
+  if grep "FAIL" $(BAD_SDC)/$(1).log | grep -E "$(3)"; then echo "sdc-check-bad: $(1).sdc failed for another reason"; exit 1; fi
+
+# The check must fail on copies whose reference pins name no pin, which still source the helper, and which have no
+# reference pins, so that the budgets count from the clock's ideal edge
+sdc-check-bad: $(HANDOFF)/hfu.v $(HANDOFF)/hfu_slow.spef $(HANDOFF)/hfu_func.sdc
+	@mkdir -p $(BAD_SDC)
+	sed -E 's/(-reference_pin \[get_pins \{)/\1u_missing\//g' $(HANDOFF)/hfu_func.sdc > $(BAD_SDC)/missing_pin.sdc
+	sed '1a source /opt/signoff/sdc.tcl' $(HANDOFF)/hfu_func.sdc > $(BAD_SDC)/helper.sdc
+	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//g' $(HANDOFF)/hfu_func.sdc > $(BAD_SDC)/no_pins.sdc
+	@for copy in missing_pin helper no_pins; do \
+	  if cmp -s $(HANDOFF)/hfu_func.sdc $(BAD_SDC)/$$copy.sdc; then echo "sdc-check-bad: $$copy.sdc is unchanged"; exit 1; fi; \
+	done
+	@$(call SDC_CHECK_BAD,missing_pin,the SDC read warns: Warning .*u_missing/.* not found,sources|names /opt|differs)
+	@$(call SDC_CHECK_BAD,helper,the SDC sources /opt/signoff/sdc.tcl,warns|stops|differs|no .* slack)
+	@$(call SDC_CHECK_BAD,no_pins,hold slack differs,sources|names /opt|warns|stops|no .* slack)
+	@echo "sdc-check-bad: the check failed on each damaged copy, as expected"

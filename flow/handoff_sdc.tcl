@@ -1,0 +1,130 @@
+# HFU hand-off SDC of one mode
+
+source $::env(HFU_ROOT)/flow/stage.tcl
+set mode_sdc $::env(MODE_SDC)
+set output $::env(HANDOFF_SDC)
+set corners $::env(CORNERS)
+set start [clock seconds]
+puts "handoff-sdc: $mode_sdc on $::env(STAGE_INPUT)"
+
+# Load the final layout with the hand-off parasitics of each corner
+open_stage $::env(STAGE_INPUT) $corners
+foreach corner $corners {
+  read_spef -corner $corner [file join $::env(HANDOFF_DIR) hfu_$corner.spef]
+}
+
+# Read the mode's constraints as the flow does, so that at_mean_arrival measures the built tree
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+report_line "handoff-sdc: $mode_sdc read after [expr {[clock seconds] - $start}] s"
+
+# Read the constraint file as text
+set channel [open $mode_sdc]
+set lines [split [read -nonewline $channel] \n]
+close $channel
+set mode_file [file tail $mode_sdc]
+
+# Find the port budget variables, each set once from at_mean_arrival
+set budgets {}
+foreach line $lines {
+  if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> variable clock]} {
+    if {[dict exists $budgets $variable]} {
+      error "$mode_file sets $variable from at_mean_arrival twice"
+    }
+    dict set budgets $variable $clock
+  }
+}
+if {![dict size $budgets]} {
+  error "$mode_file calls at_mean_arrival nowhere"
+}
+
+# Resolve each variable to the clock and register clock pin that the helper chose
+# The pin is named as write_sdc names it, in braces so that its brackets and dollar sign stay literal, and it is
+# looked up again by that name to be sure that the name finds this pin alone.
+set words {}
+set notes {}
+dict for {variable clock} $budgets {
+  set value [set ::$variable]
+  if {[llength $value] != 4 || [lindex $value 0] ne "-clock" || [lindex $value 2] ne "-reference_pin"} {
+    error "$variable is '$value', not a clock with a reference pin, so the clock tree was not timed"
+  }
+  lassign $value -> clock_name -> pin
+  set name [get_full_name $pin]
+  if {[regexp {[\{\}\\\s]} $name]} {
+    error "reference pin '$name' of $clock_name needs quoting beyond braces"
+  }
+  set found [get_pins -quiet $name]
+  if {[llength $found] != 1 || [get_full_name $found] ne $name} {
+    error "reference pin '$name' of $clock_name is not found by its name alone"
+  }
+  set again [at_mean_arrival $clock]
+  if {[get_full_name [lindex $again 3]] ne $name} {
+    error "at_mean_arrival $clock chose $name, then [get_full_name [lindex $again 3]]"
+  }
+  dict set words $variable "-clock $clock_name -reference_pin \[get_pins {$name}\]"
+
+  # Note the mean arrival and the pin's own arrival of the rising edge at each corner
+  set pin_arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock_name]
+  foreach corner $corners {
+    set mean [mean_clock_arrival $clock_name $corner]
+    set arrival [sta::time_sta_ui [dict get $pin_arrival $corner]]
+    lappend notes [format "#   %-6s %-6s %7.4f %7.4f  %s" $clock_name $corner $mean $arrival $name]
+    report_line [format "handoff-sdc: %s %s at %s: mean arrival %.4f ns, reference pin %.4f ns (%+.4f ns) at %s" \
+      $mode_file $clock_name $name $mean $arrival [expr {$arrival - $mean}] $corner]
+  }
+}
+
+# Copy the file with the helper's lines replaced by the chosen pins
+set copy {}
+foreach line $lines {
+  if {[regexp {^\s*source\s+(\S+)\s*$} $line -> helper]} {
+    set channel [open $helper]
+    set helper_text [read $channel]
+    close $channel
+    if {![regexp {\nproc at_mean_arrival } $helper_text]} {
+      error "$mode_file sources $helper, which is not the at_mean_arrival helper and cannot be left out"
+    }
+    lappend copy "# The budgets count from the register clock pin that at_mean_arrival chose on the final layout, the one"
+    lappend copy "# nearest the mean arrival of the rising edge at every corner. Arrivals in ns:"
+    lappend copy [format "#   %-6s %-6s %7s %7s  %s" clock corner mean pin "reference pin"]
+    lappend copy {*}$notes
+    set notes {}
+    continue
+  }
+  if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s} $line]} {
+    continue
+  }
+  if {![string match "#*" [string trimleft $line]]} {
+    dict for {variable resolved} $words {
+      set line [string map [list "{*}\$$variable" $resolved] $line]
+    }
+  }
+  lappend copy $line
+}
+
+# Refuse a copy that still needs the helper
+if {[llength $notes]} {
+  error "$mode_file calls at_mean_arrival without sourcing it, so the copy has no place for the chosen pins"
+}
+foreach line $copy {
+  if {[string match "#*" [string trimleft $line]]} {
+    continue
+  }
+  if {[regexp {\m(source|at_mean_arrival|mean_clock_arrival|clock_arrival)\M} $line word]} {
+    error "the copy of $mode_file still uses $word: $line"
+  }
+  dict for {variable resolved} $words {
+    if {[string first "\$$variable" $line] >= 0} {
+      error "the copy of $mode_file uses \$$variable outside {*}: $line"
+    }
+  }
+}
+
+# Write the copy
+set channel [open $output w]
+puts $channel "# Generated by flow/handoff_sdc.tcl from constraints/$mode_file and the final database. Do not edit."
+puts $channel ""
+puts $channel [join $copy \n]
+close $channel
+report_line "handoff-sdc: $output written after [expr {[clock seconds] - $start}] s"
+close $::stage_report
