@@ -86,6 +86,8 @@ export CENTRE_UNITS = u_accum. u_divider. u_offsets. u_beat_ctrl. u_regs.offset_
 export CENTRE_BAND_OVERHANG = 40
 # Calibration stack copies bounded to their stack, its channel and this many um around it
 export STACK_COPY_REACH = 40
+# Registers of the stack copies placed as the stronger flip-flop, for their long wires
+export STACK_STRONG_REGISTERS = wdata_q read_q
 export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export GPL_TIMING_DRIVEN = 0

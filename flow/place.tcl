@@ -120,6 +120,21 @@ if {$::env(STACK_COPY_REACH) > 0} {
       error "no registers of $copy for stack $stack"
     }
     set registers [dict size $members]
+
+    # Give the write word and read-select registers the stronger flip-flop
+    # Each write word bit drives four data pins across both macros and round the stack's end, and each read-select
+    # bit crosses the strip to the register file. As the smaller flip-flop with a 300 fF limit, those nets kept the
+    # ECO's mend rounds adding buffers and the antenna diodes loading them again (run 10c).
+    set strong [[ord::get_db] findMaster $::env(CAPTURE_STRONG_FLOP)]
+    set strengthened 0
+    dict for {name instance} $members {
+      foreach register $::env(STACK_STRONG_REGISTERS) {
+        if {[string first "${copy}${register}" [plain_name $instance]] == 0 && [$instance findITerm SCD] ne "NULL"} {
+          $instance swapMaster $strong
+          incr strengthened
+        }
+      }
+    }
     set members [add_input_cones $members $taken]
     set taken [dict merge $taken $members]
     lassign [outline $lower] x0 y0 x1 -
@@ -133,8 +148,9 @@ if {$::env(STACK_COPY_REACH) > 0} {
     set stack_group [odb::dbGroup_create $region stack_$stack]
     set area [group_area $stack_group $members]
     lappend stack_groups $stack_group $region
-    report_line [format "stack %s copies %s: %d flip-flops and %d cells of logic, %.0f um2 in x %.0f to %.0f, y up to %.0f um" \
-      $stack $copy $registers [expr {[dict size $members] - $registers}] $area $region_x0 $region_x1 $region_y1]
+    report_line [format "stack %s copies %s: %d flip-flops (%d on %s) and %d cells of logic, %.0f um2 in x %.0f to %.0f, y up to %.0f um" \
+      $stack $copy $registers $strengthened $::env(CAPTURE_STRONG_FLOP) [expr {[dict size $members] - $registers}] $area \
+      $region_x0 $region_x1 $region_y1]
   }
 }
 

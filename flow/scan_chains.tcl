@@ -50,10 +50,36 @@ foreach clock [dict keys $domains] {
   }
 }
 
+# Take the flip-flops in the stacks' channels first, below all others
+# Sorted by their own height, the channel registers of a band alternated with those above the stack, and each such
+# hop went round the stack's end: two of them broke the antenna rule and one the capacitance limit (run 10c). As the
+# southmost rows, a stack's channel registers are joined to each other and to the lane channels beside its ends.
+set channels {}
+foreach {stack upper lower} [stack_plan] {
+  lassign [outline $lower] x0 - x1 lower_top
+  lassign [outline $upper] - upper_bottom - -
+  lappend channels [list [expr {round($x0 * $micron)}] [expr {round($x1 * $micron)}] \
+    [expr {round($lower_top * $micron)}] [expr {round($upper_bottom * $micron)}]]
+}
+proc chain_height {x y} {
+  global channels
+  foreach channel $channels {
+    lassign $channel x0 x1 y0 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return [expr {$y - $y1}]
+    }
+  }
+  return $y
+}
+
 # Split a domain into bands of equal count from south to north; each chain runs east along the upper half of
 # its band and back west along the lower half, so that both its ends lie near the west edge
 proc band_chains {flops count} {
-  set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+  set keyed {}
+  foreach flop $flops {
+    lappend keyed [list {*}$flop [chain_height [lindex $flop 1] [lindex $flop 2]]]
+  }
+  set flops [lsort -integer -index 3 [lsort -integer -index 1 $keyed]]
   set chains {}
   set total [llength $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
