@@ -8,15 +8,17 @@ and the height-map packer on its south edge. The APB port and the scan ports are
 has no pins.
 
 The function, the registers and the reasons behind the rules below are given in the HFU specification and the HFU
-interface. Figures measured on the layout come from run 09b, the sign-off of commit e4eef47 from a clean checkout,
-unless a row names another run.
+interface. The outline, the pins and the hand-off SDC described here are those of release 1.1, whose layout (run 10c)
+is not signed off yet. Figures measured on the layout come from run 09b, the sign-off of release 1.0 (commit e4eef47)
+from a clean checkout, unless a row names another run, and are replaced by those of release 1.1 once it is signed
+off.
 
 Outline and pins
 ----------------
 
-The outline was sized for 54% utilization of the netlist frozen at run 04 and has been fixed since then; the final
-layout of run 09b fills 51.44% of the core area outside the macros. The LEF of the hand-off is the reference for every
-shape.
+The outline of release 1.1 is a 4:1 die within the die area that 54% utilization gave the netlist frozen at run 04.
+The LEF of the hand-off is the reference for every shape, and the changes from release 1.0 are listed under
+Revisions.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +26,10 @@ shape.
    * - Figure
      - Value
    * - die size
-     - 3,243.84 x 831.60 um (2.698 mm2)
+     - 3,281.28 x 820.26 um (2.692 mm2), 4.0003:1
    * - core size
-     - 3,223.68 x 808.92 um, four times as wide as tall
+     - 3,261.12 x 797.58 um, inside a margin of 10.08 um at the west and east edges and 11.34 um at the north and
+       south edges
    * - SRAM macros
      - 6, in three stacks along the south core edge, 565,255 um2 together
    * - north edge
@@ -533,3 +536,38 @@ minimum RC of the block's sign-off timing, and the files equal its parasitics ne
    * - ``make slice-report``
      - 4,252 of 4,252 register bits pass, 320 of them in capture rows
      - 3 s
+
+Revisions
+---------
+
+Release 1.1 has the same netlist, ports, function, timing budgets and pin order as release 1.0. Only the outline and
+the placement inside it changed, and the hand-off SDC files no longer need the sign-off command's helper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Neighbour
+     - Change from release 1.0
+   * - chip floorplan
+     - The die is 3,281.28 um by 820.26 um instead of 3,243.84 um by 831.60 um, so the block is 37.44 um wider and
+       11.34 um lower. Take the size from the new LEF. The ``VDD`` and ``VSS`` stripes on TopMetal1 keep their pitch
+       and their offset from the core's west edge, and the LEF gives their new lengths.
+   * - phase-extraction block (north edge)
+     - The north edge is at y = 820.26 um instead of 831.60 um. Every pin keeps its order and layer. The link pins
+       of lane 0 move east by 9.60 um and those of lane 3 by 28.80 um. Lanes 1 and 2 have their pins over slices that
+       are 30 um narrower, so lane 1's move by -20.16 to +9.60 um and lane 2's by +28.80 to +58.56 um. ``clk``,
+       ``rst_n``, ``in_valid``, ``in_sol``, ``in_sof``, ``in_eof`` and ``in_ready`` move east by 18.72 um with the
+       middle of the edge. The north table under Pin order gives every new position.
+   * - height-map packer (south edge)
+     - The south edge stays at y = 0. Every pin keeps its order and layer and moves east with its lane channel:
+       lane 0's by 0 to 9.12 um, lane 1's by 9.60 to 17.28 um, lane 2's by 19.68 to 28.80 um and lane 3's by 28.80
+       to 37.44 um. ``out_valid``, ``out_sol``, ``out_sof`` and ``out_eof`` move by 17.76 to 19.20 um. The south
+       table under Pin order gives every new position.
+   * - APB and test controller (west edge)
+     - The pins keep their order on Metal3 and are spread over the lower core, so each moves down by 0 to 11.34 um:
+       ``pclk`` most, ``scan_out[8]`` least.
+   * - chip timing
+     - The SDC files of the hand-off name their reference pins instead of sourcing the sign-off command's helper, and
+       load with the hand-off views alone (see Constraints by mode). The Liberty models, the SPEF and the clock
+       insertion figures are those of the new layout.

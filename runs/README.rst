@@ -449,3 +449,33 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers, DRC 3 of 3 clean (862 rules), LVS clean, no antenna net
      - 1,050,659 (sign-off)
      - r09_mend_until_clean.rst
+   * - 10a
+     - 5b49681 without the stack bound (``STACK_COPY_REACH`` = 0), development build
+     - global routing with repair, 4:1 outline
+     - -0.134 at global route
+     - not recorded
+     - +0.050 at global route
+     - 0
+     - not run
+     - not recorded
+     - r10_four_to_one_outline.rst
+   * - 10b
+     - 5b49681, development build
+     - global routing with repair, 4:1 outline with the stack bound
+     - -0.073 at global route
+     - not recorded
+     - +0.050 at global route
+     - 0
+     - not run
+     - not recorded
+     - r10_four_to_one_outline.rst
+   * - 10c
+     - 5b49681 (flow), 6f8ec35 (checks), clean checkout
+     - routed, filled GDS; sign-off command on every check but DRC, SIGNOFF FAIL (antenna, electrical)
+     - +0.069
+     - 0.000
+     - met in both modes at every corner, worst +0.050 (fast)
+     - 0
+     - 0 router markers, LVS clean, DRC not judged, 2 antenna nets
+     - 1,054,600 (sign-off)
+     - r10_four_to_one_outline.rst
