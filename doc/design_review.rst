@@ -1,7 +1,7 @@
 HFU design review
 =================
 
-The plan was reviewed five times against the statement of work by working concrete cases through it. Each row below
+The plan was reviewed six times against the statement of work by working concrete cases through it. Each row below
 is a fault that was shown by such a case, the fix now in the HFU specification or the HFU interface (or the reason for
 none), and the test or run that covers it. No requirement was eased. The die outline of R19 stood at 3.90:1 in
 release 1.0 and is 4:1 from release 1.1. Testbench runs are named by their plusargs.
@@ -447,3 +447,61 @@ the capture rows, the room inside the stack bounds and the pin counts against th
      - minor, plan text only
      - Reworded: 55 register rows of 8 bits, one in every second row, spanning 109 rows.
      - no test or run
+
+Sixth review
+------------
+
+These rows come from a review of two changes made after run 10c (the scan chains take the flip-flops of the stacks'
+channels first, and the stack copies' write word and read-select registers are the 600 fF flip-flop), worked through
+the statement of work and the sections Modes and Floorplan of the HFU specification alone. The review found no fault
+in the chain balance, the chain ends near the west edge, the clock purity of the chains, the channel tracks and the
+room for the wider flip-flops, and confirmed that no scan connection goes between a channel and the rows above its
+stack. The placement check of run 10e counts such connections: 4 in run 10c, none with the new order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R34
+     - With the channel flip-flops in the lower half of the southmost band, its upper half takes the lowest flip-flops
+       of the four lane channels, and the chain hops from one lane channel to the next along a whole stack, 680 to
+       800 um.
+     - moderate
+     - No change now. Such hops along the stack channels between lane channels were made in releases 1.0 and 10c as
+       well, and none broke a limit at sign-off (runs 09b and 10c). Taking the north strips of the channels in one
+       half and the south strips in the other would pass every stack through its channel in both directions, and is
+       the next step if run 10e shows a miss on such a hop.
+     - the antenna and electrical checks of run 10e's sign-off
+   * - R35
+     - Both strips of a channel fall in the same half, which is ordered by x, so the chain crosses the channel's free
+       middle about every second hop (70 to 85 um each).
+     - minor
+     - No change. The free middle is kept free of cells, not of wires, and such hops were made in every earlier run.
+     - the routing and electrical checks of run 10e
+   * - R36
+     - Stack C's read-select registers are at least 1.9 mm from the register file, more than the stronger flip-flop's
+       600 fF can drive.
+     - moderate, plan text only
+     - Not a fault of the layout. The repairs buffer every net over its limit, and the stronger flip-flop only keeps
+       the register's own first segment within it. The specification says so now in the section Floorplan.
+     - the electrical check of run 10e
+   * - R37
+     - Stack A's read-select registers can stand within 250 um of the register file, so the reason given for the
+       stronger flip-flop does not hold for them, and a blanket rule differs from the 500 um rule of the capture rows.
+     - minor
+     - No change. One rule for the 64 registers of each stack costs 30 um2 a stack, and the write word registers of
+       stack A do have the long wires.
+     - no test or run
+   * - R38
+     - The top of the stack copies' bound, 388.56 um, was given as if from the south core edge, while it is a die
+       coordinate (377.22 um from the core edge). The text also left out when the chains are stitched and the rule
+       that no chain ends on a synchronizer's first stage.
+     - minor, plan text only
+     - The specification now gives the bound in the die's coordinates, and says that the chains are stitched after
+       global placement and that no chain ends on a synchronizer's first stage.
+     - the floorplan check in CI (chains, clock purity) and the sign-off's crossing check

@@ -472,12 +472,13 @@ stage group of each lane, each accumulator row, the divider, the register file, 
 stack's copy of it, and the line count, with ``scan_en`` as their test enable, so shift clocks every flip-flop. There
 are nine chains: eight on ``clk`` and one on ``pclk``. No chain mixes clocks, so no lockup latch is needed.
 
-The chains are stitched by location after placement. Each clock's flip-flops are split into bands of equal count
-from south to north, and each chain runs east along the upper half of its band and back west along the lower half,
-so that both its ends lie near the west edge. The flip-flops in a stack's channel count as lying below all others,
-so a chain joins them to each other and to the lane channels beside the stack's ends, and no scan connection goes
-round a stack between its channel and the rows above it. Such connections broke the antenna rule twice and a
-capacitance limit once in run 10c.
+The chains are stitched by location after global placement, before the timing repairs. Each clock's flip-flops are
+split into bands of equal count from south to north, and each chain runs east along the upper half of its band and
+back west along the lower half, so that both its ends lie near the west edge. The flip-flops in a stack's channel
+count as lying below all others, so a chain joins them to each other and to the lane channels beside the stack's ends,
+and no scan connection goes round a stack between its channel and the rows above it. Such connections broke the
+antenna rule twice and a capacitance limit once in run 10c. No chain ends on the first stage of a synchronizer, whose
+output would then also drive the ``scan_out`` port, so the chain's last other flip-flop is moved to its end instead.
 
 Floorplan
 ---------
@@ -577,17 +578,18 @@ lanes' wide slices are therefore 362.3 um wide, against 392.2 um for lanes 0 and
 Each calibration stack's copies stand at their stack: the copy of the column counter and of ``in_ready`` that finds
 the stack's read entry, the staging registers, the read-select register and the logic in front of them. The placer
 keeps them within the stack's own extent and 40 um beyond it (``STACK_COPY_REACH``), from the south core edge up to
-388.56 um, the centre band's south edge, which is 41.38 um above stacks A and C. The channel's strips have room for
-only a few of them beside the capture rows and the address registers, so most stand in the lowest rows above the stack
-and in the lane channels next to the stack's ends. Left free, the placer drew stack C's counter copy and read-select
-register more than 1 mm west of the stack, above lane 1's channel and stack A's east end, and spread the write words
-over 2 mm (run 09b). A region of the channel alone left no free area, and the global placer diverged (run 06b). The
-write word and read-select registers are placed as the stronger flip-flop (``sg13g2_sdfrbpq_2``, 600 fF), since each
-write word bit drives four data pins across both macros and each read-select bit crosses the strip to the register
-file. The bound adds 7% to the wire length at global route, since the register file's request and read word now cross
-the strip to stack C, but the slack after the global-route repair rose from -0.134 ns to -0.073 ns (runs 10a and 10b).
-The worst paths at that point are the accumulator's row sums in the centre band, not the paths to stack C, and the ECO
-on the routed wires closes them (run 10).
+the centre band's south edge (y = 388.56 um in the die's coordinates, 41.38 um above stacks A and C). The channel's
+strips have room for only a few of them beside the capture rows and the address registers, so most stand in the lowest
+rows above the stack and in the lane channels next to the stack's ends. Left free, the placer drew stack C's counter
+copy and read-select register more than 1 mm west of the stack, above lane 1's channel and stack A's east end, and
+spread the write words over 2 mm (run 09b). A region of the channel alone left no free area, and the global placer
+diverged (run 06b). The write word and read-select registers are placed as the stronger flip-flop
+(``sg13g2_sdfrbpq_2``, 600 fF), since each write word bit drives four data pins across both macros and each
+read-select bit crosses the strip to the register file, and the repairs buffer the rest of these nets. The bound adds
+7% to the wire length at global route, since the register file's request and read word now cross the strip to stack C,
+but the slack after the global-route repair rose from -0.134 ns to -0.073 ns (runs 10a and 10b). The worst paths at
+that point are the accumulator's row sums in the centre band, not the paths to stack C, and the ECO on the routed
+wires closes them (run 10).
 
 Each lane's registers form two bit slices, one per projector, from its input pins on the north edge to its output pins
 on the south edge. A slice is wide in the band above the stacks, where IN to H2 stand, and narrow in the lane channel,

@@ -174,6 +174,10 @@ The sign-off command ran on the final database of 10c for every check but DRC (`
      - 3.70 m
      - 4.01 m
 
+In the final database of 10c every register of the stack copies stands inside its bound: stack A's at x = 370 to
+1,053 um (stack A from 257.70 to 1,042.18 um), stack C's at x = 2,189 to 2,612 um (stack C from 2,239.14 to
+3,023.62 um), the write words in the channels and the read-select registers in the rows just above the stacks.
+
 The project's own checks ran on the same build: ``handoff``, ``lef-check``, ``liberty-check`` (1,955 arcs a corner
 within 10 ps, largest 7.0 ps at slow on ``in_ready``), ``sdc-check`` (both modes at both corners), ``slice-report``
 (4,252 of 4,252 bits, 320 in capture rows), ``pin-order`` (the committed pin tables unchanged), ``measure`` (macro
