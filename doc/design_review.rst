@@ -456,7 +456,7 @@ channels first, and the stack copies' write word and read-select registers are t
 the statement of work and the sections Modes and Floorplan of the HFU specification alone. The review found no fault
 in the chain balance, the chain ends near the west edge, the clock purity of the chains, the channel tracks and the
 room for the wider flip-flops, and confirmed that no scan connection goes between a channel and the rows above its
-stack. The placement check of run 10e counts such connections: 4 in run 10c, none with the new order.
+stack. A query of the scan stage's database counted such connections: 4 in run 10c and none in run 10e.
 
 .. list-table::
    :header-rows: 1
