@@ -349,7 +349,7 @@ Layers
    * - TopVia2, TopMetal2
      - free over the whole block for the chip's supply straps and feed-through routes
 
-The LEF abstract covers each layer from Metal1 to TopMetal1 with one obstruction from x = 0 to 3,233.76 um over the
+The LEF abstract covers each layer from Metal1 to TopMetal1 with one obstruction from x = 0 to 3,271.20 um over the
 full height, so the chip routes across the block on TopMetal2 alone. The east 10.08 um of the die hold no shapes.
 
 What the chip must do
@@ -552,7 +552,9 @@ the placement inside it changed, and the hand-off SDC files no longer need the s
    * - chip floorplan
      - The die is 3,281.28 um by 820.26 um instead of 3,243.84 um by 831.60 um, so the block is 37.44 um wider and
        11.34 um lower. Take the size from the new LEF. The ``VDD`` and ``VSS`` stripes on TopMetal1 keep their pitch
-       and their offset from the core's west edge, and the LEF gives their new lengths.
+       and their offset from the core's west edge. There are 44 ``VDD`` shapes instead of 43 (run 10c), and the LEF
+       gives their new lengths. The obstruction on Metal1 to TopMetal1 ends at x = 3,271.20 um instead of
+       3,233.76 um.
    * - phase-extraction block (north edge)
      - The north edge is at y = 820.26 um instead of 831.60 um. Every pin keeps its order and layer. The link pins
        of lane 0 move east by 9.60 um and those of lane 3 by 28.80 um. Lanes 1 and 2 have their pins over slices that

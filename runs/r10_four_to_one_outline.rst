@@ -194,3 +194,25 @@ order takes the flip-flops of a band by height and then by x, so a band that hol
 rows above the stack alternates between them, and each such hop is routed round the stack's end. The two antenna nets
 and the capacitance pin (``wdata_q[21]``, whose scan output goes up to ``read_q[29]``) are such hops, and the antenna
 diodes of each mend round load them further.
+
+10d: more mend rounds
+---------------------
+
+Run 10d repeats the ECO of 10c on 10c's routed database with four mend rounds instead of two
+(``ECO_MEND_ROUNDS=4`` on the command line, 8 threads, development build). Its first four rounds repeat those of 10c
+figure for figure.
+
+10e: chain order and stronger copy flip-flops
+---------------------------------------------
+
+Run 10e is the flow of commit 0d72b9e in a development build with 8 threads. The chains take the flip-flops of the
+stacks' channels first, and the write word and read-select registers of the stack copies are ``sg13g2_sdfrbpq_2``::
+
+   stack A copies u_beat_ctrl.gen_stack[0].: 96 flip-flops (64 on sg13g2_sdfrbpq_2) and 314 cells of logic
+   stack C copies u_beat_ctrl.gen_stack[1].: 96 flip-flops (64 on sg13g2_sdfrbpq_2) and 310 cells of logic
+   chain 0 on clk   1048 flip-flops, ends on gen_lane[0].u_lane.u_fuse.f1_used_q[0]$_DFF_P_
+
+A query of the scan stage's database counted the scan connections between a stack's channel and the rows above the
+same stack: 4 in run 10c, none in 10e. After the tree and its repair setup was +0.006 ns; at global route -0.814 ns
+before the repair and -0.110 ns after it (the accumulator's row sums again), with no overflow and 414 antenna nets on
+the global routes.
