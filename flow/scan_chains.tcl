@@ -54,18 +54,21 @@ foreach clock [dict keys $domains] {
 # Sorted by their own height, the channel registers of a band alternated with those above the stack, and each such
 # hop went round the stack's end: two of them broke the antenna rule and one the capacitance limit (run 10c). As the
 # southmost rows, a stack's channel registers are joined to each other and to the lane channels beside its ends.
+# Global placement can leave a flip-flop over a macro, which legalizing then moves to the nearer side, so the
+# channel reaches up to the middle of the upper macro here; with the channel's own edges, one such flip-flop was
+# legalized into the channel and joined to a register above the stack (run 10e).
 set channels {}
 foreach {stack upper lower} [stack_plan] {
-  lassign [outline $lower] x0 - x1 lower_top
-  lassign [outline $upper] - upper_bottom - -
+  lassign [outline $lower] x0 - x1 -
+  lassign [outline $upper] - upper_bottom - upper_top
   lappend channels [list [expr {round($x0 * $micron)}] [expr {round($x1 * $micron)}] \
-    [expr {round($lower_top * $micron)}] [expr {round($upper_bottom * $micron)}]]
+    [expr {round(($upper_bottom + $upper_top) / 2 * $micron)}]]
 }
 proc chain_height {x y} {
   global channels
   foreach channel $channels {
-    lassign $channel x0 x1 y0 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+    lassign $channel x0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y <= $y1} {
       return [expr {$y - $y1}]
     }
   }
