@@ -455,8 +455,11 @@ These rows come from a review of two changes made after run 10c (the scan chains
 channels first, and the stack copies' write word and read-select registers are the 600 fF flip-flop), worked through
 the statement of work and the sections Modes and Floorplan of the HFU specification alone. The review found no fault
 in the chain balance, the chain ends near the west edge, the clock purity of the chains, the channel tracks and the
-room for the wider flip-flops, and confirmed that no scan connection goes between a channel and the rows above its
-stack. A query of the scan stage's database counted such connections: 4 in run 10c and none in run 10e.
+room for the wider flip-flops. A query of the legalized database after the resize stage counted the scan connections
+between a channel and the rows above its stack: 100 in run 10c and 90 in run 10e, because global placement leaves
+flip-flops over the macros, which legalizing then moves into the channel or above the stack. Counting every
+flip-flop up to the middle of the upper macro as in the channel left 3 (the placement of run 10e with the chain
+order of the last commit).
 
 .. list-table::
    :header-rows: 1

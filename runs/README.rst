@@ -479,3 +479,23 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers, LVS clean, DRC not judged, 2 antenna nets
      - 1,054,600 (sign-off)
      - r10_four_to_one_outline.rst
+   * - 10d
+     - 5b49681 with four mend rounds, development build
+     - ECO on the routed database of 10c
+     - +0.072 (ECO's own extraction)
+     - 0.000
+     - +0.050 (ECO)
+     - not run
+     - 0 router markers, 2 antenna nets, 1 capacitance pin
+     - not recorded
+     - r10_four_to_one_outline.rst
+   * - 10e
+     - 0d72b9e, development build
+     - ECO, chain order and stronger copy flip-flops
+     - +0.064 (ECO's own extraction)
+     - 0.000
+     - +0.053 (ECO)
+     - 0
+     - 0 router markers, 1 antenna net
+     - not recorded
+     - r10_four_to_one_outline.rst

@@ -200,7 +200,20 @@ diodes of each mend round load them further.
 
 Run 10d repeats the ECO of 10c on 10c's routed database with four mend rounds instead of two
 (``ECO_MEND_ROUNDS=4`` on the command line, 8 threads, development build). Its first four rounds repeat those of 10c
-figure for figure.
+figure for figure, and the two more rounds only move the miss between the same nets:
+
+.. code-block:: text
+
+   round 5 routed: setup 0.072 ns (total 0.000 ns), hold 0.050 ns, slow slew 2 and capacitance 0 pins over
+   round 5: 2 nets rerouted, 0 routing violations, 4 antenna rounds, 1684 s
+   round 6 routed: setup 0.072 ns (total 0.000 ns), hold 0.050 ns, slow slew 0 and capacitance 1 pins over
+   round 6: 2 nets rerouted, 0 routing violations, 4 antenna rounds, 1685 s
+   antenna nets: 2
+
+Round 5 buffered ``wdata_q[21]``, and the diodes of its antenna rounds put the address pin ``A_ADDR[2]`` of CAL0 and
+CAL1 0.01 to 0.02 ns over its slew limit. Round 6 mended that, and left ``read_q[25]`` at its capacitance limit
+(0.30 pF) and the same two antenna nets, ``read_q[0]`` and ``read_q[25]``. More mend rounds therefore do not cure
+the misses of 10c, whose cause is the scan connections round the stack, and ``ECO_MEND_ROUNDS`` stays at 2.
 
 10e: chain order and stronger copy flip-flops
 ---------------------------------------------
@@ -212,7 +225,53 @@ stacks' channels first, and the write word and read-select registers of the stac
    stack C copies u_beat_ctrl.gen_stack[1].: 96 flip-flops (64 on sg13g2_sdfrbpq_2) and 310 cells of logic
    chain 0 on clk   1048 flip-flops, ends on gen_lane[0].u_lane.u_fuse.f1_used_q[0]$_DFF_P_
 
-A query of the scan stage's database counted the scan connections between a stack's channel and the rows above the
-same stack: 4 in run 10c, none in 10e. After the tree and its repair setup was +0.006 ns; at global route -0.814 ns
+A query counted the scan connections between a stack's channel and the rows above the same stack. On the scan
+stage's database it found 4 in run 10c and none in 10e, but global placement leaves flip-flops over the macros,
+which legalizing moves into the channel or above the stack, and on the legalized database of the resize stage it
+found 100 in 10c and 90 in 10e. The chain order now counts every flip-flop up to the middle of the upper macro as in
+the channel. On 10e's placement with that order the legalized database has 3 such connections; no run has been
+made with it. After the tree and its repair setup was +0.006 ns; at global route -0.814 ns
 before the repair and -0.110 ns after it (the accumulator's row sums again), with no overflow and 414 antenna nets on
 the global routes.
+Detailed routing took 41 minutes with four antenna rounds and left two antenna nets, both capture-row bits
+(``gen_cal[1].u_cal.rd_word_q[49]`` and ``gen_cal[3].u_cal.rd_word_q[57]``), which the ECO's mend rounds repair. On
+the routed wires before the ECO:
+
+.. code-block:: text
+
+   routed: setup -0.659 ns (total -2.221 ns), hold 0.030 ns, slow slew 49 and capacitance 33 pins over
+   u_beat_ctrl.lb_read_address_q[5]$_SDFF_PP0_/D   -0.659 (VIOLATED)
+   u_regs.rdata_q[11]$_DFF_P_/D                    -0.505 (VIOLATED)
+   u_beat_ctrl.lb_read_address_q[7]$_SDFF_PP0_/D   -0.332 (VIOLATED)
+   u_regs.rdata_q[12]$_DFF_P_/D                    -0.175 (VIOLATED)
+   u_regs.offset_value_q[10]$_DFF_P_/D             -0.146 (VIOLATED)
+
+against -0.972 ns with 54 slew and 62 capacitance pins over in 10c.
+
+The ECO of 10e ran its two repair rounds and ended after its first mend round:
+
+.. code-block:: text
+
+   round 1 routed: setup -0.325 ns (total -0.694 ns), hold 0.021 ns, slow slew 9 and capacitance 3 pins over
+   round 2 routed: setup -0.115 ns (total -0.209 ns), hold 0.053 ns, slow slew 4 and capacitance 3 pins over
+   mended: 0 resized, 6 buffered, 0 registers relieved
+   round 3 routed: setup 0.064 ns (total 0.000 ns), hold 0.053 ns, slow slew 0 and capacitance 0 pins over
+   round 3: 12 nets rerouted, 0 routing violations, 4 antenna rounds, 2246 s
+   round 3 left nothing to mend
+   antenna nets: 1
+
+The one antenna net, ``u_beat_ctrl.gen_stack[0].column_plus_q[7]`` (ratio 946 against 200 on the ECO's own check),
+is again a scan connection round stack A: the register stands above the stack at (541, 367) um and its scan output
+goes to ``wdata_q[2]`` in the channel at (509, 212) um. At global placement the write word register stood over the
+upper macro, outside the channel's edges that the chain order used, and legalizing moved it into the channel. The
+chain order now counts the channel up to the middle of the upper macro. The mend rounds also end on met setup, hold,
+slew and capacitance whatever the antenna count, which let this net through; that stop condition is left for the
+next run. The sign-off command was not run on 10e.
+
+What stays open
+---------------
+
+Release 1.1 is not signed off. ``signoff/pending`` lists the two misses of run 10c. The next run is ``make signoff``
+from a clean checkout of the flow with the corrected chain order, and, if an antenna net is left again, a stop
+condition of the mend rounds that includes the antenna count. DRC of the 4:1 layout has not been judged: the DRC of
+run 10c, started in a run of its own, had not ended when the work was recorded.

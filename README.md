@@ -99,9 +99,13 @@ Release 1.1 is not signed off. What stays open or unchecked:
 
 - Two antenna nets and one capacitance pin of run 10c (`signoff/pending`). All three are on the stack copies' long
   nets in stack A, where the scan chain order joined read-select registers above the stack to write word registers in
-  its channel round the stack's end. The flow now orders each chain so that a stack's channel registers come first,
-  and places the write word and read-select registers as the 600 fF flip-flop (run record 10); a clean
-  `make signoff` of that flow has not been run.
+  its channel round the stack's end. Four more mend rounds did not clear them (run 10d). With the channel registers
+  first in the chain order and the write word and read-select registers as the 600 fF flip-flop, run 10e
+  (development build) ended its ECO at +0.064 ns with slew and capacitance met and one antenna net, again a scan
+  connection round stack A. The chain order has since been corrected for flip-flops that global placement leaves
+  over a macro (3 such connections left on 10e's placement, against 90); no run has been made with it, and a clean
+  `make signoff` of release 1.1 has not been run.
+- The ECO's mend rounds end when setup, hold, slew and capacitance are met, even if an antenna net is left (run 10e).
 - DRC of the 4:1 layout has not been judged (run 10c ran every other check); release 1.0's layout passed it.
 - `signoff run --release` and `--record` have not been run on release 1.1, so `runs/signoff.csv` holds release 1.0's
   figures.
