@@ -237,8 +237,9 @@ report_figures "routed" 0
 # Repair in the first rounds, and mend the remaining weak drivers in the last ones
 # A mend round repairs the antennas of its new wires, and the diodes load the nets beside them: run 08b's one mend
 # round left u_beat_ctrl.cal_address_q[26] at 301.5 fF against 300. The mend rounds therefore go on until one of them
-# leaves hold, slew and capacitance met and setup at ECO_SETUP_TARGET or more on its extracted wires, or
-# ECO_MEND_ROUNDS have run.
+# leaves hold, slew and capacitance met, setup at ECO_SETUP_TARGET or more on its extracted wires and no antenna
+# violation, or ECO_MEND_ROUNDS have run. Run 10e's first mend round met the rest with one antenna net left after its
+# four antenna rounds (u_beat_ctrl.gen_stack[0].column_plus_q[7], ratio 209.9 against 200), and the loop ended on it.
 set last_round [expr {$::env(ECO_ROUNDS) + $::env(ECO_MEND_ROUNDS)}]
 for {set round 1} {$round <= $last_round} {incr round} {
   set start [clock seconds]
@@ -417,7 +418,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
   report_line "round $round: [dict size $changed] nets rerouted, $drc routing violations,\
     $antenna_round antenna rounds, [expr {[clock seconds] - $start}] s"
   if {$round > $::env(ECO_ROUNDS) && [worst_slack -max] >= $::env(ECO_SETUP_TARGET) && [worst_slack -min] >= 0
-      && [dict get $counts slew] == 0 && [dict get $counts capacitance] == 0} {
+      && [dict get $counts slew] == 0 && [dict get $counts capacitance] == 0 && [check_antennas] == 0} {
     report_line "round $round left nothing to mend"
     break
   }
