@@ -1,0 +1,230 @@
+# HFU channel buffers on the routed database
+
+source $::env(HFU_ROOT)/flow/stage.tcl
+open_stage $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set report_folder [file dirname $::env(STAGE_REPORT)]
+set route_options [list -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
+define_process_corner -ext_model_index 0 X
+set spef [file join $report_folder routed.spef]
+
+# Read the extracted wires into each corner with its capacitance scaled as the sign-off scales it
+proc read_corner_spefs {source} {
+  dict for {corner scale} $::env(CORNER_CAP_SCALE) {
+    set copy [file rootname $::spef]_$corner.spef
+    exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $source > $copy
+    read_spef -corner $corner $copy
+  }
+}
+
+# Extract the routed wires into timing, and put the wires back as they were
+# extract_parasitics rewrites every wire in its own order, which the detailed router and the ECO avoid (run 03d).
+proc extract_routes {} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      dict set copies $net $copy
+    }
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::spef
+  read_corner_spefs $::spef
+  dict for {net copy} $copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net setWireOrdered 0
+  }
+}
+
+# List the pins over their slew and capacitance limits at the slow corner
+proc slow_violators {report} {
+  report_check_types -scenes slow -max_slew -max_capacitance -violators > $report
+  set violators {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend violators [lindex $line 0]
+    }
+  }
+  close $file
+  return $violators
+}
+
+# Print the timing and electrical figures
+proc report_figures {label suffix} {
+  set violators [slow_violators [file join [file dirname $::env(STAGE_REPORT)] electrical_$suffix.rpt]]
+  report_line [format "%s: setup %.3f ns (total %.3f ns), hold %.3f ns, %d pins over their slow slew or capacitance limit" \
+    $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [llength $violators]]
+  return $violators
+}
+
+# Find the stack channel that holds a point, as {x0 y0 x1 y1}
+proc channel_at {x y} {
+  foreach {stack upper lower} [stack_plan] {
+    lassign [outline $lower] x0 - x1 lower_top
+    lassign [outline $upper] - upper_bottom - -
+    if {$x >= $x0 && $x <= $x1 && $y >= $lower_top && $y <= $upper_bottom} {
+      return [list $x0 $lower_top $x1 $upper_bottom]
+    }
+  }
+  return {}
+}
+
+# Time the ECO's wires
+# The ECO's last round extracted the wires that it saved, so its parasitics are read back as they are.
+read_corner_spefs [file join [file dirname $::env(STAGE_INPUT)] routed.spef]
+set violators [report_figures "eco" 0]
+
+# Buffer each macro pin over its limit whose driver stands outside the pin's stack channel
+# The macros block Metal1 to Metal4, so such a net enters the channel round the stack's end. The repair and the ECO's
+# mend rounds put their buffers beside the driver above the stack, and the pin at the end of that wire kept 0.86 ns of
+# slew against the macro's 0.60 ns (stack A's A_ADDR[1], run 11a). A buffer in the channel's pin strip, at the pins,
+# takes the net's loads in that channel, so the long wire ends at a buffer input with the cell's own slew limit.
+set instances {}
+foreach instance [$block getInsts] {
+  dict set instances [plain_name $instance] $instance
+}
+set buffered {}
+set count 0
+foreach name $violators {
+  set slash [string last / $name]
+  if {$slash < 0 || ![dict exists $instances [string range $name 0 [expr {$slash - 1}]]]} {
+    continue
+  }
+  set instance [dict get $instances [string range $name 0 [expr {$slash - 1}]]]
+  if {![[$instance getMaster] isBlock]} {
+    report_line "$name: not a macro pin, left as it is"
+    continue
+  }
+  set pin [$instance findITerm [string range $name [expr {$slash + 1}] end]]
+  set net [$pin getNet]
+  if {[dict exists $buffered [$net getName]]} {
+    continue
+  }
+  set box [$pin getBBox]
+  set channel [channel_at [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+  set driver [$net getFirstOutput]
+  if {![llength $channel] || $driver eq "NULL"} {
+    report_line "$name: not in a stack channel or without a driver, left as it is"
+    continue
+  }
+  lassign [outline [$driver getInst]] dx0 dy0 dx1 dy1
+  if {[llength [channel_at [expr {($dx0 + $dx1) / 2}] [expr {($dy0 + $dy1) / 2}]]]} {
+    report_line "$name: driver [plain_name [$driver getInst]] stands in the channel, left as it is"
+    continue
+  }
+
+  # Take the net's loads in the channel, but not its antenna diodes
+  lassign $channel x0 lower_top x1 upper_bottom
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [$net getITerms] {
+    if {$load eq $driver || [string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [$load getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    if {[channel_at $x $y] eq $channel} {
+      lappend loads $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+
+  # Put the buffer in the pin strip nearer the loads, at their middle
+  incr count
+  set master [[ord::get_db] findMaster $::env(ECO_MEND_BUFFER)]
+  set buffer [odb::dbInst_create $block $master channel_buffer_$count]
+  set output [odb::dbNet_create $block channel_net_$count]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  lassign $::env(MACRO_HALO) halo_x halo_y
+  set width [expr {double([$master getWidth]) / $micron}]
+  set height [expr {double([$master getHeight]) / $micron}]
+  set x [expr {min(max($sum_x / [llength $loads] - $width / 2, $x0), $x1 - $width)}]
+  if {$sum_y / [llength $loads] > ($lower_top + $upper_bottom) / 2} {
+    set y [expr {$upper_bottom - $halo_y - $height}]
+  } else {
+    set y [expr {$lower_top + $halo_y}]
+  }
+  $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $buffer setPlacementStatus PLACED
+  dict set buffered [$net getName] [list $buffer $net $output]
+  report_line [format "%s: %s takes %d loads of %s from %s at (%.1f, %.1f) um" $name [$buffer getName] \
+    [llength $loads] [$net getName] [plain_name [$driver getInst]] $dx0 $dy0]
+}
+
+if {$count} {
+  # Legalize the new buffers alone
+  set held {}
+  foreach instance [$block getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED" && ![string match channel_buffer_* [$instance getName]]} {
+      $instance setPlacementStatus LOCKED
+      lappend held $instance
+    }
+  }
+  detailed_placement
+  foreach instance $held {
+    $instance setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Check that every buffer stayed in its channel
+  dict for {name entry} $buffered {
+    lassign $entry buffer net output
+    lassign [outline $buffer] bx0 by0 bx1 by1
+    if {![llength [channel_at [expr {($bx0 + $bx1) / 2}] [expr {($by0 + $by1) / 2}]]]} {
+      error "[$buffer getName] was legalized outside its channel, at ($bx0, $by0) um"
+    }
+    report_line [format "%s at (%.1f, %.1f) um" [$buffer getName] $bx0 $by0]
+  }
+
+  # Route the changed nets again, and repair the antennas of their new wires
+  dict for {name entry} $buffered {
+    lassign $entry buffer net output
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  pin_access
+  global_route -allow_congestion -congestion_report_file [file join $report_folder congestion.rpt]
+  set drc_report [file join $report_folder drc.rpt]
+  detailed_route -output_drc $drc_report {*}$route_options
+  set antenna_round 0
+  while {[check_antennas] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
+    incr antenna_round
+    repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+    set drc_report [file join $report_folder drc_$antenna_round.rpt]
+    detailed_route -output_drc $drc_report {*}$route_options
+  }
+  set file [open $drc_report]
+  set drc [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  report_line "$count buffers, $drc routing violations, $antenna_round antenna rounds"
+  if {$drc > 0} {
+    error "detailed routing left $drc violations ($drc_report)"
+  }
+
+  # Judge the new wires
+  extract_routes
+  report_figures "buffered" 1
+}
+
+report_line "antenna nets: [check_antennas -report_file [file join $report_folder antennas.rpt]]"
+save_stage
