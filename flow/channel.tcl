@@ -68,11 +68,12 @@ proc report_figures {label suffix} {
 }
 
 # Find the stack channel that holds a point, as {x0 y0 x1 y1}
-proc channel_at {x y} {
+# A macro pin lies just inside its macro's edge, so pins are looked up with a margin into the macros.
+proc channel_at {x y {margin 0}} {
   foreach {stack upper lower} [stack_plan] {
     lassign [outline $lower] x0 - x1 lower_top
     lassign [outline $upper] - upper_bottom - -
-    if {$x >= $x0 && $x <= $x1 && $y >= $lower_top && $y <= $upper_bottom} {
+    if {$x >= $x0 && $x <= $x1 && $y >= $lower_top - $margin && $y <= $upper_bottom + $margin} {
       return [list $x0 $lower_top $x1 $upper_bottom]
     }
   }
@@ -93,6 +94,8 @@ set instances {}
 foreach instance [$block getInsts] {
   dict set instances [plain_name $instance] $instance
 }
+lassign $::env(MACRO_HALO) halo_x halo_y
+set pin_margin $halo_y
 set buffered {}
 set count 0
 foreach name $violators {
@@ -112,7 +115,7 @@ foreach name $violators {
   }
   set box [$pin getBBox]
   set channel [channel_at [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}] $pin_margin]
   set driver [$net getFirstOutput]
   if {![llength $channel] || $driver eq "NULL"} {
     report_line "$name: not in a stack channel or without a driver, left as it is"
@@ -136,7 +139,7 @@ foreach name $violators {
     set box [$load getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-    if {[channel_at $x $y] eq $channel} {
+    if {[channel_at $x $y $pin_margin] eq $channel} {
       lappend loads $load
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
@@ -154,7 +157,6 @@ foreach name $violators {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  lassign $::env(MACRO_HALO) halo_x halo_y
   set width [expr {double([$master getWidth]) / $micron}]
   set height [expr {double([$master getHeight]) / $micron}]
   set x [expr {min(max($sum_x / [llength $loads] - $width / 2, $x0), $x1 - $width)}]
