@@ -80,6 +80,67 @@ proc channel_at {x y {margin 0}} {
   return {}
 }
 
+# Find the free place for a cell on the pin strips of a channel nearest a point, as {x y orientation} in database units
+# The strips are the STACK_PIN_STRIP um along each macro's pin edge; the channel's middle is blocked.
+proc free_spot {channel width height target_x target_y} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  lassign $channel x0 y0 x1 y1
+  set x0 [expr {round($x0 * $micron)}]
+  set x1 [expr {round($x1 * $micron)}]
+  set strip [expr {round($::env(STACK_PIN_STRIP) * $micron)}]
+  set bands [list [expr {round($y0 * $micron)}] [expr {round($y0 * $micron) + $strip}] \
+    [expr {round($y1 * $micron) - $strip}] [expr {round($y1 * $micron)}]]
+  set cells {}
+  foreach instance [$block getInsts] {
+    set box [$instance getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > [lindex $bands 0] && [$box yMin] < [lindex $bands 3]} {
+      lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best {}
+  set best_cost inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    set in_band 0
+    foreach {band_y0 band_y1} $bands {
+      if {$row_y >= $band_y0 && $row_y + $height <= $band_y1} {
+        set in_band 1
+      }
+    }
+    if {!$in_band || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set row_x0 [$box xMin]
+    set taken {}
+    foreach cell $cells {
+      lassign $cell cx0 cy0 cx1 cy1
+      if {$cy1 > $row_y && $cy0 < $row_y + $height} {
+        lappend taken [list $cx0 $cx1]
+      }
+    }
+    set start [expr {max($x0, $row_x0)}]
+    foreach interval [concat [lsort -integer -index 0 $taken] [list [list [expr {min($x1, [$box xMax])}] 0]]] {
+      lassign $interval gap_end next_start
+      if {$gap_end - $start >= $width} {
+        set x [expr {min(max($target_x - $width / 2, $start), $gap_end - $width)}]
+        set x [expr {$row_x0 + int(ceil(double($x - $row_x0) / $site)) * $site}]
+        if {$x + $width <= $gap_end} {
+          set cost [expr {abs($x + $width / 2 - $target_x) + abs($row_y - $target_y)}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $x $row_y [$row getOrient]]
+          }
+        }
+      }
+      set start [expr {max($start, $next_start)}]
+    }
+  }
+  return $best
+}
+
 # Time the ECO's wires
 # The ECO's last round extracted the wires that it saved, so its parasitics are read back as they are.
 read_corner_spefs [file join [file dirname $::env(STAGE_INPUT)] routed.spef]
@@ -110,7 +171,7 @@ foreach name $violators {
   }
   set pin [$instance findITerm [string range $name [expr {$slash + 1}] end]]
   set net [$pin getNet]
-  if {[dict exists $buffered [$net getName]]} {
+  if {[dict exists $buffered [$net getName]] || [string match channel_net_* [$net getName]]} {
     continue
   }
   set box [$pin getBBox]
@@ -146,9 +207,16 @@ foreach name $violators {
     }
   }
 
-  # Put the buffer in the pin strip nearer the loads, at their middle
+  # Put the buffer on the free sites of the channel's pin strips nearest the loads' middle
+  # The capture rows fill the strips at the pins, and the legalizer took the buffer to the nearest free site above the
+  # stack, 306 um away (run 11a), so the free sites of the strips are searched here.
   incr count
   set master [[ord::get_db] findMaster $::env(ECO_MEND_BUFFER)]
+  set spot [free_spot $channel [$master getWidth] [$master getHeight] \
+    [expr {round($sum_x / [llength $loads] * $micron)}] [expr {round($sum_y / [llength $loads] * $micron)}]]
+  if {![llength $spot]} {
+    error "no free site for a $::env(ECO_MEND_BUFFER) in the pin strips of the channel of $name"
+  }
   set buffer [odb::dbInst_create $block $master channel_buffer_$count]
   set output [odb::dbNet_create $block channel_net_$count]
   foreach load $loads {
@@ -157,15 +225,8 @@ foreach name $violators {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  set width [expr {double([$master getWidth]) / $micron}]
-  set height [expr {double([$master getHeight]) / $micron}]
-  set x [expr {min(max($sum_x / [llength $loads] - $width / 2, $x0), $x1 - $width)}]
-  if {$sum_y / [llength $loads] > ($lower_top + $upper_bottom) / 2} {
-    set y [expr {$upper_bottom - $halo_y - $height}]
-  } else {
-    set y [expr {$lower_top + $halo_y}]
-  }
-  $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $buffer setOrient [lindex $spot 2]
+  $buffer setLocation [lindex $spot 0] [lindex $spot 1]
   $buffer setPlacementStatus PLACED
   dict set buffered [$net getName] [list $buffer $net $output]
   report_line [format "%s: %s takes %d loads of %s from %s at (%.1f, %.1f) um" $name [$buffer getName] \
