@@ -1,16 +1,17 @@
 name,figure,value
 hfu,bench_latency_cycles,12
 hfu,bench_pixels_per_cycle,4
-hfu,cell_area_um2,1.05066e+06
-hfu,core_area_um2,2.6077e+06
-hfu,die_area_um2,2.69758e+06
+hfu,cell_area_um2,1.05431e+06
+hfu,core_area_um2,2.601e+06
+hfu,die_area_um2,2.6915e+06
+hfu,die_aspect,4.00029
 hfu,excepted_endpoints,1478
 hfu,exceptions,14
-hfu,hold_slack_ns,0.030829
+hfu,hold_slack_ns,0.050667
 hfu,max_delays_ns,47.3
 hfu,period_ns,7.3
-hfu,power_mw,62.9639
-hfu,setup_slack_ns,0.014198
+hfu,power_mw,63.5386
+hfu,setup_slack_ns,0.063689
 hfu,synth_cells,44811
 hfu,timed_endpoints,35926
-hfu,wire_length_um,3.70366e+06
+hfu,wire_length_um,3.9765e+06
