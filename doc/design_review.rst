@@ -1,7 +1,7 @@
 HFU design review
 =================
 
-The plan was reviewed six times against the statement of work by working concrete cases through it. Each row below
+The plan was reviewed seven times against the statement of work by working concrete cases through it. Each row below
 is a fault that was shown by such a case, the fix now in the HFU specification or the HFU interface (or the reason for
 none), and the test or run that covers it. No requirement was eased. The die outline of R19 stood at 3.90:1 in
 release 1.0 and is 4:1 from release 1.1. Testbench runs are named by their plusargs.
@@ -478,21 +478,21 @@ order of the last commit).
      - No change now. Such hops along the stack channels between lane channels were made in releases 1.0 and 10c as
        well, and none broke a limit at sign-off (runs 09b and 10c). Taking the north strips of the channels in one
        half and the south strips in the other would pass every stack through its channel in both directions, and is
-       the next step if run 10e shows a miss on such a hop.
-     - the antenna and electrical checks of run 10e's sign-off
+       the next step if a sign-off shows a miss on such a hop. The sign-off of run 11b found none.
+     - the antenna and electrical checks of run 11b's sign-off
    * - R35
      - Both strips of a channel fall in the same half, which is ordered by x, so the chain crosses the channel's free
        middle about every second hop (70 to 85 um each).
      - minor
      - No change. The free middle is kept free of cells, not of wires, and such hops were made in every earlier run.
-     - the routing and electrical checks of run 10e
+     - the routing and electrical checks of run 11b's sign-off
    * - R36
      - Stack C's read-select registers are at least 1.9 mm from the register file, more than the stronger flip-flop's
        600 fF can drive.
      - moderate, plan text only
      - Not a fault of the layout. The repairs buffer every net over its limit, and the stronger flip-flop only keeps
        the register's own first segment within it. The specification says so now in the section Floorplan.
-     - the electrical check of run 10e
+     - the electrical check of run 11b's sign-off
    * - R37
      - Stack A's read-select registers can stand within 250 um of the register file, so the reason given for the
        stronger flip-flop does not hold for them, and a blanket rule differs from the 500 um rule of the capture rows.
@@ -508,3 +508,72 @@ order of the last commit).
      - The specification now gives the bound in the die's coordinates, and says that the chains are stitched after
        global placement and that no chain ends on a synchronizer's first stage.
      - the floorplan check in CI (chains, clock purity) and the sign-off's crossing check
+
+Seventh review
+--------------
+
+These rows come from a review of the channel stage added after run 11a (a buffer in the stack channel's pin strips
+for a macro pin that ends the ECO over its limit with its driver outside the channel), worked through the statement
+of work and the section Floorplan of the HFU specification alone. The review found no fault in setup and hold on the
+address path, the rule that nothing moves an address inside a macro's hold window, scan, equivalence and the channel's
+tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - The free site search starts from the loads' middle and does not ask which end of the stack the driver's wire
+       comes round. In run 11b the buffer stands 360 um east of the address pins, so a driver above the stack's west
+       half reaches it round the east end and the buffer drives 360 um back, more wire than before plus a buffer delay.
+     - moderate
+     - No change in release 1.1. The net met its limits and setup did not move (+0.064 ns before and after the stage,
+       run 11b). Searching first between the pins and the stack end nearer the driver is the next step.
+     - the electrical and slack checks of run 11b's sign-off
+   * - R40
+     - The antenna diodes of the old net stay on the driver's side. If they stood beside the macro pins, the driver's
+       net would still have to reach them as well as the buffer.
+     - minor
+     - No change. In run 11b all 36 diodes of that net stand above the stack, beside the mend buffers (y = 363 to
+       423 um), and the antenna check after the stage found no violation.
+     - the antenna check of run 11b's sign-off
+   * - R41
+     - Nothing after the stage repairs the driver's longer net, and the stage judges only macro pins at the slow
+       corner.
+     - moderate, plan text only
+     - The stage reports setup, hold and every pin's slew and capacitance at the slow corner on its own extraction,
+       and the sign-off judges every pin and path at every corner on the final database. The specification now says
+       so, and that the stage stops with an error when the strips have no free site.
+     - the stage's report and run 11b's sign-off (slew, capacitance, setup and hold met)
+   * - R42
+     - The address registers are said to belong in the channel, but nothing binds them there, and in run 11 stack A's
+       stand 53 to 88 um above CAL1.
+     - moderate
+     - Left open in release 1.1. Reserving strip sites at the address pins for them and the write enables before the
+       capture rows are placed is the next floorplan step.
+     - no test or run
+   * - R43
+     - The stage does not leave out macro clock pins and macro outputs. A buffer on a macro clock pin would move the
+       macro's clock against its capture row, and one after an output would stand between the macro and its capture
+       register.
+     - minor
+     - No change in release 1.1, whose one buffered pin is an address input. Limiting the stage to macro inputs other
+       than the clock follows the release.
+     - no test or run
+   * - R44
+     - The plan text leaves out the buffer cell, the search, the legalizing, the rerouting and the figures after the
+       stage.
+     - plan text only
+     - The specification now names the cell and the steps, and run record 11 gives the figures before and after.
+     - run 11b
+   * - R45
+     - The text speaks of each macro's address register, while one net drives ``A_ADDR[1]`` of both CAL0 and CAL1.
+     - plan text only
+     - Synthesis merges the two address registers of a stack, since both macros are read at the same entry. The
+       specification now says so.
+     - the equivalence check of the sign-off

@@ -529,7 +529,7 @@ rounding leaves (0.53 um, against 1.49 um) fall to the east end of lane 3's chan
 flow.
 
 The macros are placed R0 and MX only, in three stacks flush with the south core edge. Each stack holds two macros whose
-pin edges face a shared channel of about 100 um, where the capture rows and address registers are placed. A
+pin edges face a shared channel of about 100 um, where the capture rows and the address registers belong. A
 calibration stack's staging registers and read-select register were planned there too, but do not fit beside the
 capture rows, so they stand at the stack (below). The channel carries the 128 read bits
 of two calibration macros, the address, data and mask buses driven from the staging registers, and the capture rows.
@@ -592,6 +592,18 @@ read-select bit crosses the strip to the register file, and the repairs buffer t
 but the slack after the global-route repair rose from -0.134 ns to -0.073 ns (runs 10a and 10b). The worst paths at
 that point are the accumulator's row sums in the centre band, not the paths to stack C, and the ECO on the routed
 wires closes them (run 10).
+
+The calibration macros' address registers (``u_beat_ctrl.cal_address_q``) are not among the copies, and nothing binds
+them to the channel. Synthesis merges the two registers of a stack into one, because both macros are read at the same
+entry. In run 11 the placer drew stack A's to the rows above CAL1 (y = 400 to 435 um), so their nets enter the channel
+round the stack's end, and after the ECO the address pin ``A_ADDR[1]`` of CAL0 and CAL1 had 0.86 ns of slew against
+the macro's 0.60 ns. A stage after the ECO (``channel``) therefore takes every macro pin that ends the ECO over its
+slew or capacitance limit at the slow corner and whose driver stands outside the pin's channel. The net's loads in
+the channel, but not its antenna diodes, go to a new ``sg13g2_buf_8`` on the free site of the channel's strips nearest
+their middle. The stage stops with an error if the strips have no free site. It legalizes the new buffers alone,
+routes the changed nets again, repairs their antennas and reports setup, hold and the pins over their limits on its
+own extraction, and the sign-off judges the result. Binding the address registers to their channel is left open
+(design review, seventh review).
 
 Each lane's registers form two bit slices, one per projector, from its input pins on the north edge to its output pins
 on the south edge. A slice is wide in the band above the stacks, where IN to H2 stand, and narrow in the lane channel,

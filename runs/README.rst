@@ -499,3 +499,23 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers, 1 antenna net
      - not recorded
      - r10_four_to_one_outline.rst
+   * - 11a
+     - 7dcdc21, clean checkout
+     - routed, ECO with the corrected chain order
+     - +0.064 (ECO's own extraction)
+     - 0.000
+     - +0.050 (ECO)
+     - 0
+     - 0 router markers, no antenna net, 2 slew pins (``A_ADDR[1]`` of CAL0 and CAL1)
+     - not recorded
+     - r11_channel_buffers_and_release.rst
+   * - 11b
+     - 61c7edf (channel stage) on 11a's ECO database
+     - channel buffers, filled GDS, sign-off
+     - +0.064
+     - 0.000
+     - met in both modes at every corner, worst +0.051 (fast)
+     - 0
+     - 0 router markers, no antenna net, LVS clean
+     - 1,054,312 (sign-off)
+     - r11_channel_buffers_and_release.rst
