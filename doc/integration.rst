@@ -8,10 +8,8 @@ and the height-map packer on its south edge. The APB port and the scan ports are
 has no pins.
 
 The function, the registers and the reasons behind the rules below are given in the HFU specification and the HFU
-interface. The outline, the pins and the hand-off SDC described here are those of release 1.1, whose layout (run 10c)
-is not signed off yet. Figures measured on the layout come from run 09b, the sign-off of release 1.0 (commit e4eef47)
-from a clean checkout, unless a row names another run, and are replaced by those of release 1.1 once it is signed
-off.
+interface. Everything described here is release 1.1. Figures measured on the layout come from run 11b, its sign-off
+from a clean checkout, unless a row names another run.
 
 Outline and pins
 ----------------
@@ -138,7 +136,7 @@ at the chip level other than treating them as asynchronous. The jitter of the cl
 the uncertainty above.
 
 The clock enters at its pin and is distributed by the block's own tree. Its insertion delay from the pin to the
-registers, as the timing models give it (run 09b), is the figure that your clock tree allows for:
+registers, as the timing models give it (run 11b), is the figure that your clock tree allows for:
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +145,11 @@ registers, as the timing models give it (run 09b), is the figure that your clock
      - Slow corner, earliest to latest
      - Fast corner, earliest to latest
    * - ``clk``
-     - 1.199 to 2.539 ns
-     - 0.598 to 1.148 ns
+     - 1.202 to 2.753 ns
+     - 0.583 to 1.252 ns
    * - ``pclk``
-     - 0.693 to 0.783 ns
-     - 0.328 to 0.369 ns
+     - 0.678 to 0.760 ns
+     - 0.318 to 0.357 ns
 
 Resets
 ------
@@ -271,17 +269,17 @@ other file.
    :header-rows: 1
 
    * - Clock
-     - Reference pin (run 09b)
+     - Reference pin (run 11b)
      - Arrival at slow, mean
      - Arrival at fast, mean
    * - ``clk``
-     - ``u_regs.wdata_q[13]$_DFF_P_/CLK``
-     - 2.0654 ns, 2.0641 ns
-     - 0.9437 ns, 0.9437 ns
+     - ``u_accum.gen_row[27].low_q[6]$_DFF_P_/CLK``
+     - 2.0481 ns, 2.0483 ns
+     - 0.9251 ns, 0.9237 ns
    * - ``pclk``
-     - ``u_apb.wdata_q[9]$_DFFE_PP_/CLK``
-     - 0.9517 ns, 0.9513 ns
-     - 0.4108 ns, 0.4111 ns
+     - ``apb_rdata[14]$_SDFF_PP0_/CLK``
+     - 0.9150 ns, 0.9152 ns
+     - 0.3966 ns, 0.3956 ns
 
 Scan chains
 -----------
@@ -297,7 +295,7 @@ enables from the chains, so the calibration is undefined after a scan test and m
 
    * - Chains
      - Clock
-     - Flip-flops each (run 09b)
+     - Flip-flops each (run 11b)
    * - 0, 2, 5
      - ``clk``
      - 1,048
@@ -322,13 +320,13 @@ and through Metal5 straps to the SRAM macros. Connect each stripe to your TopMet
    :header-rows: 1
 
    * - Figure
-     - Value (run 09b)
+     - Value (run 11b)
    * - power at the workload
-     - 63.0 mW at the typical corner
+     - 63.5 mW at the typical corner
    * - static drop, ``VDD``
-     - 0.11% of the supply, fed over all its TopMetal1 stripes
-   * - static drop, ``VSS``
      - 0.12% of the supply, fed over all its TopMetal1 stripes
+   * - static drop, ``VSS``
+     - 0.10% of the supply, fed over all its TopMetal1 stripes
    * - block's drop budget
      - 2% per rail
 
@@ -413,7 +411,7 @@ the shift SDC.
 
 The block's 5% derates are left out of the models. Clock-to-output and insertion arcs are cell delays and take your
 ``set_timing_derate -cell_delay``. Setup and hold arcs are checks, which that derate leaves alone. The block's
-derates would raise them as follows (run 09b, ``make liberty-check``), and the block's sign-off covers this share as
+derates would raise them as follows (run 11b, ``make liberty-check``), and the block's sign-off covers this share as
 long as each port is
 kept within its budget:
 
@@ -424,17 +422,17 @@ kept within its budget:
      - Slow corner
      - Fast corner
    * - setup
-     - up to 0.259 ns (``in_sol``)
+     - up to 0.257 ns (``in_valid``)
      - up to 0.107 ns (``in_valid``)
    * - hold
-     - up to 0.147 ns (``scan_in[6]``)
-     - up to 0.065 ns (``scan_in[6]``)
+     - up to 0.156 ns (``in_valid``)
+     - up to 0.070 ns (``in_valid``)
    * - clock-to-output
-     - up to 0.197 ns (``scan_out[5]``)
-     - up to 0.081 ns (``scan_out[5]``)
+     - up to 0.185 ns (``scan_out[5]``)
+     - up to 0.075 ns (``scan_out[5]``)
    * - ``clk`` insertion
-     - up to 0.127 ns
-     - up to 0.057 ns
+     - up to 0.138 ns
+     - up to 0.063 ns
 
 ``make liberty-check`` compares every arc of each model with a full timing run of the block at its corner, with the
 same SDC and SPEF and a load of 20 fF on each output. For an input the full run gives the data delay from the pin to
@@ -444,18 +442,17 @@ difference above 10 ps and on any arc that one side has and the other lacks.
 
 Setup, hold and insertion figures agree to the models' five decimals. Clock-to-output differs because the model
 puts the table of each output's last buffer behind a fixed delay, at the input slew that the buffer had in the full
-run, so the wire between buffer and pin is only approximated. The largest difference is -3.2 ps at the slow corner
-and -1.3 ps at the fast corner, both at ``out_height[32]`` (run 09b). The earliest clock-to-output lies within 0.3 ps
-of the latest, so one table serves both setup and hold. The tolerance of 10 ps leaves room for that lookup error
+run, so the wire between buffer and pin is only approximated. The largest difference is -3.1 ps at the slow corner
+(``apb_rdata[2]``) and -1.5 ps at the fast corner (``out_height[19]``) (run 11b). The earliest clock-to-output lies
+within 0.4 ps of the latest, so one table serves both setup and hold. The tolerance of 10 ps leaves room for that lookup error
 and is a fifth of the 50 ps hold uncertainty, which the chip's hold checks on these ports carry.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views to ``build/handoff/`` from the final routed database, each one only when its
-inputs have changed. None of them is committed. The build times are those of run 09b on 2 threads, 113 s for the
-whole set when the SDC files were still copies. The generated SDC files were timed on run 09b's final database with
-4 threads.
+inputs have changed. None of them is committed. The build times are those of run 11b on 8 threads, 185 s for the
+whole set.
 
 .. list-table::
    :header-rows: 1
@@ -472,23 +469,23 @@ whole set when the SDC files were still copies. The generated SDC files were tim
    * - LEF
      - ``hfu.lef``
      - the abstract with size, pins and obstructions
-     - 10 s
+     - 5 s
    * - netlist
      - ``hfu.v``, ``hfu_power.v``
      - the scan-inserted final netlist, without and with supply connections
-     - 4 s
+     - 3 s
    * - Liberty and SPEF, slow
      - ``hfu_slow.lib``, ``hfu_slow.spef``
      - timing model and parasitics at the slow corner, with maximum RC
-     - 46 s
+     - 38 s
    * - Liberty and SPEF, fast
      - ``hfu_fast.lib``, ``hfu_fast.spef``
      - timing model and parasitics at the fast corner, with minimum RC
-     - 46 s
+     - 38 s
    * - SDC
      - ``hfu_func.sdc``, ``hfu_shift.sdc``
      - the constraints of the function and shift modes, with the reference pins resolved on the final layout
-     - 50 s each
+     - 47 s each
    * - slice report
      - ``slices.rpt``
      - every lane register in its slice and in order, and the capture rows along their macros
@@ -503,7 +500,7 @@ minimum RC of the block's sign-off timing, and the files equal its parasitics ne
    :widths: 28 56 16
 
    * - Check
-     - What it shows (run 09b)
+     - What it shows (run 11b)
      - Run time (run 04d, 3 threads)
    * - ``make lef-check``
      - the LEF has the die's size, every signal pin on its edge, layer and place in the pin order, ``VDD`` and
@@ -526,12 +523,12 @@ minimum RC of the block's sign-off timing, and the files equal its parasitics ne
        with no warning, no ``source`` command and no path under ``/opt``. Its worst setup and hold slacks, over all
        paths and over the port paths, stay within 1 ps of those of the project's own file in a second session, beyond
        the distance between the two files' reference registers, which must stay within 5 ps. That distance is
-       2.1 ps at the slow corner and 0.5 ps at the fast corner, because a session of one corner picks the register
+       0.4 ps at the slow corner and 1.7 ps at the fast corner, because a session of one corner picks the register
        nearest its own mean. All four modes and corners pass
      - 30 s for each mode and corner (4 threads)
    * - ``make sdc-check-bad``
      - the check fails on copies of the function mode's file whose reference pins name no pin, which source the
-       helper again, and which have no reference pins (hold slack 1.82 ns off), each for its own reason
+       helper again, and which have no reference pins (hold slack 1.86 ns off), each for its own reason
      - 30 s for each copy (4 threads)
    * - ``make slice-report``
      - 4,252 of 4,252 register bits pass, 320 of them in capture rows
@@ -552,7 +549,7 @@ the placement inside it changed, and the hand-off SDC files no longer need the s
    * - chip floorplan
      - The die is 3,281.28 um by 820.26 um instead of 3,243.84 um by 831.60 um, so the block is 37.44 um wider and
        11.34 um lower. Take the size from the new LEF. The ``VDD`` and ``VSS`` stripes on TopMetal1 keep their pitch
-       and their offset from the core's west edge. There are 44 ``VDD`` shapes instead of 43 (run 10c), and the LEF
+       and their offset from the core's west edge. There are 44 ``VDD`` shapes instead of 43 (run 11b), and the LEF
        gives their new lengths. The obstruction on Metal1 to TopMetal1 ends at x = 3,271.20 um instead of
        3,233.76 um.
    * - phase-extraction block (north edge)
