@@ -371,7 +371,7 @@ What the chip must do
      - ``VDD`` and ``VSS`` joined to the TopMetal1 stripes from TopMetal2
    * - fill and density
      - metal and active fill over the block and its surroundings, and the density rules checked at the chip level.
-       The block's DRC run (run 09b, 862 rules, no violation) did not check density
+       The block's DRC run (run 11b, 862 rules, no violation) did not check density
    * - antennas
      - a diode (sg13g2_antennanp) on each net across the block's edge, beside the block's input pin and beside each
        gate that a block output drives. The LEF carries no antenna figures, so the chip's antenna repair cannot see

@@ -478,7 +478,8 @@ back west along the lower half, so that both its ends lie near the west edge. Th
 count as lying below all others, so a chain joins them to each other and to the lane channels beside the stack's ends,
 and few scan connections go round a stack between its channel and the rows above it. Since global placement can leave
 a flip-flop over a macro, which legalizing moves to the nearer side, the channel counts up to the middle of the upper
-macro. Such connections broke the antenna rule twice and a capacitance limit once in run 10c. No chain ends on the
+macro. Such connections broke the antenna rule twice and a capacitance limit once in run 10c, where they numbered
+100, and with this order 3 are left (run 11). No chain ends on the
 first stage of a synchronizer, whose output would then also drive the ``scan_out`` port, so the chain's last other
 flip-flop is moved to its end instead.
 

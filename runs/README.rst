@@ -511,11 +511,11 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - r11_channel_buffers_and_release.rst
    * - 11b
      - 61c7edf (channel stage) on 11a's ECO database
-     - channel buffers, filled GDS, sign-off
+     - channel buffers, filled GDS, sign-off and release run, SIGNOFF PASS
      - +0.064
      - 0.000
      - met in both modes at every corner, worst +0.051 (fast)
      - 0
-     - 0 router markers, no antenna net, LVS clean
+     - 0 router markers, DRC clean (862 rules), LVS clean, no antenna net
      - 1,054,312 (sign-off)
      - r11_channel_buffers_and_release.rst

@@ -164,3 +164,50 @@ Both rows were removed and the figures committed as ``runs/signoff.csv`` (5b74c0
      - 3.70 m
      - 4.01 m
      - 3.98 m
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` then ran on the same build from commit 5b74c04, whose changes
+after 61c7edf touch no stage input (the pending rows and the recorded figures), so no stage was built again. The
+sign-off command took 12 minutes and the project's own checks 23:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS hfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   20 passed, 0 failed
+
+The DRC of the release ran the kit's 590 main rules. The own checks were ``full-frame`` (BENCH PASS in 19 s),
+``handoff``, ``lef-check``, ``liberty-check`` (1,955 arcs a corner within 10 ps, largest -3.1 ps at slow on
+``apb_rdata[2]``), ``sdc-check`` (both modes at both corners), ``scan-shift`` and ``scan-shift-final`` (9 of 9
+chains), ``reset-x`` and ``reset-x-gate``, ``slice-report`` (4,252 of 4,252 bits, 320 in capture rows),
+``pin-order`` (tables unchanged), ``measure`` (macro clocks 1.11 to 1.46 ns ahead of their capture rows at slow and
+0.49 to 0.69 ns at fast, utilization 51.79%) and the ``-bad`` forms of each, which failed on their damaged inputs as
+they must. A separate pass of the own checks, started with the sign-off run, overlapped those of ``make signoff``
+in the same build folder and was stopped during ``sdc-check-bad``. None of its results is used here.
+
+``make signoff THREADS=8`` without the release bars then ran on the same build, with its report in a folder of its
+own. Its DRC ran all 862 rules of the kit's main and extra decks without a marker in 2 hours 4 minutes, and the rest
+repeated the release run figure for figure:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7459 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   20 passed, 0 failed
+
+Release 1.1 is tagged on the commit that records these runs.
+
+What stays open
+---------------
+
+Stack A's address registers are still not bound to the channel, and the channel stage repairs their pins after the
+ECO instead (design review R39 to R43). Its search for a free site does not ask which end of the stack the driver's
+wire comes round, and it does not leave out macro clock and output pins. Neither mattered in run 11b, whose one
+buffered pin is an address input and whose net met its limits. The sign-off's DRC does not check density.
