@@ -22,7 +22,7 @@ is signed off in its die of 3.90:1.
 | Release | Commit | Outline | State |
 |---|---|---|---|
 | 1.0 | d6b4468 (tag `v1.0`), layout built from e4eef47 | die 3,243.84 x 831.60 um, 3.90:1 | signed off, run 09b |
-| 1.1 | the commit tagged `v1.1`, layout built from 7dcdc21 and 61c7edf | die 3,281.28 x 820.26 um, 4.0003:1 | signed off, run 11b |
+| 1.1 | ae4d9ac (tag `v1.1`), layout built from 7dcdc21 and 61c7edf | die 3,281.28 x 820.26 um, 4.0003:1 | signed off, run 11b |
 
 ## Targets and results
 
