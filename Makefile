@@ -25,7 +25,7 @@ YOSYS ?= yosys
 export PYTHON_EXE ?= $(shell command -v python3)
 STAGE_TCL := flow/stage.tcl
 
-.PHONY: all ci function check-place picture synth floorplan macros pins power slices place scan resize cts groute droute eco channel final gds handoff signoff report check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all ci function check-place picture synth floorplan macros pins power slices place scan spares resize cts groute droute eco channel final gds handoff signoff report check-floorplan check-floorplan-bad early clean FORCE
 all: report check-floorplan
 
 # Continuous integration: sources and bench, the flow through placement, the floorplan check and the early sign-off
@@ -115,7 +115,7 @@ $(eval $(call inputs,power,$(BUILD)/pins/hfu.odb flow/power.tcl $(STAGE_TCL),LIB
 $(eval $(call stage,power,power.tcl,$(BUILD)/pins/hfu.odb))
 
 # Slices, placement and scan chains
-$(eval $(call inputs,slices,$(BUILD)/power/hfu.odb flow/slices.tcl $(STAGE_TCL),LIBRARIES LANES CAL_MACRO LB_MACRO MACRO_HALO CENTRE_BAND_OVERHANG SLICE_ROW_PITCH CHANNEL_ROW_BITS CAPTURE_LONG_WIRE CAPTURE_STRONG_FLOP))
+$(eval $(call inputs,slices,$(BUILD)/power/hfu.odb flow/slices.tcl $(STAGE_TCL),LIBRARIES LANES CAL_MACRO LB_MACRO MACRO_HALO CENTRE_BAND_OVERHANG SLICE_ROW_PITCH CHANNEL_ROW_BITS CAPTURE_LONG_WIRE CAPTURE_STRONG_FLOP STACK_PIN_STRIP))
 $(eval $(call stage,slices,slices.tcl,$(BUILD)/power/hfu.odb))
 
 $(eval $(call inputs,place,$(BUILD)/slices/hfu.odb flow/place.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CENTRE_UNITS CENTRE_BAND_OVERHANG STACK_COPY_REACH STACK_STRONG_REGISTERS CAPTURE_STRONG_FLOP MACRO_HALO CAL_MACRO LB_MACRO PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN TIE_GROUP_PINS TIE_GROUP_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
@@ -124,8 +124,11 @@ $(eval $(call stage,place,place.tcl,$(BUILD)/slices/hfu.odb))
 $(eval $(call inputs,scan,$(BUILD)/place/hfu.odb flow/scan_chains.tcl $(STAGE_TCL),LIBRARIES SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SCAN_OUT_BUFFER))
 $(eval $(call stage,scan,scan_chains.tcl,$(BUILD)/place/hfu.odb))
 
-$(eval $(call inputs,resize,$(BUILD)/scan/hfu.odb flow/resize.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CORNER_CAP_SCALE DONT_USE_CELLS REPAIR_DONT_USE PORT_BUFFER))
-$(eval $(call stage,resize,resize.tcl,$(BUILD)/scan/hfu.odb))
+$(eval $(call inputs,spares,$(BUILD)/scan/hfu.odb flow/spares.tcl $(STAGE_TCL),LIBRARIES LANES CAL_MACRO LB_MACRO MACRO_HALO CENTRE_BAND_OVERHANG SPARE_LOGIC_CELLS SPARE_DRIVE_CELLS SPARE_TIE_CELL SPARE_TIE_PINS SPARE_DRIVE_REACH SPARE_BIT_REACH SPARE_DISTANCE))
+$(eval $(call stage,spares,spares.tcl,$(BUILD)/scan/hfu.odb))
+
+$(eval $(call inputs,resize,$(BUILD)/spares/hfu.odb flow/resize.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CORNER_CAP_SCALE DONT_USE_CELLS REPAIR_DONT_USE PORT_BUFFER))
+$(eval $(call stage,resize,resize.tcl,$(BUILD)/spares/hfu.odb))
 
 # Clock tree, routing and fill
 $(eval $(call inputs,cts,$(BUILD)/resize/hfu.odb flow/cts.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CORNER_CAP_SCALE DONT_USE_CELLS REPAIR_DONT_USE MACRO_HALO CTS_TRUNK_BUFFER CTS_TAPS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_MACRO_BUFFER CTS_MACRO_CLOCK_LEVELS CTS_LINK_CONTROLS CTS_BALANCE_BUFFER CTS_BALANCE_LIMIT SETUP_MARGIN HOLD_MARGIN))
@@ -157,7 +160,7 @@ gds: $(BUILD)/final/hfu.gds
 
 # Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
 SIGNOFF_OUT ?= $(BUILD)/signoff/hfu
-SIGNOFF_CHECKS = full-frame handoff lef-check lef-check-bad liberty-check liberty-check-bad sdc-check sdc-check-bad scan-shift scan-shift-final scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad pin-order measure measure-bad
+SIGNOFF_CHECKS = full-frame handoff lef-check lef-check-bad liberty-check liberty-check-bad sdc-check sdc-check-bad scan-shift scan-shift-final scan-shift-bad reset-x reset-x-gate reset-x-bad slice-report slice-report-bad spare-report spare-report-bad pin-order measure measure-bad
 signoff: $(BUILD)/final/hfu.gds
 	@passed=0; failed=0; \
 	echo "== signoff run"; \
@@ -203,7 +206,7 @@ early: $(BUILD)/resize/hfu.odb
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/power $(BUILD)/slices \
-	  $(BUILD)/place $(BUILD)/scan $(BUILD)/resize $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/channel $(BUILD)/final \
+	  $(BUILD)/place $(BUILD)/scan $(BUILD)/spares $(BUILD)/resize $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/channel $(BUILD)/final \
 	  $(BUILD)/report $(BUILD)/check_bad $(BUILD)/handoff
 include tb/checks.mk
 include flow/handoff.mk

@@ -309,6 +309,225 @@ enables from the chains, so the calibration is undefined after a scan test and m
 ``make scan-shift-final`` shifts a pattern through all nine chains of the final netlist, which is the netlist of the
 hand-off.
 
+Spare cells
+-----------
+
+The base layers carry 48 clusters of spare cells for a change that is made in the metal layers alone. The hand-off
+carries them: the final netlist as cells whose inputs are all on tie cells and whose outputs are open, the GDS with
+their layouts, and the LEF with the block's obstructions over them like over every other cell. A cluster is one row of cells, named ``spare_<cluster>_NN`` in row order, with its tie cells
+``spare_<cluster>_tieK`` among them. A logic cluster holds two ``sg13g2_sdfrbpq_1``, two ``sg13g2_xor2_1``, an
+``sg13g2_xnor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_a22oi_1``, an ``sg13g2_mux2_2``, an
+``sg13g2_nand3_1``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_2`` and an ``sg13g2_buf_4``. A
+drive cluster holds an ``sg13g2_sdfrbpq_1``, two each of ``sg13g2_buf_8``, ``sg13g2_buf_4`` and ``sg13g2_inv_4``, and
+an ``sg13g2_mux2_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and ``sg13g2_xor2_1``. Every register of the design stands
+within 300 um of a cluster's centre, counted along x plus along y. The places below are in the die's coordinates, with
+the origin at its south-west corner, and ``make spare-report`` prints them from the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Cluster
+     - Kind
+     - x (um)
+     - y of the row (um)
+   * - ``spare_lane0_p0_low``
+     - logic
+     - 289.44 to 382.56
+     - 461.16
+   * - ``spare_lane0_p0_high``
+     - logic
+     - 289.44 to 382.56
+     - 695.52
+   * - ``spare_lane0_p1_low``
+     - logic
+     - 524.64 to 617.76
+     - 461.16
+   * - ``spare_lane0_p1_high``
+     - logic
+     - 524.64 to 617.76
+     - 695.52
+   * - ``spare_lane0_channel_low``
+     - logic
+     - 82.08 to 175.20
+     - 98.28
+   * - ``spare_lane0_channel_high``
+     - logic
+     - 82.08 to 175.20
+     - 272.16
+   * - ``spare_lane1_p0_low``
+     - logic
+     - 675.36 to 768.48
+     - 461.16
+   * - ``spare_lane1_p0_high``
+     - logic
+     - 675.36 to 768.48
+     - 695.52
+   * - ``spare_lane1_p1_low``
+     - logic
+     - 892.80 to 985.92
+     - 461.16
+   * - ``spare_lane1_p1_high``
+     - logic
+     - 892.80 to 985.92
+     - 695.52
+   * - ``spare_lane1_channel_low``
+     - logic
+     - 1,118.88 to 1,212.00
+     - 98.28
+   * - ``spare_lane1_channel_high``
+     - logic
+     - 1,118.88 to 1,212.00
+     - 272.16
+   * - ``spare_lane2_p0_low``
+     - logic
+     - 2,294.88 to 2,388.00
+     - 461.16
+   * - ``spare_lane2_p0_high``
+     - logic
+     - 2,294.88 to 2,388.00
+     - 695.52
+   * - ``spare_lane2_p1_low``
+     - logic
+     - 2,512.32 to 2,605.44
+     - 461.16
+   * - ``spare_lane2_p1_high``
+     - logic
+     - 2,512.32 to 2,605.44
+     - 695.52
+   * - ``spare_lane2_channel_low``
+     - logic
+     - 2,068.80 to 2,161.92
+     - 98.28
+   * - ``spare_lane2_channel_high``
+     - logic
+     - 2,068.80 to 2,161.92
+     - 272.16
+   * - ``spare_lane3_p0_low``
+     - logic
+     - 2,663.04 to 2,756.16
+     - 461.16
+   * - ``spare_lane3_p0_high``
+     - logic
+     - 2,663.04 to 2,756.16
+     - 695.52
+   * - ``spare_lane3_p1_low``
+     - logic
+     - 2,898.24 to 2,991.36
+     - 461.16
+   * - ``spare_lane3_p1_high``
+     - logic
+     - 2,898.24 to 2,991.36
+     - 695.52
+   * - ``spare_lane3_channel_low``
+     - logic
+     - 3,105.60 to 3,198.72
+     - 98.28
+   * - ``spare_lane3_channel_high``
+     - logic
+     - 3,105.60 to 3,198.72
+     - 272.16
+   * - ``spare_centre0_low``
+     - logic
+     - 1,122.72 to 1,215.84
+     - 491.40
+   * - ``spare_centre0_high``
+     - logic
+     - 1,122.72 to 1,215.84
+     - 703.08
+   * - ``spare_centre1_low``
+     - logic
+     - 1,436.64 to 1,529.76
+     - 491.40
+   * - ``spare_centre1_high``
+     - logic
+     - 1,436.64 to 1,529.76
+     - 703.08
+   * - ``spare_centre2_low``
+     - logic
+     - 1,751.04 to 1,844.16
+     - 491.40
+   * - ``spare_centre2_high``
+     - logic
+     - 1,751.04 to 1,844.16
+     - 703.08
+   * - ``spare_centre3_low``
+     - logic
+     - 2,065.44 to 2,158.56
+     - 491.40
+   * - ``spare_centre3_high``
+     - logic
+     - 2,065.44 to 2,158.56
+     - 703.08
+   * - ``spare_apb_regs_low``
+     - logic
+     - 82.08 to 175.20
+     - 464.94
+   * - ``spare_apb_regs_high``
+     - logic
+     - 82.08 to 175.20
+     - 691.74
+   * - ``spare_lane3_upper_low``
+     - logic
+     - 3,105.60 to 3,198.72
+     - 464.94
+   * - ``spare_lane3_upper_high``
+     - logic
+     - 3,105.60 to 3,198.72
+     - 691.74
+   * - ``spare_stackA_west``
+     - drive
+     - 184.32 to 247.68
+     - 181.44
+   * - ``spare_stackA_east``
+     - drive
+     - 1,052.64 to 1,116.00
+     - 181.44
+   * - ``spare_stackA_strip_west``
+     - drive
+     - 487.20 to 550.56
+     - 143.64
+   * - ``spare_stackA_strip_east``
+     - drive
+     - 748.80 to 812.16
+     - 143.64
+   * - ``spare_stackB_west``
+     - drive
+     - 1,215.84 to 1,279.20
+     - 196.56
+   * - ``spare_stackB_east``
+     - drive
+     - 2,002.56 to 2,065.92
+     - 196.56
+   * - ``spare_stackB_strip_west``
+     - drive
+     - 1,491.84 to 1,555.20
+     - 226.80
+   * - ``spare_stackB_strip_east``
+     - drive
+     - 1,726.08 to 1,789.44
+     - 226.80
+   * - ``spare_stackC_west``
+     - drive
+     - 2,165.76 to 2,229.12
+     - 181.44
+   * - ``spare_stackC_east``
+     - drive
+     - 3,034.08 to 3,097.44
+     - 181.44
+   * - ``spare_stackC_strip_west``
+     - drive
+     - 2,468.64 to 2,532.00
+     - 143.64
+   * - ``spare_stackC_strip_east``
+     - drive
+     - 2,730.24 to 2,793.60
+     - 143.64
+
+The spares are fixed and dont_touch. A spare flip-flop has its clock and reset on a tie cell and is in no scan chain,
+so a change that uses one must clock it from the leaf of the clock gate that clocks its neighbours and splice it into
+their chain. The specification (section Spare cells) gives the rules of such a change.
+
 Supplies and power
 ------------------
 

@@ -530,9 +530,9 @@ rounding leaves (0.53 um, against 1.49 um) fall to the east end of lane 3's chan
 flow.
 
 The macros are placed R0 and MX only, in three stacks flush with the south core edge. Each stack holds two macros whose
-pin edges face a shared channel of about 100 um, where the capture rows and the address registers belong. A
-calibration stack's staging registers and read-select register were planned there too, but do not fit beside the
-capture rows, so they stand at the stack (below). The channel carries the 128 read bits
+pin edges face a shared channel of about 100 um, where the capture rows and the registers that drive the macros'
+address and control inputs stand. A calibration stack's counter copy and read-select register were planned there too, but do not fit beside
+them, so they stand at the stack (below). The channel carries the 128 read bits
 of two calibration macros, the address, data and mask buses driven from the staging registers, and the capture rows.
 Signals cross it horizontally on Metal3 and Metal5, at a pitch of 0.42 um. A channel of 49.14 um, with 117 tracks a
 layer, overflowed at the first trial placement (run 02), so the channel is twice as high. At 98.28 um on the row grid it
@@ -581,9 +581,9 @@ lanes' wide slices are therefore 362.3 um wide, against 392.2 um for lanes 0 and
 Each calibration stack's copies stand at their stack: the copy of the column counter and of ``in_ready`` that finds
 the stack's read entry, the staging registers, the read-select register and the logic in front of them. The placer
 keeps them within the stack's own extent and 40 um beyond it (``STACK_COPY_REACH``), from the south core edge up to
-the centre band's south edge (y = 388.56 um in the die's coordinates, 41.38 um above stacks A and C). The channel's
-strips have room for only a few of them beside the capture rows and the address registers, so most stand in the lowest
-rows above the stack and in the lane channels next to the stack's ends. Left free, the placer drew stack C's counter
+the centre band's south edge (y = 388.56 um in the die's coordinates, 41.38 um above stacks A and C). The projector
+select stands in the channel's strips (below), and the rest with their logic in the strips where they have room, in
+the lowest rows above the stack and in the lane channels next to the stack's ends. Left free, the placer drew stack C's counter
 copy and read-select register more than 1 mm west of the stack, above lane 1's channel and stack A's east end, and
 spread the write words over 2 mm (run 09b). A region of the channel alone left no free area, and the global placer
 diverged (run 06b). The write word and read-select registers are placed as the stronger flip-flop
@@ -594,17 +594,34 @@ but the slack after the global-route repair rose from -0.134 ns to -0.073 ns (ru
 that point are the accumulator's row sums in the centre band, not the paths to stack C, and the ECO on the routed
 wires closes them (run 10).
 
-The calibration macros' address registers (``u_beat_ctrl.cal_address_q``) are not among the copies, and nothing binds
-them to the channel. Synthesis merges the two registers of a stack into one, because both macros are read at the same
-entry. In run 11 the placer drew stack A's to the rows above CAL1 (y = 400 to 435 um), so their nets enter the channel
-round the stack's end, and after the ECO the address pin ``A_ADDR[1]`` of CAL0 and CAL1 had 0.86 ns of slew against
-the macro's 0.60 ns. A stage after the ECO (``channel``) therefore takes every macro pin that ends the ECO over its
-slew or capacitance limit at the slow corner and whose driver stands outside the pin's channel. The net's loads in
-the channel, but not its antenna diodes, go to a new ``sg13g2_buf_8`` on the free site of the channel's strips nearest
-their middle. The stage stops with an error if the strips have no free site. It legalizes the new buffers alone,
-routes the changed nets again, repairs their antennas and reports setup, hold and the pins over their limits on its
-own extraction, and the sign-off judges the result. Binding the address registers to their channel is left open
-(design review, seventh review).
+Every register that drives the address or control inputs of one stack's macros stands in that stack's pin strips, at
+its pins. These are the address registers (``u_beat_ctrl.cal_address_q``, ``lb_write_address_q`` and
+``lb_read_address_q``), the write and read enables of the line buffers, the write enables of the calibration macros
+and the calibration copies' projector select (``proj_q``), which drives the bit masks: 11 registers in each
+calibration stack and 18 in stack B. Synthesis merges the address registers of the two macros of a stack into one,
+because both are read at the same entry. The slices stage finds these registers by query before the capture rows are
+placed. Each takes the strip of the macro that has more of its pins, or on a tie the strip with more room left, and
+stands in the strip's rows beyond the capture rows, as near its pins' middle as the rows allow, which is within 47 um
+(run 12). A calibration strip has one such row and a line buffer strip two. Left free in release 1.1, the placer drew
+stack A's address registers and write enables to the rows above CAL1 (y = 400 to 435 um), so their nets entered the
+channel round the stack's end, and after the ECO the address pin ``A_ADDR[1]`` of CAL0 and CAL1 had 0.86 ns of slew
+against the macro's 0.60 ns (run 11a).
+
+Three kinds of register that drive macro inputs are not bound. The write words (``wdata_q``) drive only data inputs.
+They are 32 in each calibration stack and stay with the stack copies, which the placer keeps at the stack. Bound as
+well, they filled the strips' free rows, and the tree builder's buffers for the capture rows were legalized above the
+stack, so the capture rows were clocked 1.1 ns late at the fast corner and setup read -5.3 ns at global route
+(run 12a). The IN registers of the lanes, which write the coarse phases into the line buffers, stand in their slices
+under the north pins, and the repairs buffer those nets. The calibration read enable (``cal_enable_q``) serves all four
+calibration macros, because synthesis merges the four equal registers, so it cannot stand in one stack's channel and
+is left to the placer.
+
+A stage after the ECO (``channel``) takes every macro data or control input that ends the ECO over its slew or
+capacitance limit at the slow corner and whose driver stands outside the pin's channel. Clock pins and outputs are left
+out. The net's loads in the channel, but not its antenna diodes, go to a new ``sg13g2_buf_8`` on the free site of the
+channel's strips nearest their middle. The stage stops with an error if the strips have no free site. It legalizes the
+new buffers alone, routes the changed nets again, repairs their antennas and reports setup, hold and the pins over
+their limits on its own extraction, and the sign-off judges the result.
 
 Each lane's registers form two bit slices, one per projector, from its input pins on the north edge to its output pins
 on the south edge. A slice is wide in the band above the stacks, where IN to H2 stand, and narrow in the lane channel,
@@ -614,7 +631,8 @@ RD registers of each macro stand along its pin edge in the macro's bit order. Th
 22.5 um apart, wider than a flip-flop, so its capture row is one row next to the pins. The 64 read pins of a calibration
 macro are 11.24 um apart within each half of the word, closer than the width of a flip-flop (16.80 um for
 ``sg13g2_sdfrbpq_1``, 17.28 um for ``_2``). Its capture row is therefore two rows, the even bits next to the pins and
-the odd bits behind them, each about 550 um long, and it takes two of the three rows of its strip.
+the odd bits behind them, each about 550 um long, and it takes two of the three rows of its strip. The third row
+holds the registers that drive the macro's address and control inputs.
 
 Signals use Metal1 to Metal5. The power grid uses Metal1 rails joined by via stacks to TopMetal1 stripes, which are
 the block's supply pins, and horizontal Metal5 straps over each macro across its Metal4 supply pins. TopMetal2 belongs
@@ -641,6 +659,137 @@ therefore clocked ahead of its capture registers by those two levels, the gate a
 lie within the window given under Memory timing, and the flow measures it on the final database at both corners.
 With the macro buffer on the gate's own input net, the line buffers were only 0.62 ns ahead at the slow corner
 (run 04d).
+
+Spare cells
+-----------
+
+The base layers carry clusters of spare cells, so that a later change of function can be made in the metal layers
+alone. The next change is planned as such a metal-only change, on the final database of release 1.2. The spares are
+chosen from the logic that a change to this design touches. A lane change adds a compare or an adder bit to a stage,
+or selects between two values. A control change adds a counter or state bit and a flag register. A register file
+change adds a register bit and its decode. A change at a macro fixes the drive of a pin or retimes an address or
+enable.
+
+.. list-table:: Logic cluster (lanes, lane channels, centre, register file)
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a state or counter bit, a flag or register-file bit, as the design's own scan flip-flop with reset
+   * - ``sg13g2_xor2_1``
+     - 2
+     - the sum of an adder bit
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - an equality compare bit
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a carry or a magnitude compare bit, and-or functions
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - a select between two decoded sources
+   * - ``sg13g2_mux2_2``
+     - 1
+     - a select between two values
+   * - ``sg13g2_nand3_1``
+     - 1
+     - a state or address decode
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - the carry of an adder bit (with the ``o21ai``), enables, any function
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_4``
+     - 2, 1
+     - polarity and drive
+
+.. list-table:: Drive cluster (stack channels)
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_buf_8``, ``sg13g2_buf_4``, ``sg13g2_inv_4``
+     - 2 each
+     - drive and slew repairs on the macro pins and the long channel nets
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - an address or enable retimed at the macro
+   * - ``sg13g2_mux2_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_xor2_1``
+     - 1 each
+     - an enable or a select gated at the macro
+
+.. list-table:: Where the clusters stand
+   :header-rows: 1
+
+   * - Where
+     - Clusters
+     - Kind
+   * - each projector slice of a lane's band, in its lower and upper half
+     - 16
+     - logic
+   * - each lane channel beside the stacks, in its lower and upper half
+     - 8
+     - logic
+   * - the centre band, in four columns and two halves
+     - 8
+     - logic
+   * - above the lane 0 channel, among the APB front end and register file, in its lower and upper half
+     - 2
+     - logic
+   * - above the lane 3 channel, in its lower and upper half
+     - 2
+     - logic
+   * - the lane channel beside each end of a stack channel
+     - 6
+     - drive
+   * - the pin strips of each stack channel, one in each half of the stack
+     - 6
+     - drive
+
+The 48 clusters hold 744 spare cells and 288 tie cells, 15,546 um2, or 0.60% of the core. The utilization check of
+the floorplan measures the netlist's own cells, 54.77%, which is the figure that sized the outline. With the spares
+the utilization at the floorplan is 55.37%, and they add 1.8% to the standard-cell area.
+
+Each cluster is one row of cells, with its tie cells among them, and it is placed by a stage of its own (``spares``)
+after the scan chains are stitched and before the repairs. The stage finds each cluster's box by query from the
+placed macros, the lane regions and the centre band, and puts the cluster in the free row span nearest the box's
+centre, clear of the fixed slice, capture and driving registers, the macros' halos and the channels' free middles.
+Within a slice a cluster takes a row between two different registers, never a row between bits of one register or a
+gap in a register's row, so the slice report is unchanged. In the band a cluster therefore displaces only the logic of
+that row, which the legalizer moves. Every register of the design must stand within 300 um of the centre of its
+nearest cluster, counted along x plus along y, which is about the width of a lane channel. The stage fails if a
+register is further away, and the spare report measures the figure again on the final database. The registers of
+stack B's channel reach only drive clusters within that distance, whose flip-flop and four gates serve a retimed or
+gated address or enable.
+
+Every input of a spare, the clock and the asynchronous reset of the flip-flops included, is on a ``sg13g2_tielo`` of
+its cluster, with at most 8 inputs on a tie cell, the kit's fanout limit. The cells are grouped in row order, so a
+logic cluster has 7 tie cells and a drive cluster 3. Every output is left unconnected. With the clock low and the
+reset active, a spare flip-flop holds 0, and no spare switches. Every spare, tie cell and tie net is marked dont_touch
+and every spare is fixed, so no repair, legalization or ECO moves, sizes or removes them, and the filler leaves their
+sites. The spare flip-flops are not clock sinks, so the tree neither balances nor loads them, and they burn no clock
+power. Timing sees them as unclocked registers with constant inputs. No exception names them, and the placement gate
+counts their clock pins apart.
+
+The spares stand outside the scan chains, which are stitched before they are placed, so the chains and their lengths
+stay as in release 1.1. The floorplan check counts the spare flip-flops apart from the chains. A change that uses
+spares must keep these rules:
+
+- A spare flip-flop that takes a function is clocked from a leaf of the clock gate that clocks the registers it joins,
+  or from an ungated leaf for an ungated register, never from the nearest leaf alone. Where that leaf already drives 8
+  loads, a spare buffer of the cluster takes part of them. The change's own sign-off times the new skew.
+- It joins the scan chain of its neighbours, with its scan input from the chain, its scan enable on the scan enable
+  net, and the scan flush run again with the new chain length, so that the design keeps full scan.
+- A bit added to a lane stage from a spare stands in its slice's cluster, not in its stage's rows. The slice report
+  of the change lists such bits by their spare names with their distance to their stage's rows, and the change's plan
+  gives that distance as its bound.
+
+``make spare-report`` checks the final database and the final netlist: every planned spare present with its cell,
+fixed in its cluster's box and row, every input on a net that a tie cell drives, and no output connected. It prints
+each cluster's place and cells and the largest distance from a register to its nearest cluster. The integration guide
+lists the clusters.
 
 Verification
 ------------

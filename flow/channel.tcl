@@ -146,7 +146,8 @@ proc free_spot {channel width height target_x target_y} {
 read_corner_spefs [file join [file dirname $::env(STAGE_INPUT)] routed.spef]
 set violators [report_figures "eco" 0]
 
-# Buffer each macro pin over its limit whose driver stands outside the pin's stack channel
+# Buffer each macro input over its limit whose driver stands outside the pin's stack channel
+# Clock pins and outputs are left to the tree and to the capture rows (design review R43).
 # The macros block Metal1 to Metal4, so such a net enters the channel round the stack's end. The repair and the ECO's
 # mend rounds put their buffers beside the driver above the stack, and the pin at the end of that wire kept 0.86 ns of
 # slew against the macro's 0.60 ns (stack A's A_ADDR[1], run 11a). A buffer in the channel's pin strip, at the pins,
@@ -170,6 +171,10 @@ foreach name $violators {
     continue
   }
   set pin [$instance findITerm [string range $name [expr {$slash + 1}] end]]
+  if {![$pin isInputSignal] || [$pin isClocked] || [[$pin getMTerm] getSigType] eq "CLOCK"} {
+    report_line "$name: not a macro data or control input, left as it is"
+    continue
+  }
   set net [$pin getNet]
   if {[dict exists $buffered [$net getName]] || [string match channel_net_* [$net getName]]} {
     continue

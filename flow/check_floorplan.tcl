@@ -270,11 +270,19 @@ puts "check: scan chains"
 set chain_problems {}
 set purity_problems {}
 set flops {}
+set spare_flops 0
 foreach instance [$block getInsts] {
-  if {[$instance findITerm SCD] ne "NULL"} {
-    dict set flops [$instance getName] 0
+  if {[$instance findITerm SCD] eq "NULL"} {
+    continue
   }
+  # Leave out the spare flip-flops, which the plan keeps out of the chains with every input on a tie cell
+  if {[string match spare_* [$instance getName]]} {
+    incr spare_flops
+    continue
+  }
+  dict set flops [$instance getName] 0
 }
+puts "     $spare_flops spare flip-flops left out"
 set lengths {}
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]

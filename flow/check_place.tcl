@@ -8,12 +8,21 @@ set block [ord::get_db_block]
 # Read the mode's constraints and look for endpoints that they leave out
 # Inputs without an input delay are not counted, because rst_n and presetn are asynchronous and carry a maximum delay instead.
 read_sdc $::env(CHECK_SDC)
-set problems [sta::check_timing_cmd 0 1 1 1 1 1 1]
-foreach problem $problems {
-  puts "FAIL timing setup: [lindex $problem 0]"
+# The spare flip-flops have their clock on a tie cell by plan, so their clock pins are left out of the count.
+set problems {}
+set spare_pins 0
+foreach problem [sta::check_timing_cmd 0 1 1 1 1 1 1] {
+  set pins [lrange $problem 1 end]
+  set others [lsearch -all -inline -not -glob $pins spare_*]
+  incr spare_pins [expr {[llength $pins] - [llength $others]}]
+  if {[llength $pins] && ![llength $others]} {
+    continue
+  }
+  lappend problems $problem
+  puts "FAIL timing setup: [lindex $problem 0] ([llength $others] of them not on spare cells)"
   incr failures
 }
-puts "check-place: [llength $problems] timing setup problems in [file tail $::env(CHECK_SDC)]"
+puts "check-place: [llength $problems] timing setup problems in [file tail $::env(CHECK_SDC)], $spare_pins spare cell pins left out"
 
 # Check every macro against the core and the other macros
 set core [$block getCoreArea]

@@ -132,20 +132,21 @@ export HOLD_MARGIN = 0.05
 # ECO on the routed database: rounds of repair, incremental routing and extraction
 # The third round's setup repair crashed in its buffer removal (signal 11, runs 06i and 06l), and without buffer
 # removal the rounds stayed at -0.96 ns (run 06k), so the ECO runs two rounds with it and a third that only mends
-# drivers on the extracted wires; a second mend round runs if the first leaves a miss (its antenna diodes, run 08b).
+# drivers on the extracted wires; more mend rounds run while one leaves a miss (its antenna diodes, run 08b).
 export ECO_ROUNDS = 2
-export ECO_MEND_ROUNDS = 2
+export ECO_MEND_ROUNDS = 3
 # Setup margin of the ECO's repair, and the setup slack at slow that a mend round must leave to end the ECO
-# The target is release 1.0's final slack (+0.014 ns, run 09b), so that the new outline gives no margin away.
-export ECO_SETUP_MARGIN = 0.05
-export ECO_SETUP_TARGET = 0.014
+# The target is release 1.1's final slack (+0.064 ns, run 11b), so that the spares and the bound registers give no
+# margin away, and the repair and the mend rounds aim above it.
+export ECO_SETUP_MARGIN = 0.08
+export ECO_SETUP_TARGET = 0.064
 # Margin in percent on the slew and capacitance limits in the ECO's repair
 export ECO_ELECTRICAL_MARGIN = 20
 # Mend rounds: drivers sized up to this buffer, a buffer to take a register's farthest load, the setup slack under
 # which a path is mended, and the output slew in ns above which its slowest driver is mended
 export ECO_MEND_BUFFER = sg13g2_buf_8
 export ECO_RELIEF_BUFFER = sg13g2_buf_2
-export ECO_MEND_SLACK = 0.05
+export ECO_MEND_SLACK = 0.08
 export ECO_MEND_SLEW = 0.8
 
 # Antennas
@@ -160,3 +161,20 @@ export ROUTE_END_ITERATION = 64
 # Decap cells are not used, because their Metal1 breaks rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ADDITIONAL_GDS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+
+# Spare cells
+# Cell mix of a logic cluster (lanes, centre, register file) and of a drive cluster (beside the stack channels)
+export SPARE_LOGIC_CELLS = sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_xor2_1 sg13g2_xor2_1 sg13g2_xnor2_1 \
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_mux2_2 sg13g2_nand3_1 sg13g2_nand2_2 sg13g2_nand2_2 \
+  sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_4
+export SPARE_DRIVE_CELLS = sg13g2_sdfrbpq_1 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_inv_4 \
+  sg13g2_inv_4 sg13g2_mux2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_xor2_1
+export SPARE_TIE_CELL = sg13g2_tielo
+# Inputs on one tie cell, the Liberty fanout limit
+export SPARE_TIE_PINS = 8
+# Width in um of the lane channel beside a stack's end that holds its drive cluster
+export SPARE_DRIVE_REACH = 80
+# Reach in um along a row within which a cluster may not stand between two bits of one register
+export SPARE_BIT_REACH = 40
+# Largest distance in um from any register to its nearest cluster, along x plus along y
+export SPARE_DISTANCE = 300

@@ -250,6 +250,97 @@ foreach instance [$block getInsts] {
 detailed_placement
 report_line "clock buffers split: $splits"
 
+# Move into its stack's channel every clock buffer whose loads all stand there
+# The tree builder put buffers of the capture rows' trees above the stacks once the strips held the address registers
+# and the spare clusters, so the capture clocks went round a stack's end twice and came 1.1 ns late at the fast corner
+# (run 12b). Such a buffer goes to the strip that holds most of its loads, at their middle, and its driver follows in
+# the next pass if all of that one's loads then stand in the channel. A buffer is moved once, so that one which the
+# legalizer takes out of a full strip again is left there.
+lassign $::env(MACRO_HALO) halo_x halo_y
+set channel_boxes {}
+foreach {stack upper lower} [stack_plan] {
+  lassign [outline $lower] x0 - x1 lower_top
+  lassign [outline $upper] - upper_bottom - -
+  lappend channel_boxes [list $x0 $lower_top $x1 $upper_bottom]
+}
+proc in_channel {instance box} {
+  lassign $box x0 y0 x1 y1
+  lassign [outline $instance] ix0 iy0 ix1 iy1
+  return [expr {$ix0 >= $x0 && $ix1 <= $x1 && $iy0 >= $y0 && $iy1 <= $y1}]
+}
+set moved_total 0
+set tried {}
+for {set pass 0} {$pass < 8} {incr pass} {
+  set moved 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"
+        || [dict exists $tried [[$driver getInst] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    foreach box $channel_boxes {
+      lassign $box x0 lower_top x1 upper_bottom
+      if {[in_channel $buffer $box]} {
+        continue
+      }
+      set loads 0
+      set inside 0
+      set upper_loads 0
+      set sum_x 0.0
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          continue
+        }
+        incr loads
+        if {[in_channel [$pin getInst] $box]} {
+          incr inside
+          lassign [outline [$pin getInst]] lx0 ly0 lx1 ly1
+          set sum_x [expr {$sum_x + ($lx0 + $lx1) / 2}]
+          if {$ly0 > ($lower_top + $upper_bottom) / 2} {
+            incr upper_loads
+          }
+        }
+      }
+      if {!$loads || $inside < $loads} {
+        continue
+      }
+      set master [$buffer getMaster]
+      set height [expr {[$master getHeight] / double($micron)}]
+      set y [expr {2 * $upper_loads >= $loads ? $upper_bottom - $halo_y - $height : $lower_top + $halo_y}]
+      $buffer setLocation [dbu [expr {$sum_x / $loads - [$master getWidth] / 2.0 / $micron}]] [dbu $y]
+      dict set tried [$buffer getName] 1
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  incr moved_total $moved
+}
+set outside 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  foreach box $channel_boxes {
+    set loads 0
+    set inside 0
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} {
+        incr loads
+        incr inside [in_channel [$pin getInst] $box]
+      }
+    }
+    if {$loads && $inside == $loads && ![in_channel [$driver getInst] $box]} {
+      incr outside
+    }
+  }
+}
+report_line "clock buffers moved into the stack channels: $moved_total in $pass passes, $outside left outside with all loads inside"
+
 # Give the clock pins in each stack channel a leaf buffer inside the channel
 # The tree builder leaves the leaf buffers of the channels' staging registers and capture gates above the stacks, so
 # their wires ran round the stack's end and gave those pins up to 328 ps of slew at the typical corner (run 06k). The

@@ -325,9 +325,11 @@ for {set round 1} {$round <= $last_round} {incr round} {
     # legalizing it past the locked neighbours put two bits of gen_lane[3].u_lane.u_proj0.h4_res_q out of order (run 06k).
     # Their cells are kept out of the repair's choice. Marked untouchable instead, they stopped the repair where it
     # buffered a net in front of one of their scan inputs (RSZ-3006 on u_regs.tolerance_q[14], run 07d).
+    # The spare cells are fixed too, but are dont_touch already, and their masters include the repair's buffers.
     set fixed_masters {}
     foreach instance [$block getInsts] {
-      if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
+      if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]
+          && ![string match spare_* [$instance getName]]} {
         dict set fixed_masters [[$instance getMaster] getName] 1
       }
     }

@@ -7,7 +7,7 @@ import klayout.lay as lay
 
 boxes, picture = sys.argv[1], sys.argv[2]
 kinds = {"logic": (1, 0x90b0d8, 0x90b0d8), "register": (2, 0xc03030, 0xc03030), "macro": (3, 0xe8d070, 0x806020),
-         "die": (4, 0xffffff, 0x202020)}
+         "die": (4, 0xffffff, 0x202020), "spare": (5, 0x10b040, 0x006020)}
 
 # Turn the boxes into shapes, one layer per kind
 layout = db.Layout()

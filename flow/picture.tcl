@@ -12,6 +12,8 @@ foreach instance [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[string match spare_* [$instance getName]]} {
+    set kind spare
   } elseif {[$master isSequential]} {
     set kind register
   } elseif {[string match "sg13g2_fill*" $name] || [string match "sg13g2_decap*" $name]} {

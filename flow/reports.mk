@@ -83,3 +83,33 @@ measure-bad:
 	@sort -u $(BAD_MEASURE)/original_failures.txt $(BAD_MEASURE)/expected.txt | diff - $(BAD_MEASURE)/failures.txt || { \
 	  echo "measure-bad: the measurement did not fail on exactly the damaged pin (< missed, > extra)"; exit 1; }
 	@echo "measure-bad: the measurement failed on $$(cat $(BAD_MEASURE)/expected.txt) as expected"
+
+# Every planned spare cell present and in its cluster, inputs on tie cells and outputs open, on the final database and
+# the final netlist, and the largest distance from a register to its nearest cluster
+SPARE_DB ?= $(BUILD)/final/hfu.odb
+SPARE_NETLIST ?= $(BUILD)/final/hfu.v
+.PHONY: spare-report spare-report-bad
+spare-report:
+	@test -f $(SPARE_DB) && test -f $(SPARE_NETLIST) || { echo "spare-report: no $(SPARE_DB) or $(SPARE_NETLIST)"; exit 1; }
+	@mkdir -p $(REPORTS)
+	STAGE_INPUT=$(SPARE_DB) SPARE_NETLIST=$(SPARE_NETLIST) $(OPENROAD) -no_init -exit flow/spare_report.tcl \
+	  2>&1 | tee $(REPORTS)/spares.rpt
+
+# The report must fail on a copy with one spare removed, one input left open and one output connected, on both the
+# database and the netlist, and on nothing else
+BAD_SPARES = $(REPORTS)/spares_bad
+spare-report-bad:
+	@test -f $(SPARE_DB) || { echo "spare-report-bad: no database $(SPARE_DB)"; exit 1; }
+	@mkdir -p $(BAD_SPARES)
+	STAGE_INPUT=$(SPARE_DB) STAGE_OUTPUT=$(BAD_SPARES)/hfu.odb BAD_NETLIST=$(BAD_SPARES)/hfu.v \
+	  BAD_EXPECTED=$(BAD_SPARES)/expected.txt $(OPENROAD) -no_init -exit tests/cases/bad_spares.tcl
+	@if STAGE_INPUT=$(BAD_SPARES)/hfu.odb SPARE_NETLIST=$(BAD_SPARES)/hfu.v \
+	  $(OPENROAD) -no_init -exit flow/spare_report.tcl > $(BAD_SPARES)/report.log 2>&1; then \
+	  cat $(BAD_SPARES)/report.log; echo "spare-report-bad: the report passed a bad database"; exit 1; fi
+	@grep "^spare-report: .* spare and tie cells in the netlist" $(BAD_SPARES)/report.log || { \
+	  cat $(BAD_SPARES)/report.log; echo "spare-report-bad: the report did not reach the netlist"; exit 1; }
+	@grep '^FAIL' $(BAD_SPARES)/report.log | sed -E -e 's/^FAIL ((database|netlist): ((input|output) )?spare_[A-Za-z0-9_]+(\/[A-Z0-9_]+)?) .*/\1/' \
+	  -e 's/^FAIL //' | sort > $(BAD_SPARES)/failures.txt
+	@sort $(BAD_SPARES)/expected.txt | diff - $(BAD_SPARES)/failures.txt || { \
+	  echo "spare-report-bad: the report did not fail on exactly the damaged cells (< missed, > extra)"; exit 1; }
+	@echo "spare-report-bad: the report failed on the $$(wc -l < $(BAD_SPARES)/expected.txt) damaged items and no others"

@@ -187,6 +187,159 @@ foreach lane [lsort -integer [dict keys $regions]] {
   place_column $lane lane narrow $lane_column $x0 $x1 $lane_bits $step $lane_first
 }
 
+# Find the registers that drive address or control inputs of the macros of one stack only, as {register macros pins x}
+# Registers already fixed in a slice keep their place, and a register that serves two stacks stays free. Registers
+# that drive only data inputs are the stack copies' write words, which the placer keeps at the stack.
+proc macro_drivers {} {
+  global block micron
+  foreach {stack upper lower} [stack_plan] {
+    dict set stack_of $upper $stack
+    dict set stack_of $lower $stack
+  }
+  set drivers {}
+  set shared {}
+  foreach instance [$block getInsts] {
+    set output [$instance findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$instance getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set counts {}
+    set sum_x 0.0
+    set pins 0
+    set control 0
+    foreach pin [[$output getNet] getITerms] {
+      set macro [$pin getInst]
+      if {![[$macro getMaster] isBlock] || ![$pin isInputSignal]} {
+        continue
+      }
+      dict incr counts $macro
+      set box [$pin getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      incr pins
+      if {![string match *_DIN* [[$pin getMTerm] getName]]} {
+        incr control
+      }
+    }
+    if {!$control} {
+      continue
+    }
+    set stacks [lsort -unique [lmap macro [dict keys $counts] {dict get $stack_of $macro}]]
+    if {[llength $stacks] > 1} {
+      lappend shared [plain_name $instance]
+      continue
+    }
+
+    # Take the macro with more of the pins, or both on a tie
+    set most [tcl::mathfunc::max {*}[dict values $counts]]
+    set macros {}
+    dict for {macro count} $counts {
+      if {$count == $most} {
+        lappend macros $macro
+      }
+    }
+    dict lappend drivers [lindex $stacks 0] [list $instance $macros $pins [expr {$sum_x / $pins}]]
+  }
+  return [list $drivers $shared]
+}
+
+# Rows of a macro's pin strip beyond its capture rows, from the macro outwards
+proc strip_rows {macro capture_rows} {
+  global core_y0 row_height halo_y
+  lassign [outline $macro] x0 y0 x1 y1
+  if {[$macro getOrient] eq "R0"} {
+    set first [expr {int(floor(($y0 - $halo_y - $core_y0) / $row_height)) - 1 - $capture_rows}]
+    set last [expr {int(ceil(($y0 - $::env(STACK_PIN_STRIP) - $core_y0) / $row_height - 1e-6))}]
+    set rows {}
+    for {set row $first} {$row >= $last} {incr row -1} {
+      lappend rows $row
+    }
+  } else {
+    set first [expr {int(ceil(($y1 + $halo_y - $core_y0) / $row_height - 1e-6)) + $capture_rows}]
+    set last [expr {int(floor(($y1 + $::env(STACK_PIN_STRIP) - $core_y0) / $row_height + 1e-6)) - 1}]
+    set rows {}
+    for {set row $first} {$row <= $last} {incr row} {
+      lappend rows $row
+    }
+  }
+  return $rows
+}
+
+# Bind the registers that drive a stack's macro addresses and controls to its pin strips, at their pins
+# Left to the placer, stack A's address registers stood above the stack, and their nets came round its end to the
+# pins (A_ADDR[1] of CAL0 and CAL1 at 0.86 ns of slew against 0.60, run 11a). Each such register now takes the strip
+# of the macro with more of its pins (on a tie, the strip with more room left), in the strip's rows beyond the capture
+# rows, as near its pins' middle as the rows allow. Bound as well, the 32 write words of a calibration stack filled
+# those rows, and the clock tree's buffers of the capture rows were legalized above the stack, 1.1 ns late at the fast
+# corner (run 12a).
+lassign [macro_drivers] drivers shared
+dict for {stack members} $drivers {
+  set by_macro {}
+  set used {}
+  foreach member [lsort -real -index 3 $members] {
+    lassign $member instance macros pins pin_x
+    set width [expr {double([[$instance getMaster] getWidth]) / $micron}]
+    set chosen ""
+    foreach macro $macros {
+      if {![dict exists $used $macro]} {
+        dict set used $macro 0.0
+      }
+      if {$chosen eq "" || [dict get $used $macro] < [dict get $used $chosen]} {
+        set chosen $macro
+      }
+    }
+    dict set used $chosen [expr {[dict get $used $chosen] + $width}]
+    dict lappend by_macro $chosen [list $pin_x $instance $pins $width]
+  }
+  dict for {macro places} $by_macro {
+    lassign [outline $macro] macro_x0 macro_y0 macro_x1 macro_y1
+    set rows [strip_rows $macro [expr {[[$macro getMaster] getName] eq $::env(CAL_MACRO) ? 2 : 1}]]
+    if {![llength $rows]} {
+      error "stack $stack: the pin strip of [plain_name $macro] has no row beyond its capture rows"
+    }
+
+    # Fill the rows from the west, each register in the row where it lands nearest its pins
+    set ends [lrepeat [llength $rows] [expr {ceil($macro_x0 / $site_width - 1e-6) * $site_width}]]
+    set row_members [lrepeat [llength $rows] {}]
+    foreach place $places {
+      lassign $place pin_x instance pins width
+      set wanted [expr {floor(($pin_x - $width / 2) / $site_width + 0.5) * $site_width}]
+      set best -1
+      for {set slot 0} {$slot < [llength $rows]} {incr slot} {
+        set x [expr {max($wanted, [lindex $ends $slot])}]
+        if {$best < 0 || $x < $best_x} {
+          set best $slot
+          set best_x $x
+        }
+      }
+      lset ends $best [expr {$best_x + $width}]
+      lset row_members $best [concat [lindex $row_members $best] [list [list $best_x $wanted $instance $pins $width]]]
+    }
+
+    # Pull the registers back from the macro's east end, and their row neighbours with them
+    set moved 0.0
+    foreach row $rows members $row_members {
+      set limit [expr {floor($macro_x1 / $site_width + 1e-6) * $site_width}]
+      set y [expr {$core_y0 + $row * $row_height}]
+      foreach member [lreverse $members] {
+        lassign $member x wanted instance pins width
+        set x [expr {min($x, floor(($limit - $width) / $site_width + 1e-6) * $site_width)}]
+        if {$x < $macro_x0 - 1e-6} {
+          error "stack $stack: no room in the pin strip of [plain_name $macro] for [plain_name $instance]"
+        }
+        set limit $x
+        $instance setOrient [dict get $row_orient [expr {round($y * $micron)}]]
+        $instance setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+        $instance setPlacementStatus FIRM
+        set moved [expr {max($moved, abs($x - $wanted))}]
+        puts $table [format "%s\t%s\tstrip\tdriver\t%d\t%d\t%.2f\t%.2f" [plain_name $instance] [plain_name $macro] $row $pins $x $y]
+      }
+    }
+    report_line [format "stack %s %-32s %3d driving registers in the pin strip, rows %s, at most %.1f um from their pins' middle" \
+      $stack [plain_name $macro] [llength $places] [join $rows ,] $moved]
+  }
+}
+report_line "registers that drive macros of two stacks, left to the placer: [expr {[llength $shared] ? [join $shared {, }] : {none}}]"
+
 # Place each macro's read registers in capture rows along its pin edge, in the macro's bit order
 foreach {stack upper lower} [stack_plan] {
   foreach macro [list $upper $lower] {

@@ -50,6 +50,8 @@ proc save_stage {} {
   close $::stage_report
 
   # Join cells added by the stage to the supplies
+  # The spare cells are dont_touch and joined to the supplies when they are made, so their warnings are left out.
+  suppress_message ODB 383
   global_connect
   write_db $::env(STAGE_OUTPUT)
 }
@@ -171,4 +173,118 @@ proc band_columns {regions lane} {
   set p0_end [expr {$x0 + 0.4 * $width}]
   set p1_start [expr {$x0 + 0.6 * $width}]
   return [list p0 [list $x0 $p0_end] lane [list $p0_end $p1_start] p1 [list $p1_start $x1]]
+}
+
+# Spare cell clusters of the plan: name, kind, the box that must hold the cluster and the point that it is placed
+# nearest, in um
+# Two clusters stand in each projector column of a lane's band (lower and upper half), two in each lane channel beside
+# the stacks (lower and upper half), eight in the centre band (four columns, two halves), two above each outer lane
+# channel (among the APB front end and register file in the west), and a drive cluster in the lane channel beside
+# each end of every stack channel's pin strips and two in the strips themselves, one in each half of the stack.
+proc spare_clusters {} {
+  set regions [lane_regions]
+  lassign [core_outline] core_x0 core_y0 core_x1 core_y1
+  lassign $::env(MACRO_HALO) halo_x halo_y
+  set clusters {}
+
+  # Lane bands and lane channels
+  foreach lane [lsort -integer [dict keys $regions]] {
+    set band_y0 [expr {[dict get $regions $lane stack_top] + $halo_y}]
+    set columns [band_columns $regions $lane]
+    foreach slice {p0 p1} {
+      lassign [dict get $columns $slice] x0 x1
+      lappend clusters [spare_box lane${lane}_${slice}_low logic $x0 $band_y0 $x1 [expr {($band_y0 + $core_y1) / 2}]]
+      lappend clusters [spare_box lane${lane}_${slice}_high logic $x0 [expr {($band_y0 + $core_y1) / 2}] $x1 $core_y1]
+    }
+    lassign [dict get $regions $lane channel] x0 x1
+    lappend clusters [spare_box lane${lane}_channel_low logic $x0 $core_y0 $x1 [expr {($core_y0 + $band_y0) / 2}]]
+    lappend clusters [spare_box lane${lane}_channel_high logic $x0 [expr {($core_y0 + $band_y0) / 2}] $x1 $band_y0]
+  }
+
+  # Centre band
+  lassign [centre_band] centre_x0 centre_x1 centre_y0
+  set centre_ym [expr {($centre_y0 + $core_y1) / 2}]
+  set step [expr {($centre_x1 - $centre_x0) / 4}]
+  for {set column 0} {$column < 4} {incr column} {
+    set x0 [expr {$centre_x0 + $column * $step}]
+    lappend clusters [spare_box centre${column}_low logic $x0 $centre_y0 [expr {$x0 + $step}] $centre_ym]
+    lappend clusters [spare_box centre${column}_high logic $x0 $centre_ym [expr {$x0 + $step}] $core_y1]
+  }
+
+  # Upper parts of the outer lane channels, the west one with the APB front end and register file
+  set last [lindex [lsort -integer [dict keys $regions]] end]
+  foreach lane [list 0 $last] name [list apb_regs lane${last}_upper] {
+    lassign [dict get $regions $lane channel] x0 x1
+    set y0 [expr {[dict get $regions $lane stack_top] + $halo_y}]
+    set ym [expr {($y0 + $core_y1) / 2}]
+    lappend clusters [spare_box ${name}_low logic $x0 $y0 $x1 $ym]
+    lappend clusters [spare_box ${name}_high logic $x0 $ym $x1 $core_y1]
+  }
+
+  # Drive cells beside each end of a stack channel's strips
+  foreach {stack upper lower} [stack_plan] {
+    lassign [outline $lower] x0 - x1 channel_y0
+    lassign [outline $upper] - channel_y1 - -
+    set ends [list west [expr {$x0 - $halo_x - $::env(SPARE_DRIVE_REACH)}] [expr {$x0 - $halo_x}] \
+      east [expr {$x1 + $halo_x}] [expr {$x1 + $halo_x + $::env(SPARE_DRIVE_REACH)}]]
+    foreach {end end_x0 end_x1} $ends {
+      set cluster [spare_box stack${stack}_$end drive [expr {max($end_x0, $core_x0)}] $channel_y0 \
+        [expr {min($end_x1, $core_x1)}] $channel_y1]
+      dict set cluster target [list [expr {$end eq "west" ? $end_x1 : $end_x0}] [expr {($channel_y0 + $channel_y1) / 2}]]
+      lappend clusters $cluster
+    }
+
+    # And two in the strips, one in each half of the stack near its thirds, among the capture and driving registers
+    # The channel's free middle is a hard blockage, so only the strips' free sites can take them.
+    set middle [expr {($x0 + $x1) / 2}]
+    set channel_ym [expr {($channel_y0 + $channel_y1) / 2}]
+    set cluster [spare_box stack${stack}_strip_west drive $x0 $channel_y0 $middle $channel_y1]
+    dict set cluster target [list [expr {$x0 + ($x1 - $x0) / 3}] $channel_ym]
+    lappend clusters $cluster
+    set cluster [spare_box stack${stack}_strip_east drive $middle $channel_y0 $x1 $channel_y1]
+    dict set cluster target [list [expr {$x1 - ($x1 - $x0) / 3}] $channel_ym]
+    lappend clusters $cluster
+  }
+  return $clusters
+}
+
+# One cluster of the plan with its box, placed nearest the box's centre
+proc spare_box {name kind x0 y0 x1 y1} {
+  return [dict create name $name kind $kind box [list $x0 $y0 $x1 $y1] \
+    target [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+}
+
+# Cells of a cluster kind, in the order in which they stand in the row
+proc spare_cells {kind} {
+  return $::env([string toupper "SPARE_${kind}_CELLS"])
+}
+
+# Split a cluster's cells into groups that share one tie cell
+proc tie_groups {masters} {
+  set groups {}
+  set group {}
+  set pins 0
+  foreach master $masters {
+    set inputs [llength [input_terms $master]]
+    if {[llength $group] && $pins + $inputs > $::env(SPARE_TIE_PINS)} {
+      lappend groups $group
+      set group {}
+      set pins 0
+    }
+    lappend group $master
+    incr pins $inputs
+  }
+  lappend groups $group
+  return $groups
+}
+
+# Signal input pins of a master, the clock included
+proc input_terms {master} {
+  set names {}
+  foreach term [$master getMTerms] {
+    if {[$term getIoType] eq "INPUT" && [$term getSigType] ni {POWER GROUND}} {
+      lappend names [$term getName]
+    }
+  }
+  return $names
 }

@@ -21,8 +21,8 @@ is signed off in its die of 3.90:1.
 
 | Release | Commit | Outline | State |
 |---|---|---|---|
-| 1.0 | d6b4468 (tag `v1.0`), layout built from e4eef47 | die 3,243.84 x 831.60 um, 3.90:1 | signed off, run 09b |
-| 1.1 | ae4d9ac (tag `v1.1`), layout built from 7dcdc21 and 61c7edf | die 3,281.28 x 820.26 um, 4.0003:1 | signed off, run 11b |
+| 1.0 | d6b4468, layout built from e4eef47 | die 3,243.84 x 831.60 um, 3.90:1 | signed off, run 09b |
+| 1.1 | ae4d9ac, layout built from 7dcdc21 and 61c7edf | die 3,281.28 x 820.26 um, 4.0003:1 | signed off, run 11b |
 
 ## Targets and results
 
@@ -67,11 +67,11 @@ OpenROAD-flow-scripts (IHP SG13G2 platform), Verilator, Icarus Verilog, KLayout,
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function sign-off (lock, design, bench, coverage, mutants), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make synth`, `floorplan`, `macros`, `pins`, `power`, `slices`, `place`, `scan`, `resize` | one flow stage each up to placement, rerun when the content of its inputs changes |
+| `make synth`, `floorplan`, `macros`, `pins`, `power`, `slices`, `place`, `scan`, `spares`, `resize` | one flow stage each up to placement, rerun when the content of its inputs changes; `spares` places the spare cell clusters |
 | `make cts`, `groute`, `droute`, `eco`, `channel`, `final`, `gds` | clock tree, global and detailed routing, the ECO on the routed database, buffers in the stack channels for macro pins that the ECO left over their limits, fill, and the GDS |
 | `make signoff` | every stage to the GDS, then `signoff run signoff/hfu.toml`, the hand-off views and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners (maximum and minimum RC), the final netlist with and without supplies, the SDC of both modes with their reference pins resolved, and the slice report in `build/handoff/`; last built by run 11b |
-| `make scan-shift`, `scan-shift-final`, `reset-x`, `reset-x-gate`, `slice-report`, `pin-order`, `measure`, `lef-check`, `liberty-check`, `sdc-check`, `full-frame` | the project's own checks: scan flush on the scan-inserted and the final netlist, four-state reset, slice report, pin tables, clock, macro clock window and utilization figures, the LEF abstract against the block, the Liberty models against a full timing run (10 ps tolerance), the hand-off SDC files in a fresh timing session with the hand-off views alone, and the bench's largest frame, which is too long for the bench's list |
+| `make scan-shift`, `scan-shift-final`, `reset-x`, `reset-x-gate`, `slice-report`, `spare-report`, `pin-order`, `measure`, `lef-check`, `liberty-check`, `sdc-check`, `full-frame` | the project's own checks: scan flush on the scan-inserted and the final netlist, four-state reset, slice report, spare cells on the final database and netlist, pin tables, clock, macro clock window and utilization figures, the LEF abstract against the block, the Liberty models against a full timing run (10 ps tolerance), the hand-off SDC files in a fresh timing session with the hand-off views alone, and the bench's largest frame, which is too long for the bench's list |
 | `make report`, `check-floorplan`, `picture` | setup and congestion after placement, the floorplan and scan check, the layout picture |
 
 Each own check except `full-frame` has a `-bad` target that shows it failing on a damaged input; `full-frame` is a
