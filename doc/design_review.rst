@@ -1,7 +1,7 @@
 HFU design review
 =================
 
-The plan was reviewed seven times against the statement of work by working concrete cases through it. Each row below
+The plan was reviewed eight times against the statement of work by working concrete cases through it. Each row below
 is a fault that was shown by such a case, the fix now in the HFU specification or the HFU interface (or the reason for
 none), and the test or run that covers it. No requirement was eased. The die outline of R19 stood at 3.90:1 in
 release 1.0 and is 4:1 from release 1.1. Testbench runs are named by their plusargs.
@@ -554,17 +554,17 @@ tracks.
      - The address registers are said to belong in the channel, but nothing binds them there, and in run 11 stack A's
        stand 53 to 88 um above CAL1.
      - moderate
-     - Left open in release 1.1. Reserving strip sites at the address pins for them and the write enables before the
-       capture rows are placed is the next floorplan step.
-     - no test or run
+     - Left open in release 1.1. Release 1.2 binds every register that drives a stack's address or control pins to
+       its pin strips, at the pins, before the capture rows are placed (eighth review).
+     - the slices stage and the sign-off of run 12
    * - R43
      - The stage does not leave out macro clock pins and macro outputs. A buffer on a macro clock pin would move the
        macro's clock against its capture row, and one after an output would stand between the macro and its capture
        register.
      - minor
-     - No change in release 1.1, whose one buffered pin is an address input. Limiting the stage to macro inputs other
-       than the clock follows the release.
-     - no test or run
+     - No change in release 1.1, whose one buffered pin is an address input. Release 1.2 limits the stage to macro
+       data and control inputs.
+     - the channel stage of run 12
    * - R44
      - The plan text leaves out the buffer cell, the search, the legalizing, the rerouting and the figures after the
        stage.
@@ -577,3 +577,91 @@ tracks.
      - Synthesis merges the two address registers of a stack, since both macros are read at the same entry. The
        specification now says so.
      - the equivalence check of the sign-off
+
+Eighth review
+-------------
+
+These rows come from a review of release 1.2's floorplan changes (the registers bound to the stack channels' pin strips,
+the channel stage limited to data and control inputs, and the new spare cell clusters), worked through the statement
+of work and the sections Floorplan and Spare cells of the HFU specification alone. The review found the die, core and
+channel arithmetic, the strip room for the bound registers, the cluster totals and area, the tie-off polarity, the
+channels' free middles and the narrower channel stage sound, and it built each named kind of change (an adder bit, a
+compare bit, a select, a counter or state bit, a flag, a register-file bit and a drive fix) from one cluster. Its claim
+that stack B is narrower than the span of its 32 read pins (697.5 um) is not a fault, because the line buffer macro is
+702.8 um wide. The run that covers the rows is run 12, the build of release 1.2 from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R46
+     - A change that widens a lane stage by a bit takes a spare flip-flop from its slice's cluster, which stands in a
+       row between two other registers up to 200 um from the stage's rows, so the slice report of the change fails.
+     - serious
+     - The specification now gives the rule for the change: a bit added from a spare keeps its spare name and stands
+       in its slice's cluster, and the change's slice report lists such bits with their distance to their stage's
+       rows, against a bound that the change's plan gives. No flip-flop is reserved in the stage rows.
+     - no test or run (the next change)
+   * - R47
+     - No cluster stood above lane 3's channel, and one served the whole area above lane 0's, so the 300 um bound held
+       only because no register stood in those corners.
+     - moderate
+     - Two logic clusters now stand above each outer lane channel, 48 clusters in all. A separate bound to the nearest
+       logic cluster was not added, because the registers of stack B's channel reach drive clusters, whose flip-flop
+       and four gates serve the changes made there.
+     - the spares stage and ``spare-report`` of run 12 (largest distance under 300 um)
+   * - R48
+     - A used spare flip-flop clocked from the nearest leaf can sit behind an unrelated clock gate, or make that leaf's
+       ninth load against the kit's limit of 8.
+     - moderate
+     - The specification now says that it is clocked from a leaf of the gate that clocks the registers it joins, or
+       from an ungated leaf, and that a spare buffer takes part of a leaf's loads where it has 8.
+     - no test or run (the next change's sign-off)
+   * - R49
+     - ``cal_enable_q`` drives the enables of all four calibration macros from outside both channels, the case that
+       gave ``A_ADDR[1]`` its slew miss in run 11a.
+     - moderate
+     - No change. Synthesis merges the four equal registers, and one register a stack needs an RTL or synthesis change,
+       which the freeze rule and this release's scope leave out. The channel stage buffers its pins if the ECO leaves
+       them over a limit.
+     - the electrical check of run 12's sign-off
+   * - R50
+     - The plan did not say whether utilization counts the spares, and the spares serve no function of this release.
+     - moderate
+     - The floorplan check measures the netlist's own cells, 54.77%, which sized the outline, and the specification
+       gives 55.37% with the spares. The spares serve the metal-only change that follows this release, and the README
+       counts them on a row of their own.
+     - ``check-floorplan`` and ``measure`` of run 12
+   * - R51
+     - A used spare flip-flop may stay off the scan chains, which breaks full scan.
+     - minor
+     - The specification now requires it to join the chain of its neighbours, with the scan flush run again.
+     - no test or run (the next change)
+   * - R52
+     - The stated reason for leaving the spare flip-flops without dont_touch did not apply, since their clock is on a
+       tie net, and timing sees them as unclocked.
+     - minor
+     - Every spare is dont_touch now. The clock tree stage gave the same figures with the spare flip-flops dont_touch
+       on run 12's placed database. The specification says that timing sees them as unclocked registers with constant
+       inputs, that no exception names them and that the placement gate counts their clock pins apart.
+     - ``check-place`` and the sign-off's ``constrained`` check of run 12
+   * - R53
+     - The cell list of a logic cluster named 16 cells for the 17 counted, and the tie count did not follow from 8
+       inputs a tie.
+     - plan text only
+     - The specification lists each cluster's cells in a table, and gives the tie cells as grouped in row order, 7 in a
+       logic cluster and 3 in a drive cluster.
+     - ``spare-report`` of run 12
+   * - R54
+     - The binding paragraph said that every register driving macro inputs stands in the strips, and then named
+       exceptions.
+     - plan text only
+     - The paragraph now names the bound registers, and a second paragraph the three kinds that are not bound, with
+       their reasons.
+     - the slices stage of run 12
+

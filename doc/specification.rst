@@ -646,8 +646,12 @@ tap of its eighth of the strip, and the tree builder builds the tree under each 
 clock buffer that is left with more than 8 loads, the kit's fanout limit, drives two or more new buffers of its type
 instead, each with at most 8 of its loads.
 
-The clock pins that stand in a stack channel but hang on a leaf buffer outside it move to a new buffer of the same type
-inside the channel, fed from that leaf, so that only one wire goes round the stack's end. The registers that
+Every clock buffer whose loads all stand in one stack channel is then moved into that channel's strips, at its loads'
+middle, and its driver follows once all of that one's loads stand in the channel too. The tree builder had put buffers
+of the capture rows' trees above the stacks, so their clock went round a stack's end twice and came 1.1 ns late at the
+fast corner (run 12b). The clock pins that stand in a stack channel but still hang on a leaf buffer outside it move
+to a new buffer of the same type inside the channel, fed from that leaf, so that only one wire goes round the stack's
+end. The registers that
 ``in_valid``, ``in_sol``, ``in_sof`` and ``in_eof`` reach without a clock gate on their clock are then clocked at the
 mean arrival of all ``clk`` registers at the slow corner, by a chain of ``sg13g2_buf_4`` between their leaf net and
 their clock pins. The input budget counts from that mean, and these ungated registers came 0.24 to 0.57 ns earlier

@@ -164,7 +164,9 @@ foreach cluster [spare_clusters] {
   set tie_index 0
   foreach group $groups {
     set tie [odb::dbInst_create $block $tie_master spare_${name}_tie$tie_index]
-    set net [odb::dbNet_create $block spare_${name}_tie$tie_index]
+    # Name the tie net apart from its tie cell: a SPEF node of a net named like an instance reads as that instance's
+    # pin, and 279 tie nets then had no parasitics for the sign-off (run 12d).
+    set net [odb::dbNet_create $block spare_${name}_tie${tie_index}_net]
     [$tie findITerm $tie_output] connect $net
     set cells [list $tie]
     foreach master $group {

@@ -519,3 +519,33 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers, DRC clean (862 rules), LVS clean, no antenna net
      - 1,054,312 (sign-off)
      - r11_channel_buffers_and_release.rst
+   * - 12a
+     - working tree after fa8f688, development build
+     - global route, every macro driver bound, 45 spare clusters
+     - -4.154 (global route)
+     - not recorded
+     - -0.917 (global route)
+     - 0
+     - not routed
+     - not recorded
+     - r12_spares_and_bound_registers.rst
+   * - 12b
+     - working tree, development build
+     - global route, address and control registers bound, 48 spare clusters
+     - -2.294 (global route)
+     - not recorded
+     - -0.816 (global route)
+     - 0
+     - not routed
+     - not recorded
+     - r12_spares_and_bound_registers.rst
+   * - 12c
+     - working tree with the channel clock buffers, on 12b's placement
+     - global route
+     - -0.259 (global route)
+     - not recorded
+     - +0.050 (global route)
+     - 0
+     - not routed
+     - not recorded
+     - r12_spares_and_bound_registers.rst
