@@ -264,14 +264,20 @@ proc strip_rows {macro capture_rows} {
   return $rows
 }
 
-# Bind the registers that drive a stack's macro addresses and controls to its pin strips, at their pins
+# Bind the registers that drive a stack's macro addresses and controls to its pin strips, at the channel's mouth
 # Left to the placer, stack A's address registers stood above the stack, and their nets came round its end to the
 # pins (A_ADDR[1] of CAL0 and CAL1 at 0.86 ns of slew against 0.60, run 11a). Each such register now takes the strip
 # of the macro with more of its pins (on a tie, the strip with more room left), in the strip's rows beyond the capture
-# rows, as near its pins' middle as the rows allow. Bound as well, the 32 write words of a calibration stack filled
-# those rows, and the clock tree's buffers of the capture rows were legalized above the stack, 1.1 ns late at the fast
-# corner (run 12a).
+# rows. Bound as well, the 32 write words of a calibration stack filled those rows, and the clock tree's buffers of
+# the capture rows were legalized above the stack, 1.1 ns late at the fast corner (run 12a).
+# Bound at their pins' middle, the registers took their data from gates that the placer had set above the stack,
+# straight across the macro by its measure, and those nets came round the stack's end instead, 600 um to 1 mm from
+# single o21ai_1 gates (setup -1.45 ns on the routed wires, run 13a). The registers therefore stand at the strip's
+# end nearer the link's control pins, where the logic that feeds them comes down the lane channel, and their nets to
+# the pins run inside the strip.
 lassign [macro_drivers] drivers shared
+set link_box [[$block findBTerm in_valid] getBBox]
+set link_x [expr {([$link_box xMin] + [$link_box xMax]) / 2.0 / $micron}]
 dict for {stack members} $drivers {
   set by_macro {}
   set used {}
@@ -297,45 +303,44 @@ dict for {stack members} $drivers {
       error "stack $stack: the pin strip of [plain_name $macro] has no row beyond its capture rows"
     }
 
-    # Fill the rows from the west, each register in the row where it lands nearest its pins
-    set ends [lrepeat [llength $rows] [expr {ceil($macro_x0 / $site_width - 1e-6) * $site_width}]]
-    set row_members [lrepeat [llength $rows] {}]
+    # Fill the rows from the mouth, the register with the pins nearest the mouth first, each in the row least filled
+    set west [expr {abs($macro_x0 - $link_x) <= abs($macro_x1 - $link_x)}]
+    if {$west} {
+      set end [expr {ceil($macro_x0 / $site_width - 1e-6) * $site_width}]
+      set places [lsort -real -index 0 $places]
+    } else {
+      set end [expr {floor($macro_x1 / $site_width + 1e-6) * $site_width}]
+      set places [lsort -real -decreasing -index 0 $places]
+    }
+    set filled [lrepeat [llength $rows] 0.0]
+    set farthest 0.0
     foreach place $places {
       lassign $place pin_x instance pins width
-      set wanted [expr {floor(($pin_x - $width / 2) / $site_width + 0.5) * $site_width}]
-      set best -1
-      for {set slot 0} {$slot < [llength $rows]} {incr slot} {
-        set x [expr {max($wanted, [lindex $ends $slot])}]
-        if {$best < 0 || $x < $best_x} {
-          set best $slot
-          set best_x $x
+      set slot 0
+      for {set index 1} {$index < [llength $rows]} {incr index} {
+        if {[lindex $filled $index] < [lindex $filled $slot]} {
+          set slot $index
         }
       }
-      lset ends $best [expr {$best_x + $width}]
-      lset row_members $best [concat [lindex $row_members $best] [list [list $best_x $wanted $instance $pins $width]]]
-    }
-
-    # Pull the registers back from the macro's east end, and their row neighbours with them
-    set moved 0.0
-    foreach row $rows members $row_members {
-      set limit [expr {floor($macro_x1 / $site_width + 1e-6) * $site_width}]
+      set row [lindex $rows $slot]
+      if {$west} {
+        set x [expr {$end + [lindex $filled $slot]}]
+      } else {
+        set x [expr {$end - [lindex $filled $slot] - ceil($width / $site_width - 1e-6) * $site_width}]
+      }
+      lset filled $slot [expr {[lindex $filled $slot] + ceil($width / $site_width - 1e-6) * $site_width}]
+      if {$x < $macro_x0 - 1e-6 || $x + $width > $macro_x1 + 1e-6} {
+        error "stack $stack: no room in the pin strip of [plain_name $macro] for [plain_name $instance]"
+      }
       set y [expr {$core_y0 + $row * $row_height}]
-      foreach member [lreverse $members] {
-        lassign $member x wanted instance pins width
-        set x [expr {min($x, floor(($limit - $width) / $site_width + 1e-6) * $site_width)}]
-        if {$x < $macro_x0 - 1e-6} {
-          error "stack $stack: no room in the pin strip of [plain_name $macro] for [plain_name $instance]"
-        }
-        set limit $x
-        $instance setOrient [dict get $row_orient [expr {round($y * $micron)}]]
-        $instance setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
-        $instance setPlacementStatus FIRM
-        set moved [expr {max($moved, abs($x - $wanted))}]
-        puts $table [format "%s\t%s\tstrip\tdriver\t%d\t%d\t%.2f\t%.2f" [plain_name $instance] [plain_name $macro] $row $pins $x $y]
-      }
+      $instance setOrient [dict get $row_orient [expr {round($y * $micron)}]]
+      $instance setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+      $instance setPlacementStatus FIRM
+      set farthest [expr {max($farthest, abs($x + $width / 2 - $pin_x))}]
+      puts $table [format "%s\t%s\tstrip\tdriver\t%d\t%d\t%.2f\t%.2f" [plain_name $instance] [plain_name $macro] $row $pins $x $y]
     }
-    report_line [format "stack %s %-32s %3d driving registers in the pin strip, rows %s, at most %.1f um from their pins' middle" \
-      $stack [plain_name $macro] [llength $places] [join $rows ,] $moved]
+    report_line [format "stack %s %-32s %3d driving registers in the pin strip at its %s end, rows %s, at most %.1f um from their pins' middle" \
+      $stack [plain_name $macro] [llength $places] [expr {$west ? "west" : "east"}] [join $rows ,] $farthest]
   }
 }
 report_line "registers that drive macros of two stacks, left to the placer: [expr {[llength $shared] ? [join $shared {, }] : {none}}]"
