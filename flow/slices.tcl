@@ -276,6 +276,7 @@ proc strip_rows {macro capture_rows} {
 # end nearer the link's control pins, where the logic that feeds them comes down the lane channel, and their nets to
 # the pins run inside the strip.
 lassign [macro_drivers] drivers shared
+set strong_flop [[ord::get_db] findMaster $::env(CAPTURE_STRONG_FLOP)]
 set link_box [[$block findBTerm in_valid] getBBox]
 set link_x [expr {([$link_box xMin] + [$link_box xMax]) / 2.0 / $micron}]
 dict for {stack members} $drivers {
@@ -283,6 +284,12 @@ dict for {stack members} $drivers {
   set used {}
   foreach member [lsort -real -index 3 $members] {
     lassign $member instance macros pins pin_x
+
+    # Give each the stronger flip-flop for its net along the strip
+    # The registers stand side by side, so a repair that upsized one of them overlapped its neighbour (run 13c).
+    if {[$instance findITerm SCD] ne "NULL"} {
+      $instance swapMaster $strong_flop
+    }
     set width [expr {double([[$instance getMaster] getWidth]) / $micron}]
     set chosen ""
     foreach macro $macros {
