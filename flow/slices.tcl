@@ -285,12 +285,10 @@ dict for {stack members} $drivers {
   foreach member [lsort -real -index 3 $members] {
     lassign $member instance macros pins pin_x
 
-    # Give each the stronger flip-flop for its net along the strip
-    # The registers stand side by side, so a repair that upsized one of them overlapped its neighbour (run 13c).
-    if {[$instance findITerm SCD] ne "NULL"} {
-      $instance swapMaster $strong_flop
-    }
-    set width [expr {double([[$instance getMaster] getWidth]) / $micron}]
+    # Keep room for the stronger flip-flop
+    # Packed side by side, a register that a repair upsized overlapped its neighbour (run 13c). Placed as the
+    # stronger flip-flop from here, they sent the global placer into divergence (GPL-0307, run 13c).
+    set width [expr {max([[$instance getMaster] getWidth], [$strong_flop getWidth]) / double($micron)}]
     set chosen ""
     foreach macro $macros {
       if {![dict exists $used $macro]} {
