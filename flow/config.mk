@@ -101,8 +101,6 @@ export CORNER_CAP_SCALE = slow 1.12 fast 0.88
 
 # Repair after placement
 export PORT_BUFFER = sg13g2_buf_4
-# Slew bound of the repairs after placement and global route, below the Liberty limit of 2.5 ns
-export REPAIR_MAX_SLEW = 1.0
 # Cells that the repairs must not add
 # Fanout trees of the smallest buffer took 0.8 ns a stage on a staging register's select net (run 06d), and the core
 # reset's trees of them drove up to 332 fF once routed (run 05d).

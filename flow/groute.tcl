@@ -35,7 +35,6 @@ proc reroute {} {
 # driver sized for the placed distance can see four times the load here (run 04a).
 # The scan controls are left free here, so that their trees are repaired on the routed estimates too.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -15,10 +15,6 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
 # Repair slew, capacitance and fanout on the placed netlist
-# Gates that drove long wires at 2 to 3 ns of slew passed global route and then missed setup by up to 1.45 ns on the
-# extracted wires, because such a delay follows the wire's capacitance almost one to one (run 13a). The repairs
-# therefore hold every pin to REPAIR_MAX_SLEW, where the sign-off constraints leave the Liberty limit of 2.5 ns.
-set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 repair_design
 report_line "after repair: [llength [[ord::get_db_block] getInsts]] instances"
 

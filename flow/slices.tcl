@@ -276,7 +276,6 @@ proc strip_rows {macro capture_rows} {
 # end nearer the link's control pins, where the logic that feeds them comes down the lane channel, and their nets to
 # the pins run inside the strip.
 lassign [macro_drivers] drivers shared
-set strong_flop [[ord::get_db] findMaster $::env(CAPTURE_STRONG_FLOP)]
 set link_box [[$block findBTerm in_valid] getBBox]
 set link_x [expr {([$link_box xMin] + [$link_box xMax]) / 2.0 / $micron}]
 dict for {stack members} $drivers {
@@ -284,11 +283,7 @@ dict for {stack members} $drivers {
   set used {}
   foreach member [lsort -real -index 3 $members] {
     lassign $member instance macros pins pin_x
-
-    # Keep room for the stronger flip-flop
-    # Packed side by side, a register that a repair upsized overlapped its neighbour (run 13c). Placed as the
-    # stronger flip-flop from here, they sent the global placer into divergence (GPL-0307, run 13c).
-    set width [expr {max([[$instance getMaster] getWidth], [$strong_flop getWidth]) / double($micron)}]
+    set width [expr {double([[$instance getMaster] getWidth]) / $micron}]
     set chosen ""
     foreach macro $macros {
       if {![dict exists $used $macro]} {
