@@ -595,17 +595,25 @@ that point are the accumulator's row sums in the centre band, not the paths to s
 wires closes them (run 10).
 
 Every register that drives the address or control inputs of one stack's macros stands in that stack's pin strips, at
-its pins. These are the address registers (``u_beat_ctrl.cal_address_q``, ``lb_write_address_q`` and
-``lb_read_address_q``), the write and read enables of the line buffers, the write enables of the calibration macros
-and the calibration copies' projector select (``proj_q``), which drives the bit masks: 11 registers in each
-calibration stack and 18 in stack B. Synthesis merges the address registers of the two macros of a stack into one,
-because both are read at the same entry. The slices stage finds these registers by query before the capture rows are
-placed. Each takes the strip of the macro that has more of its pins, or on a tie the strip with more room left, and
-stands in the strip's rows beyond the capture rows, as near its pins' middle as the rows allow, which is within 47 um
-(run 12). A calibration strip has one such row and a line buffer strip two. Left free in release 1.1, the placer drew
-stack A's address registers and write enables to the rows above CAL1 (y = 400 to 435 um), so their nets entered the
-channel round the stack's end, and after the ECO the address pin ``A_ADDR[1]`` of CAL0 and CAL1 had 0.86 ns of slew
-against the macro's 0.60 ns (run 11a).
+the strip's end nearer the link's control pins (``in_valid`` stands at x = 1,616 um on the north edge). That is the
+east end for stack A and the west end for stacks B and C. These are the address registers (``u_beat_ctrl.cal_address_q``,
+``lb_write_address_q`` and ``lb_read_address_q``), the write and read enables of the line buffers, the write enables of
+the calibration macros and the calibration copies' projector select (``proj_q``), which drives the bit masks: 11
+registers in each calibration stack and 18 in stack B. Synthesis merges the address registers of the two macros of a
+stack into one, because both are read at the same entry. The slices stage finds these registers by query before the
+capture rows are placed. Each takes the strip of the macro that has more of its pins, or on a tie the strip with more
+room left. The registers fill the strip's rows beyond the capture rows from the end, the one whose pins lie nearest the
+end first, and each goes to the row that is least filled. A calibration strip has one such row and a line buffer strip
+two. The registers stand up to 507 um from their pins' middle (run 13b), and their nets to the pins run inside the
+strip.
+
+Left free in release 1.1, the placer drew stack A's address registers and write enables to the rows above CAL1
+(y = 400 to 435 um), so their nets entered the channel round the stack's end, and after the ECO the address pin
+``A_ADDR[1]`` of CAL0 and CAL1 had 0.86 ns of slew against the macro's 0.60 ns (run 11a). Bound at their pins' middle,
+the registers took their data from gates that the placer had set above the stack, because the placer measures a net
+straight across a macro. Those nets came round the stack's end instead, up to 1 mm from a single ``sg13g2_o21ai_1``,
+and setup on the routed wires before the ECO was -1.452 ns (run 13a). At the strip's end the logic in front of the
+registers comes down the lane channel beside the stack.
 
 Three kinds of register that drive macro inputs are not bound. The write words (``wdata_q``) drive only data inputs.
 They are 32 in each calibration stack and stay with the stack copies, which the placer keeps at the stack. Bound as

@@ -549,3 +549,43 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - not routed
      - not recorded
      - r12_spares_and_bound_registers.rst
+   * - 12d
+     - d7dc49c, clean checkout
+     - ECO round 2, stopped by a machine restart
+     - -1.452 (routed, before the ECO); -1.205 after two ECO rounds
+     - -16.6 (routed, before the ECO)
+     - -0.446 (routed, before the ECO)
+     - 0
+     - 9 antenna nets after routing
+     - not recorded
+     - r12_spares_and_bound_registers.rst
+   * - 13a
+     - 5823abd, development build
+     - routed, ECO stopped after its first extraction
+     - -1.452 (routed, before the ECO)
+     - not recorded
+     - not recorded
+     - 0
+     - 9 antenna nets after routing
+     - not recorded
+     - r13_strip_ends_and_slew_bound.rst
+   * - 13b
+     - working tree with the flow of 939004d, development build, 6 threads
+     - routed, bound registers at the strip ends
+     - -0.305 (routed, before the ECO)
+     - not recorded
+     - not recorded
+     - 0
+     - 1 antenna net after routing
+     - not recorded
+     - r13_strip_ends_and_slew_bound.rst
+   * - 13c
+     - e28ef0a, development build
+     - global route, repairs with a 1.0 ns slew bound
+     - -0.775 (global route)
+     - not recorded
+     - +0.001 (global route)
+     - 0
+     - not routed
+     - not recorded
+     - r13_strip_ends_and_slew_bound.rst

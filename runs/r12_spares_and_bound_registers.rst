@@ -82,3 +82,32 @@ the legalizer takes out of a full strip again is left there.
 
 12d: clean checkout
 -------------------
+
+``make signoff THREADS=8`` on a clean checkout of d7dc49c. The spares stage placed the 48 clusters with the largest
+distance from a register to its nearest cluster at 256.7 um (bound 300 um). Placement, the clock tree and global
+routing followed 12c, and detailed routing left 9 antenna nets for the ECO:
+
+.. code-block:: text
+
+   after timing repair: worst slack -0.054 ns                               (resize)
+   after hold repair: setup slack 0.001 ns, hold slack 0.050 ns             (clock tree)
+   after global routing: setup slack -0.961 ns, hold slack -0.204 ns
+   after hold repair: setup slack -0.178 ns, hold slack -0.084 ns
+
+On the extracted wires of the routed database, before the ECO, setup was -1.452 ns (run 11a: -0.588 ns), with TNS
+-16.6 ns, hold -0.446 ns, and 98 slew and 41 capacitance pins over their limits:
+
+.. code-block:: text
+
+   u_beat_ctrl.lb_read_address_q[7]$_SDFF_PP0_/D    8.483    9.934   -1.452 (VIOLATED)
+   u_beat_ctrl.cal_address_q[11]$_DFF_P_/D          8.228    9.568   -1.341 (VIOLATED)
+   u_beat_ctrl.cal_address_q[10]$_DFF_P_/D          8.729    9.844   -1.114 (VIOLATED)
+   u_beat_ctrl.lb_read_address_q[4]$_SDFF_PP0_/D    8.498    9.526   -1.028 (VIOLATED)
+   u_regs.rdata_q[28]$_DFF_P_/D                     8.144    8.598   -0.454 (VIOLATED)
+
+The ECO's first round brought setup to -1.186 ns (``u_beat_ctrl.gen_stack[0].read_q[7]``, then
+``cal_address_q[13]`` at -1.072 ns) and its second to -1.205 ns, so it was not converging. The run then stopped when
+the machine was restarted, and it could not have been signed off in any case: the spares stage had named each tie net
+like its tie cell, and a trial of the sign-off's ``parasitics`` check on the routed database failed on exactly those
+nets, since a SPEF node of a net named like an instance reads as that instance's pin (279 tie nets without
+parasitics). The tie nets now carry a ``_net`` suffix. The cause of the routed setup is in run 13.
