@@ -142,6 +142,9 @@ export ECO_SETUP_MARGIN = 0.08
 export ECO_SETUP_TARGET = 0.064
 # Margin in percent on the slew and capacitance limits in the ECO's repair
 export ECO_ELECTRICAL_MARGIN = 20
+# Slew bound of the ECO's electrical repair on every pin, and the design bound after it, above every Liberty limit
+export ECO_REPAIR_SLEW = 1.5
+export ECO_LIFTED_SLEW = 10
 # Mend rounds: drivers sized up to this buffer, a buffer to take a register's farthest load, the setup slack under
 # which a path is mended, and the output slew in ns above which its slowest driver is mended
 export ECO_MEND_BUFFER = sg13g2_buf_8

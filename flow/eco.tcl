@@ -335,7 +335,14 @@ for {set round 1} {$round <= $last_round} {incr round} {
     }
     set_dont_use [dict keys $fixed_masters]
     unset_case_analysis [get_ports {scan_en scan_mode}]
+
+    # Hold every pin to ECO_REPAIR_SLEW in the electrical repair
+    # A gate that drives a long routed wire at 1.5 to 3 ns of slew is left by the setup repair, which cannot rebuffer
+    # it within its margin (gen_lane[1].u_lane.u_proj0.h3_height_q[9], an o21ai_1 at 1.74 ns over 500 um, run 13b).
+    # The bound is lifted again for the setup repair and the figures, which keep the Liberty limits.
+    set_max_transition $::env(ECO_REPAIR_SLEW) [current_design]
     repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+    set_max_transition $::env(ECO_LIFTED_SLEW) [current_design]
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
     repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 4
