@@ -555,8 +555,9 @@ tracks.
        stand 53 to 88 um above CAL1.
      - moderate
      - Left open in release 1.1. Release 1.2 binds every register that drives a stack's address or control pins to
-       its pin strips, at the pins, before the capture rows are placed (eighth review).
-     - the slices stage and the sign-off of run 12
+       its pin strips before the capture rows are placed, at the strip's end nearer the link's control pins (eighth
+       and ninth reviews).
+     - the slices stage of runs 13b and 13d, and the sign-off of release 1.2's build
    * - R43
      - The stage does not leave out macro clock pins and macro outputs. A buffer on a macro clock pin would move the
        macro's clock against its capture row, and one after an output would stand between the macro and its capture
@@ -564,7 +565,7 @@ tracks.
      - minor
      - No change in release 1.1, whose one buffered pin is an address input. Release 1.2 limits the stage to macro
        data and control inputs.
-     - the channel stage of run 12
+     - the channel stage of release 1.2's sign-off build
    * - R44
      - The plan text leaves out the buffer cell, the search, the legalizing, the rerouting and the figures after the
        stage.
@@ -588,7 +589,8 @@ channel arithmetic, the strip room for the bound registers, the cluster totals a
 channels' free middles and the narrower channel stage sound, and it built each named kind of change (an adder bit, a
 compare bit, a select, a counter or state bit, a flag, a register-file bit and a drive fix) from one cluster. Its claim
 that stack B is narrower than the span of its 32 read pins (697.5 um) is not a fault, because the line buffer macro is
-702.8 um wide. The run that covers the rows is run 12, the build of release 1.2 from a clean checkout.
+702.8 um wide. The rows are covered by the stages of runs 12d and 13 and by the sign-off of release 1.2's build from
+a clean checkout, which is still to run.
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +616,8 @@ that stack B is narrower than the span of its 32 read pins (697.5 um) is not a f
      - Two logic clusters now stand above each outer lane channel, 48 clusters in all. A separate bound to the nearest
        logic cluster was not added, because the registers of stack B's channel reach drive clusters, whose flip-flop
        and four gates serve the changes made there.
-     - the spares stage and ``spare-report`` of run 12 (largest distance under 300 um)
+     - the spares stage of runs 12d and 13 (largest distance 256.7 um and 257.7 um against 300 um), and
+       ``spare-report`` of release 1.2's sign-off build
    * - R48
      - A used spare flip-flop clocked from the nearest leaf can sit behind an unrelated clock gate, or make that leaf's
        ninth load against the kit's limit of 8.
@@ -629,14 +632,14 @@ that stack B is narrower than the span of its 32 read pins (697.5 um) is not a f
      - No change. Synthesis merges the four equal registers, and one register a stack needs an RTL or synthesis change,
        which the freeze rule and this release's scope leave out. The channel stage buffers its pins if the ECO leaves
        them over a limit.
-     - the electrical check of run 12's sign-off
+     - the electrical check of release 1.2's sign-off
    * - R50
      - The plan did not say whether utilization counts the spares, and the spares serve no function of this release.
      - moderate
      - The floorplan check measures the netlist's own cells, 54.77%, which sized the outline, and the specification
        gives 55.37% with the spares. The spares serve the metal-only change that follows this release, and the README
        counts them on a row of their own.
-     - ``check-floorplan`` and ``measure`` of run 12
+     - ``check-floorplan`` and ``measure`` of release 1.2's sign-off build
    * - R51
      - A used spare flip-flop may stay off the scan chains, which breaks full scan.
      - minor
@@ -647,21 +650,72 @@ that stack B is narrower than the span of its 32 read pins (697.5 um) is not a f
        tie net, and timing sees them as unclocked.
      - minor
      - Every spare is dont_touch now. The clock tree stage gave the same figures with the spare flip-flops dont_touch
-       on run 12's placed database. The specification says that timing sees them as unclocked registers with constant
+       on run 12a's placed database. The specification says that timing sees them as unclocked registers with constant
        inputs, that no exception names them and that the placement gate counts their clock pins apart.
-     - ``check-place`` and the sign-off's ``constrained`` check of run 12
+     - ``check-place`` and the sign-off's ``constrained`` check of release 1.2's sign-off build
    * - R53
      - The cell list of a logic cluster named 16 cells for the 17 counted, and the tie count did not follow from 8
        inputs a tie.
      - plan text only
      - The specification lists each cluster's cells in a table, and gives the tie cells as grouped in row order, 7 in a
        logic cluster and 3 in a drive cluster.
-     - ``spare-report`` of run 12
+     - ``spare-report`` of release 1.2's sign-off build
    * - R54
      - The binding paragraph said that every register driving macro inputs stands in the strips, and then named
        exceptions.
      - plan text only
      - The paragraph now names the bound registers, and a second paragraph the three kinds that are not bound, with
        their reasons.
-     - the slices stage of run 12
+     - the slices stage of runs 12d and 13
 
+
+Ninth review
+------------
+
+These rows come from a review of one more floorplan change of release 1.2, worked through the statement of work and
+the specification's section Floorplan alone: the registers that drive the macros' address and control pins now stand
+at the end of their pin strips nearer the link's control pins, no longer at their pins' middle (run 13). The review
+found the choice of end for stacks A and C, the room in the strips, the nets that cross the channel ends, the spare
+cell distances, the scan bands and the registers left unbound sound. The run that covers the rows is run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R55
+     - A bound register now drives up to 507 um of strip to its pins, and its net runs on to the other macro of the
+       stack. If an address pin ended the ECO over its 0.60 ns slew limit, as ``A_ADDR[1]`` did at 0.86 ns in run 11a,
+       the channel stage would not take it, because the driver stands inside the channel.
+     - moderate
+     - No change to the plan. The ECO's mend rounds take every pin over its slew or capacitance limit wherever its
+       driver stands, and the sign-off judges every pin at every corner. The run record gives the address pins'
+       slew after the ECO.
+     - RESULT_R55
+   * - R56
+     - Stack B's end is chosen on a 49 um difference in the distance to ``in_valid``, so a register whose pins lie
+       east of the stack's middle stands at the end farther from them.
+     - minor
+     - No change. Stack B's bound registers stand at most 325 um from their pins' middle (run 13b), and the 507 um
+       register is in stack C, whose west end is 794 um nearer ``in_valid`` than its east end.
+     - the slices stage of run 13
+   * - R57
+     - The moved registers are clocked from the tap of their own eighth of the strip, while their stack's capture
+       gate hangs on the next eighth's tap (stacks A and C) or the clocks part at the root (stack B). With 5% derate
+       on the clock paths that are no longer shared, the hold margin at the address and enable pins shrinks by about
+       0.1 ns for each nanosecond of such path.
+     - minor
+     - No change. The macros are clocked ahead of these registers (section Memory timing), so their address and
+       enable pins have hold margin to spare, and hold is judged at every corner on the routed database.
+     - RESULT_R57
+   * - R58
+     - ``cal_enable_q``, one register for all four calibration macros, drives pins about 1,970 um apart, so one branch
+       of its net comes round a stack's end as in R42, and its hold parts at the root.
+     - minor
+     - No change under the RTL freeze: a register for each stack would change the netlist, which release 1.2 keeps.
+       The repairs buffer the net, and the sign-off judges its slew and hold.
+     - RESULT_R58

@@ -65,7 +65,35 @@ wires before the ECO:
    u_beat_ctrl.cal_address_q[11]$_DFF_P_/D          8.437    8.478   -0.042 (VIOLATED)
 
 That is -0.305 ns against 13a's -1.452 ns and run 11a's -0.588 ns, with 120 pins over their slew or capacitance limits
-(13a: 139).
+(13a: 139). The ECO's two repair rounds then left one endpoint under its +0.064 ns target:
+
+.. code-block:: text
+
+   round 1 routed: setup -0.042 ns (total -0.042 ns), hold -0.077 ns, slow slew 34 and capacitance 0 pins over
+   round 2 routed: setup -0.009 ns (total -0.009 ns), hold 0.054 ns, slow slew 33 and capacitance 0 pins over
+   round 3 mended: setup -0.072 ns, hold 0.054 ns
+
+   gen_lane[1].u_lane.u_proj0.h3_height_q[9]$_DFF_P_/D   8.439   8.448   -0.009 (VIOLATED)   (round 2)
+   gen_lane[1].u_lane.u_proj0.h3_height_q[1]$_DFF_P_/D   8.449   8.384    0.065 (MET)
+
+In round 2 the setup repair stopped at +0.016 ns on its own estimate (``RSZ-0062 Unable to repair all setup
+violations``). The path runs from ``h2_carry_q[0]`` through the final add of stage H3 to its register in the lane
+channel, and its last gate drives the register over about 500 um:
+
+.. code-block:: text
+
+     2    0.094    0.245    0.246    6.542 v _43828_/Y (sg13g2_inv_2)
+     5    0.026    0.089    0.260    6.802 v fanout10178/X (sg13g2_buf_2)
+     4    0.021    0.072    0.180    6.983 v fanout10177/X (sg13g2_buf_2)
+     8    0.036    0.111    0.204    7.186 v fanout10176/X (sg13g2_buf_2)
+     1    0.116    1.744    1.415    8.601 ^ _43854_/Y (sg13g2_o21ai_1)
+                   1.745    0.027    8.627 ^ gen_lane[1].u_lane.u_proj0.h3_height_q[9]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+
+(on the round-2 extraction read onto the routed database before the ECO, so the slack reads -0.189 ns there). The kit
+has no larger ``o21ai``, and the setup repair did not buffer the gate within its margin. The first mend round
+buffered it, on placement estimates for the new nets, and its own estimate fell to -0.072 ns. On the same round-2
+extraction, 114 pins were over 1.5 ns of slew and 484 over 1.2 ns. The ECO was stopped in its first mend round, to
+free the cores for 13e.
 
 13c: slew bound of the repairs
 ------------------------------
