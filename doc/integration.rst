@@ -8,8 +8,9 @@ and the height-map packer on its south edge. The APB port and the scan ports are
 has no pins.
 
 The function, the registers and the reasons behind the rules below are given in the HFU specification and the HFU
-interface. Everything described here is release 1.1. Figures measured on the layout come from run 11b, its sign-off
-from a clean checkout, unless a row names another run.
+interface. Everything described here is release 1.1, the signed-off release, apart from the section Spare cells,
+which describes the base layers of release 1.2. Figures measured on the layout come from run 11b, its sign-off from a
+clean checkout, unless a row names another run.
 
 Outline and pins
 ----------------
@@ -321,7 +322,8 @@ their layouts, and the LEF with the block's obstructions over them like over eve
 drive cluster holds an ``sg13g2_sdfrbpq_1``, two each of ``sg13g2_buf_8``, ``sg13g2_buf_4`` and ``sg13g2_inv_4``, and
 an ``sg13g2_mux2_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and ``sg13g2_xor2_1``. Every register of the design stands
 within 300 um of a cluster's centre, counted along x plus along y. The places below are in the die's coordinates, with
-the origin at its south-west corner, and ``make spare-report`` prints them from the final database.
+the origin at its south-west corner, as the spares stage placed them in runs 12d and 13b, and ``make spare-report``
+prints them from the final database.
 
 .. list-table::
    :header-rows: 1

@@ -121,3 +121,23 @@ register a slot as wide as the stronger flip-flop. It reached global routing:
 The worst path ran from stack C's projector select through a tree of ``sg13g2_buf_2`` to CAL2's bit masks, at 2.75 ns
 of slew against the macro's 0.60 ns, and 247 macro pins ended over their limits (13b: 32, all test pins on tie cells).
 The run was stopped, and the slew bound and the slots were taken out again, so the flow is 13b's.
+
+13e: slew bound in the ECO's repair
+-----------------------------------
+
+The ECO's repair rounds now hold every pin to 1.5 ns of slew (``ECO_REPAIR_SLEW``) in their electrical repair, with
+the ECO's 20% margin, and lift the bound again for the setup repair, the hold repair and the figures, which keep the
+Liberty limits. There the repair times the unchanged nets on their extracted wires, so the bound acts on the wires
+that the router made, unlike 13c's bound at global route. 13e ran the ECO of this flow on 13b's routed database with 6
+threads:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 386 slew violations.                               (round 1; 13b: 80)
+   [INFO RSZ-0038] Inserted 606 buffers in 395 nets.                        (13b: 242 in 236)
+   round 1 routed: setup -0.088 ns (total -0.215 ns), hold -0.070 ns, slow slew 30 and capacitance 0 pins over
+   round 2 repaired: setup 0.090 ns, hold 0.052 ns                          (13b: 0.016 ns)
+   round 2 routed: setup 0.090 ns (total 0.000 ns), hold 0.052 ns, slow slew 33 and capacitance 0 pins over
+
+The H3 path of 13b is no longer among the worst; after round 2 they are ``gen_lane[2].u_lane.u_proj1.h3_height_q[12]``
+and ``u_accum.gen_row[22].middle_q[11]`` at +0.090 ns.

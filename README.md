@@ -11,11 +11,15 @@ The picture shows the final database of run 11b, the 4:1 outline of release 1.1 
 edge with the free middles of their channels, the lane slices above stacks A and C, and the centre band above
 stack B). It is made by `make picture`.
 
-**Status: release 1.1 signed off.** Release 1.1 builds the netlist of release 1.0 in a 4:1 die. Its build from a
-clean checkout (run 11: commit 7dcdc21 for the stages up to the ECO, 61c7edf for the channel stage after it) passed
-`make signoff` twice, with the sign-off command's release bars (`SIGNOFF_FLAGS=--release`) and without them: SIGNOFF
-PASS with 30 checks passed each time, every project check passing and `signoff/pending` empty. Release 1.0 (run 09b)
-is signed off in its die of 3.90:1.
+**Status: release 1.1 signed off; release 1.2 in closure, not signed off.** Release 1.2 keeps release 1.1's netlist,
+outline and pins, adds 48 clusters of spare cells to the base layers, and binds the registers that drive the macros'
+address and control pins to their stack channels' pin strips. Its flow routes with setup -0.305 ns before the ECO
+(run 13b, against -0.588 ns in run 11a), and the ECO's second round ends at +0.090 ns with hold +0.052 ns (run 13e, on
+run 13b's routed database). `make signoff` on a clean checkout of the release's commit has not run yet. Release 1.1
+builds the netlist of release 1.0 in a 4:1 die. Its build from a clean checkout (run 11: commit 7dcdc21 for the stages
+up to the ECO, 61c7edf for the channel stage after it) passed `make signoff` twice, with the sign-off command's release
+bars (`SIGNOFF_FLAGS=--release`) and without them: SIGNOFF PASS with 30 checks passed each time, every project check
+passing and `signoff/pending` empty. Release 1.0 (run 09b) is signed off in its die of 3.90:1.
 
 ## Releases
 
@@ -37,9 +41,10 @@ names another run. Release 1.0's figures are in `runs/r09_mend_until_clean.rst`.
 | Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 0.587 ns of 0.595 (`A_DIN[20]` of CAL1), worst capacitance 285.5 fF of 300 | closed |
 | Clocks | built tree, clock slew at most 150 ps at typical | at most 76.4 ps at typical; port registers within 0.29 ns (function, limit 0.5) and 0.70 ns (shift, limit 1.2) of the mean arrival | closed |
 | Cells | about 33,000, at most 66,000 | 36,715 logic cells, 46,277 with buffers and ties (synthesis) | closed |
+| Spare cells (release 1.2) | a cluster within 300 um of every register, inputs tied, outputs open | 48 clusters, 744 spare cells and 288 tie cells, 15,546 um2 (0.60% of the core); largest distance from a register to its nearest cluster 257.7 um (spares stage, run 13b); `spare-report` on the final database not yet run | open |
 | Throughput | 4.0 pixels per cycle within a line | 4.00 | closed |
 | Latency | at most 12 cycles, fixed | 12 for every beat | closed |
-| Utilization | 54% at the start | 54.77% at the floorplan, 51.79% at the end | closed |
+| Utilization | 54% at the start | 54.77% at the floorplan, 51.79% at the end; release 1.2: 55.37% at the floorplan with the spares | closed |
 | Outline | 4:1, die area at most 2,697,600 um2 | die 3,281.28 x 820.26 um (4.0003:1, 2,691,503 um2), core 3,261.12 x 797.58 um (4.089:1); goals `die_aspect` and `die_area_um2` pass | closed |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified; `routing` and the floorplan check pass | closed |
 | Routing | no overflow, no open or short | global-route overflow 0; 0 router markers, no open or short | closed |
@@ -99,9 +104,10 @@ nominal extraction.
 
 Release 1.1 is signed off. What stays open or unchecked:
 
-- Stack A's address registers stand above the stack, not in its channel, because nothing binds them there. Their
-  nets reach the macros round the stack's end, and the channel stage buffers the pins that the ECO leaves over
-  their limits (run 11b, design review R39 to R43). Binding them to the channel is the next floorplan step.
+- Release 1.2 is not signed off. Its flow (run 13) still has to run as `make signoff` from a clean checkout of one
+  commit, with `spare-report`, the record of the sign-off figures and the release run. The ECO of run 13e met setup
+  at +0.090 ns after its second round; its mend rounds, the channel stage and the sign-off on that build are not
+  recorded yet.
 - The sign-off's DRC does not check density, so fill and density are the chip's (see the integration guide). The
   release bars leave out the kit's extra DRC rules for a design of over 10,000 cells, and the run without them
   passed those too.
