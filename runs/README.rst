@@ -589,3 +589,24 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - not routed
      - not recorded
      - r13_strip_ends_and_slew_bound.rst
+   * - 13d
+     - 939004d from a clean checkout to detailed routing, ECO and later stages at 8fb8135 (same stage inputs but the
+       ECO settings)
+     - ECO repair rounds, 8 threads; the mend rounds had not ended when this row was written
+     - +0.090 (routed, ECO round 2)
+     - 0.000
+     - +0.052
+     - 0
+     - 0 routing violations in the repair rounds
+     - not recorded
+     - r13_strip_ends_and_slew_bound.rst
+   * - 13e
+     - working tree with the flow of 645786e, on 13b's routed database, 6 threads
+     - ECO round 2, stopped in the first mend round
+     - +0.090 (routed, ECO round 2)
+     - 0.000
+     - +0.052
+     - 0
+     - 0 routing violations in the repair rounds
+     - not recorded
+     - r13_strip_ends_and_slew_bound.rst

@@ -141,3 +141,25 @@ threads:
 
 The H3 path of 13b is no longer among the worst; after round 2 they are ``gen_lane[2].u_lane.u_proj1.h3_height_q[12]``
 and ``u_accum.gen_row[22].middle_q[11]`` at +0.090 ns.
+
+13e's first mend round found 33 antenna nets after its routes and was still in its antenna rounds after 40 minutes,
+when it was stopped, because run 13d had reached the same round with the same figures.
+
+13d: clean checkout
+-------------------
+
+13d is ``make gds THREADS=8`` on a clean checkout of 939004d. Its stages up to detailed routing gave 13b's figures
+(global route -0.811 ns, then -0.023 ns and +0.045 ns after the repairs, 399, 66 and 14 antenna nets in the routing
+rounds, one left). The make was stopped before the ECO, the checkout moved to 8fb8135, whose stage inputs differ from
+939004d's only in the ECO's slew bound, and the make went on from the ECO, which gave 13e's figures to the last digit:
+
+.. code-block:: text
+
+   round 1 routed: setup -0.088 ns (total -0.215 ns), hold -0.070 ns, slow slew 30 and capacitance 0 pins over
+   round 2 routed: setup 0.090 ns (total 0.000 ns), hold 0.052 ns, slow slew 33 and capacitance 0 pins over
+   round 3 mended: setup 0.090 ns, hold 0.052 ns
+
+Its first mend round rerouted the design in its antenna rounds (107 diodes after 33 antenna nets) and had not ended
+when this record was written, so the channel stage, the fill, the sign-off and ``spare-report`` of this flow are not
+recorded. Because 13d's build comes from two commits, it cannot be release 1.2's sign-off build in any case. That
+build is ``make signoff`` on a clean checkout of the release's commit.
