@@ -105,9 +105,12 @@ nominal extraction.
 Release 1.1 is signed off. What stays open or unchecked:
 
 - Release 1.2 is not signed off. Its flow (run 13) still has to run as `make signoff` from a clean checkout of one
-  commit, with `spare-report`, the record of the sign-off figures and the release run. The ECO of run 13e met setup
-  at +0.090 ns after its second round; its mend rounds, the channel stage and the sign-off on that build are not
-  recorded yet.
+  commit, with `spare-report` and the release run. The ECO met setup at +0.090 ns after its second round (runs 13d
+  and 13e); its mend rounds, the channel stage, the fill and the sign-off of that build are not recorded yet, and
+  neither is the power of release 1.2 beside release 1.1's. `runs/signoff.csv` still holds release 1.1's figures, so
+  the sign-off's `record` check fails until they are recorded from release 1.2's build.
+- Design review R39 (the channel stage buffers no pin on the new placement) stays open until the channel stage has
+  run on a release 1.2 build.
 - The sign-off's DRC does not check density, so fill and density are the chip's (see the integration guide). The
   release bars leave out the kit's extra DRC rules for a design of over 10,000 cells, and the run without them
   passed those too.
