@@ -4,7 +4,7 @@ Run 13: bound registers at the strip ends, slew bound of the repairs
 Run 12d missed setup by 1.452 ns on the routed wires before the ECO, and the ECO did not converge. Run 13 finds the
 cause and moves the bound address and control registers along their strips. Runs 13a to 13c are builds in
 development folders with ``make gds``, 13a and 13c with 8 threads and 13b with 6. Run 13d is the build of commit
-939004d from a clean checkout with 8 threads.
+939004d from a clean checkout with 8 threads, and run 13e the ECO of a later flow on 13b's routed database.
 
 13a: the registers at their pins
 --------------------------------
@@ -44,8 +44,9 @@ at such a slew follows the extracted capacitance almost one to one.
 
 The slices stage binds the same registers in the same strips and rows, but packs them from the strip's end nearer the
 link's control pins (``in_valid`` at x = 1,616 um on the north edge): the east end of stack A and the west ends of
-stacks B and C. The logic in front of them then has an honest distance to the register, down the lane channel, and
-the net from the register to the pins runs inside the strip, where the repairs can see its length.
+stacks B and C. The placer's measure of the net from the logic in front of them, down the lane channel, is then
+the length of its route, and the net from the register to the pins runs inside the strip, where the repairs see its
+length too.
 
 .. code-block:: text
 
