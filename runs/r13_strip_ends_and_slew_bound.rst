@@ -160,7 +160,8 @@ rounds, one left). The make was stopped before the ECO, the checkout moved to 8f
    round 2 routed: setup 0.090 ns (total 0.000 ns), hold 0.052 ns, slow slew 33 and capacitance 0 pins over
    round 3 mended: setup 0.090 ns, hold 0.052 ns
 
-Its first mend round rerouted the design in its antenna rounds (107 diodes after 33 antenna nets) and had not ended
-when this record was written, so the channel stage, the fill, the sign-off and ``spare-report`` of this flow are not
+Its first mend round rerouted most of the design in its antenna rounds: 33 antenna nets after its routes, 107
+diodes, then 9 and 8 nets with 27 and 26 diodes in the next rounds, each round a detailed route of over 10 minutes.
+It had not ended when this record was written, so the channel stage, the fill, the sign-off and ``spare-report`` of this flow are not
 recorded. Because 13d's build comes from two commits, it cannot be release 1.2's sign-off build in any case. That
 build is ``make signoff`` on a clean checkout of the release's commit.
