@@ -719,3 +719,64 @@ cell distances, the scan bands and the registers left unbound sound. The run tha
      - No change under the RTL freeze: a register for each stack would change the netlist, which release 1.2 keeps.
        The repairs buffer the net, and the sign-off judges its slew and hold.
      - the electrical and slack checks of release 1.2's sign-off build (still to run)
+
+Tenth review
+------------
+
+These rows come from a review of the change that run 14 made to the stack channels, worked through the statement of
+work and the specification's section Floorplan alone: from the ECO on, the two rows of a channel's middle next to each
+pin strip take the ECO's and the channel stage's new cells, the ECO's mend rounds leave to the channel stage the macro
+inputs whose drivers stand outside the channel, and the channel stage also repairs the antennas that the ECO left. The
+review found the routing room over the channel sound: the nets that cross a channel's end (at most 271 at the west end
+of stack A) stay within the tracks left over the free middle, and the stage's nets already came round the stack's end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R59
+     - The channel buffer stands at its loads, so the long wire round the stack's end stays on the driver, and the
+       buffer's input sees the slew that the macro pin saw (0.86 ns in run 11a).
+     - moderate
+     - No change. The buffer's input has the cell library's limit of 2.5 ns, not the macro's 0.60 ns, and the stage
+       reports every pin over its limit on its own extraction before the sign-off judges them.
+     - the channel stage of run 14c
+   * - R60
+     - ``cal_enable_q`` drives pins in the channels of stacks A and C, 1,177 um apart, so a channel buffer in either
+       leaves the other branch on the driver.
+     - moderate
+     - No change under the RTL freeze, as in R58. The net is buffered by the repairs, and the sign-off judges it.
+     - as R58
+   * - R61
+     - The text said that the stage routes the changed nets and then repairs antennas, with no placing or routing of
+       the diodes after the repair.
+     - plan text only
+     - The specification now says that each antenna repair places its diodes and is followed by a detailed route, as
+       the stage does.
+     - the channel stage of run 14c
+   * - R62
+     - The opened rows were given as a width rather than on the row grid, and the free middle's figure did not follow
+       from the rows.
+     - plan text only
+     - The specification now gives the rows (17.42 to 24.98 um from the macro's edge) and the 13 rows left free.
+     - the ECO of run 14d
+   * - R63
+     - The stages take only pins over their limits at the slow corner, so a pin over its limit only at the fast corner
+       would be left.
+     - moderate
+     - The ECO and the channel stage now judge both corners. The case occurred: the macros' slew limit is 0.38 ns at
+       the fast corner against 0.60 ns at the slow one, and run 14c's sign-off found ``A_DIN[25]`` of CAL2 and CAL3 at
+       0.3856 and 0.3849 ns at the fast corner.
+     - the sign-off's electrical check of run 14c (failed), then of the next build
+   * - R64
+     - The pins left to the channel stage are chosen afresh in each round, so a mend buffer legalized outside the
+       channel would turn a pin into one left to the stage.
+     - plan text only
+     - No change. Such a pin is then buffered by the channel stage, and the ECO moves only the cells that it adds or
+       resizes.
+     - the ECO of run 14d

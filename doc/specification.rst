@@ -538,11 +538,20 @@ Signals cross it horizontally on Metal3 and Metal5, at a pitch of 0.42 um. A cha
 layer, overflowed at the first trial placement (run 02), so the channel is twice as high. At 98.28 um on the row grid it
 has 234 tracks a layer, 138 of them over its free middle. In the detailed routing of run 05 the nets that cross a
 channel end on these two layers number 271 at the west end of stack A (144 of them over the middle) and 162 at its east
-end, 178 and 135 at stack B, and 144 and 99 at stack C, against 468 tracks (276 over the middle). Cells are placed in a
-channel only in the 20 um strips along its two pin edges, which hold three full rows each beyond the macros' 5 um halo.
-Its middle is kept free of cells, because the macros block Metal1 to Metal4, so any other logic placed there has its
-nets leave the channel round the stack's end (run 04d). A read register whose planned wire to its lane is longer than
-500 um is placed as the stronger flip-flop (``sg13g2_sdfrbpq_2``, 600 fF against 300 fF), with room for it in its row.
+end, 178 and 135 at stack B, and 144 and 99 at stack C, against 468 tracks (276 over the middle). Up to the ECO, cells
+are placed in a channel only in the 20 um strips along its two pin edges, which hold three full rows each beyond the
+macros' 5 um halo. Its middle is kept free of cells, because the macros block Metal1 to Metal4, so any other logic
+placed there has its nets leave the channel round the stack's end (run 04d).
+
+By the ECO the strips are full, with the capture rows, the bound registers, the strip clusters of spare cells, tie
+cells and the clock buffers that the tree moves in. The ECO's buffers and antenna diodes for macro pins were then
+legalized above the stack, where they could not serve (run 14). The ECO and the channel stage therefore open the two
+rows of the middle next to each strip to the cells that they add or resize, and they legalize only those. In a
+calibration channel these rows lie from 17.42 to 24.98 um above the lower macro and below the upper one. The rest of
+the middle, 13 rows (49.14 um), stays free of cells.
+
+A read register whose planned wire to its lane is longer than 500 um is placed as the stronger flip-flop
+(``sg13g2_sdfrbpq_2``, 600 fF against 300 fF), with room for it in its row.
 
 .. list-table::
    :header-rows: 1
@@ -625,11 +634,15 @@ calibration macros, because synthesis merges the four equal registers, so it can
 is left to the placer.
 
 A stage after the ECO (``channel``) takes every macro data or control input that ends the ECO over its slew or
-capacitance limit at the slow corner and whose driver stands outside the pin's channel. Clock pins and outputs are left
-out. The net's loads in the channel, but not its antenna diodes, go to a new ``sg13g2_buf_8`` on the free site of the
-channel's strips nearest their middle. The stage stops with an error if the strips have no free site. It legalizes the
-new buffers alone, routes the changed nets again, repairs their antennas and reports setup, hold and the pins over
-their limits on its own extraction, and the sign-off judges the result.
+capacitance limit at either corner and whose driver stands outside the pin's channel. The macros' slew limit is 0.38
+ns at the fast corner against 0.60 ns at the slow one, so a pin can miss at the fast corner alone. Clock pins and
+outputs are left out. The ECO's mend rounds leave these pins to the stage and do not count them when they judge a
+round, because a mend buffer beside a driver above the stack drives the same wire round the stack's end. The net's
+loads in the channel, but not its antenna diodes, go to a new ``sg13g2_buf_8`` on the free site nearest their middle
+in the channel's strips and the rows opened beside them. The stage stops with an error if they have no free site. It
+legalizes the new buffers alone and routes the changed nets again. It then repairs the antennas of the new wires and
+any that the ECO left, each repair placing its diodes and being followed by a detailed route. It reports setup, hold
+and the pins over their limits on its own extraction, and the sign-off judges the result.
 
 Each lane's registers form two bit slices, one per projector, from its input pins on the north edge to its output pins
 on the south edge. A slice is wide in the band above the stacks, where IN to H2 stand, and narrow in the lane channel,

@@ -13,6 +13,9 @@ set route_options [list -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUT
 define_process_corner -ext_model_index 0 X
 set spef [file join $report_folder routed.spef]
 
+# Open the channel rows beside the pin strips, as the ECO does
+set strip_reach [open_channel_rows]
+
 # Read the extracted wires into each corner with its capacitance scaled as the sign-off scales it
 proc read_corner_spefs {source} {
   dict for {corner scale} $::env(CORNER_CAP_SCALE) {
@@ -45,9 +48,10 @@ proc extract_routes {} {
   }
 }
 
-# List the pins over their slew and capacitance limits at the slow corner
-proc slow_violators {report} {
-  report_check_types -scenes slow -max_slew -max_capacitance -violators > $report
+# List the pins over their slew and capacitance limits at either corner
+# The macros' slew limit is 0.38 ns at the fast corner against 0.60 ns at the slow one (run 14c).
+proc limit_violators {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
   set violators {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
@@ -61,34 +65,22 @@ proc slow_violators {report} {
 
 # Print the timing and electrical figures
 proc report_figures {label suffix} {
-  set violators [slow_violators [file join [file dirname $::env(STAGE_REPORT)] electrical_$suffix.rpt]]
-  report_line [format "%s: setup %.3f ns (total %.3f ns), hold %.3f ns, %d pins over their slow slew or capacitance limit" \
+  set violators [limit_violators [file join [file dirname $::env(STAGE_REPORT)] electrical_$suffix.rpt]]
+  report_line [format "%s: setup %.3f ns (total %.3f ns), hold %.3f ns, %d pins over their slew or capacitance limit" \
     $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [llength $violators]]
   return $violators
 }
 
-# Find the stack channel that holds a point, as {x0 y0 x1 y1}
-# A macro pin lies just inside its macro's edge, so pins are looked up with a margin into the macros.
-proc channel_at {x y {margin 0}} {
-  foreach {stack upper lower} [stack_plan] {
-    lassign [outline $lower] x0 - x1 lower_top
-    lassign [outline $upper] - upper_bottom - -
-    if {$x >= $x0 && $x <= $x1 && $y >= $lower_top - $margin && $y <= $upper_bottom + $margin} {
-      return [list $x0 $lower_top $x1 $upper_bottom]
-    }
-  }
-  return {}
-}
-
 # Find the free place for a cell on the pin strips of a channel nearest a point, as {x y orientation} in database units
-# The strips are the STACK_PIN_STRIP um along each macro's pin edge; the channel's middle is blocked.
+# The strips are the STACK_PIN_STRIP um along each macro's pin edge with the rows opened beside them; the rest of the
+# channel's middle is blocked.
 proc free_spot {channel width height target_x target_y} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   lassign $channel x0 y0 x1 y1
   set x0 [expr {round($x0 * $micron)}]
   set x1 [expr {round($x1 * $micron)}]
-  set strip [expr {round($::env(STACK_PIN_STRIP) * $micron)}]
+  set strip [expr {round($::strip_reach * $micron)}]
   set bands [list [expr {round($y0 * $micron)}] [expr {round($y0 * $micron) + $strip}] \
     [expr {round($y1 * $micron) - $strip}] [expr {round($y1 * $micron)}]]
   set cells {}
@@ -263,7 +255,7 @@ if {$count} {
     report_line [format "%s at (%.1f, %.1f) um" [$buffer getName] $bx0 $by0]
   }
 
-  # Route the changed nets again, and repair the antennas of their new wires
+  # Route the changed nets again
   dict for {name entry} $buffered {
     lassign $entry buffer net output
     if {[$net getWire] ne "NULL"} {
@@ -274,13 +266,24 @@ if {$count} {
   global_route -allow_congestion -congestion_report_file [file join $report_folder congestion.rpt]
   set drc_report [file join $report_folder drc.rpt]
   detailed_route -output_drc $drc_report {*}$route_options
-  set antenna_round 0
-  while {[check_antennas] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
-    incr antenna_round
-    repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
-    set drc_report [file join $report_folder drc_$antenna_round.rpt]
-    detailed_route -output_drc $drc_report {*}$route_options
-  }
+}
+
+# Repair the antennas that the ECO left and those of the new wires
+# The ECO's last round left five antenna nets, four of them at macro pins whose diodes found no free site beside the
+# pin (run 14b), so the stage repairs them too, with the rows beside the strips open.
+set antenna_round 0
+if {[check_antennas] && !$count} {
+  pin_access
+  global_route -allow_congestion -congestion_report_file [file join $report_folder congestion.rpt]
+}
+while {[check_antennas] && $antenna_round < $::env(ANTENNA_ROUNDS)} {
+  incr antenna_round
+  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+  set drc_report [file join $report_folder drc_$antenna_round.rpt]
+  detailed_route -output_drc $drc_report {*}$route_options
+}
+
+if {$count || $antenna_round} {
   set file [open $drc_report]
   set drc [regexp -all -line {^\s*violation type} [read $file]]
   close $file

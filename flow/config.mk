@@ -51,6 +51,8 @@ export TRACK_PITCH_Y = 0.42
 export MACRO_HALO = 10 5
 export STACK_CHANNEL = 100
 export STACK_PIN_STRIP = 20
+# Rows of a channel's middle beside each pin strip that the ECO and the channel stage open to their buffers and diodes
+export STACK_REPAIR_ROWS = 2
 
 # Pins
 export PIN_LAYER_NORTH_SOUTH = Metal2

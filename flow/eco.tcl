@@ -14,6 +14,9 @@ set route_options [list -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUT
 define_process_corner -ext_model_index 0 X
 set spef [file join $report_folder routed.spef]
 
+# Open the channel rows beside the pin strips to the repair's buffers and the antenna diodes
+open_channel_rows
+
 # Extract the routed wires into timing
 # extract_parasitics rewrites every wire in the block in its own order, which ends paths on extension points at
 # pins, and the detailed router reads such a path back with a diagonal segment (DRT-1010 on unchanged nets,
@@ -49,9 +52,11 @@ proc read_corner_spefs {} {
   }
 }
 
-# List the pins over their slew and capacitance limits at the slow corner, each with its check
-proc slow_violators {report} {
-  report_check_types -scenes slow -max_slew -max_capacitance -violators > $report
+# List the pins over their slew and capacitance limits at either corner, each with its check
+# The macros' slew limit is 0.38 ns at the fast corner against 0.60 ns at the slow one, and two data pins ended at
+# 0.385 ns there with the slow corner met (run 14c).
+proc limit_violators {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
   set violators {}
   set check ""
   set file [open $report]
@@ -68,23 +73,65 @@ proc slow_violators {report} {
   return $violators
 }
 
-# Count the pins over their slew and capacitance limits at the slow corner
-proc slow_violations {report} {
-  set counts {slew 0 capacitance 0}
-  foreach {check pin} [slow_violators $report] {
-    dict incr counts $check
+# Count the pins over their slew and capacitance limits at either corner, and apart from them those left to the
+# channel stage
+proc limit_violations {report} {
+  set counts {slew 0 capacitance 0 channel 0}
+  set violators [limit_violators $report]
+  set instances {}
+  if {[llength $violators]} {
+    foreach instance [[ord::get_db_block] getInsts] {
+      dict set instances [plain_name $instance] $instance
+    }
+  }
+  foreach {check name} $violators {
+    set slash [string last / $name]
+    set instance_name [string range $name 0 [expr {$slash - 1}]]
+    if {$slash > 0 && [dict exists $instances $instance_name]
+        && [left_to_channel [dict get $instances $instance_name] [string range $name [expr {$slash + 1}] end]]} {
+      dict incr counts channel
+    } else {
+      dict incr counts $check
+    }
   }
   return $counts
+}
+
+# Whether a pin is a macro data or control input in a stack channel whose driver stands outside the channel
+# The channel stage buffers such a pin in the channel's strips. A mend buffer beside the driver above the stack drives
+# the same wire round the stack's end, and the diodes of its new route load it further: stack A's A_ADDR[7] went from
+# 0.73 to 1.12 ns of slew over two mend rounds that each took over half an hour (run 14b).
+proc left_to_channel {instance pin_name} {
+  if {![[$instance getMaster] isBlock]} {
+    return 0
+  }
+  set pin [$instance findITerm $pin_name]
+  if {$pin eq "NULL" || ![$pin isInputSignal] || [[$pin getMTerm] getSigType] eq "CLOCK"} {
+    return 0
+  }
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$pin getBBox]
+  lassign $::env(MACRO_HALO) halo_x halo_y
+  if {![llength [channel_at [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}] $halo_y]]} {
+    return 0
+  }
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [outline [$driver getInst]] x0 y0 x1 y1
+  return [expr {![llength [channel_at [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]}]
 }
 
 # Print the timing and electrical figures on the extracted wires, and keep the worst paths
 proc report_figures {label suffix} {
   set folder [file dirname $::env(STAGE_REPORT)]
   report_checks -path_delay max -group_path_count 20 -format end -digits 3 > [file join $folder setup_paths_$suffix.rpt]
-  set counts [slow_violations [file join $folder electrical_$suffix.rpt]]
-  report_line [format "%s: setup %.3f ns (total %.3f ns), hold %.3f ns, slow slew %d and capacitance %d pins over" \
+  set counts [limit_violations [file join $folder electrical_$suffix.rpt]]
+  report_line [format "%s: setup %.3f ns (total %.3f ns), hold %.3f ns, slew %d and capacitance %d pins over, %d more left to the channel stage" \
     $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
-    [dict get $counts slew] [dict get $counts capacitance]]
+    [dict get $counts slew] [dict get $counts capacitance] [dict get $counts channel]]
   return $counts
 }
 
@@ -154,14 +201,19 @@ proc mend_drivers {report} {
     dict set instances [plain_name $instance] $instance
   }
 
-  # Collect the drivers of the pins over their limits
+  # Collect the drivers of the pins over their limits, but for the pins left to the channel stage
   set drivers {}
-  foreach {check name} [slow_violators $report] {
+  foreach {check name} [limit_violators $report] {
     set slash [string last / $name]
     if {$slash < 0} {
       continue
     }
-    set pin [[dict get $instances [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+    set instance [dict get $instances [string range $name 0 [expr {$slash - 1}]]]
+    if {[left_to_channel $instance [string range $name [expr {$slash + 1}] end]]} {
+      report_line "mend $check: $name left to the channel stage"
+      continue
+    }
+    set pin [$instance findITerm [string range $name [expr {$slash + 1}] end]]
     set driver [[$pin getNet] getFirstOutput]
     if {$driver ne "NULL" && ![dict exists $drivers $driver]} {
       dict set drivers $driver electrical

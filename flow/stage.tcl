@@ -107,6 +107,46 @@ proc outline {instance} {
     [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
 }
 
+# Stack channel that holds a point, as {x0 y0 x1 y1} in um
+# A macro pin lies just inside its macro's edge, so pins are looked up with a margin into the macros.
+proc channel_at {x y {margin 0}} {
+  foreach {stack upper lower} [stack_plan] {
+    lassign [outline $lower] x0 - x1 lower_top
+    lassign [outline $upper] - upper_bottom - -
+    if {$x >= $x0 && $x <= $x1 && $y >= $lower_top - $margin && $y <= $upper_bottom + $margin} {
+      return [list $x0 $lower_top $x1 $upper_bottom]
+    }
+  }
+  return {}
+}
+
+# Open the rows of each channel's middle beside its pin strips to the ECO's buffers and antenna diodes
+# The capture rows, the bound registers, the strip clusters, the tie cells and the clock buffers fill the strips, so
+# the ECO's buffers and diodes for the macro pins were legalized above the stack (run 14a). The middle's blockage is
+# narrowed by STACK_REPAIR_ROWS rows on each side, from the macro outlines, so that a second call changes nothing.
+proc open_channel_rows {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $micron}]
+  set reach [expr {$::env(STACK_PIN_STRIP) + $::env(STACK_REPAIR_ROWS) * $row_height}]
+  foreach {stack upper lower} [stack_plan] {
+    lassign [outline $lower] x0 - x1 lower_top
+    lassign [outline $upper] - upper_bottom - -
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] >= round($x0 * $micron) && [$box xMax] <= round($x1 * $micron)
+          && [$box yMin] >= round($lower_top * $micron) && [$box yMax] <= round($upper_bottom * $micron)} {
+        odb::dbBlockage_destroy $blockage
+      }
+    }
+    odb::dbBlockage_create $block [expr {round($x0 * $micron)}] [expr {round(($lower_top + $reach) * $micron)}] \
+      [expr {round($x1 * $micron)}] [expr {round(($upper_bottom - $reach) * $micron)}]
+    report_line [format "stack %s channel kept free from y %.2f to %.2f um" $stack [expr {$lower_top + $reach}] \
+      [expr {$upper_bottom - $reach}]]
+  }
+  return $reach
+}
+
 # Core outline in um
 proc core_outline {} {
   set box [[ord::get_db_block] getCoreArea]
