@@ -610,3 +610,33 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 routing violations in the repair rounds
      - not recorded
      - r13_strip_ends_and_slew_bound.rst
+   * - 14a
+     - 070deca from a clean checkout, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+     - ECO, stopped in its fifth round; equal to 14b through round 4
+     - +0.090 (routed, ECO round 4)
+     - 0.000
+     - +0.041
+     - 0
+     - 0 routing violations; 8 slew pins and 5 antenna nets left for the channel stage (14b)
+     - not recorded
+     - r14_full_strips.rst
+   * - 14b
+     - 070deca's ECO and channel stage on 13d's routed database, 6 threads
+     - channel stage, stopped with no free site in stack A's strips
+     - +0.090 (routed, ECO round 5)
+     - 0.000
+     - +0.034 (ECO)
+     - 0
+     - 0 routing violations, 5 antenna nets
+     - not recorded
+     - r14_full_strips.rst
+   * - 14c
+     - channel stage of eaf79fd's flow (slow corner only) on 14b's ECO, fill and GDS, 6 threads
+     - sign-off with the release bars: electrical (2 macro pins at the fast corner) and record fail
+     - +0.090
+     - 0.000
+     - +0.042
+     - 0
+     - DRC clean with the release bars, no antenna
+     - 1,076,396
+     - r14_full_strips.rst

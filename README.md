@@ -13,13 +13,18 @@ stack B). It is made by `make picture`.
 
 **Status: release 1.1 signed off; release 1.2 in closure, not signed off.** Release 1.2 keeps release 1.1's netlist,
 outline and pins, adds 48 clusters of spare cells to the base layers, and binds the registers that drive the macros'
-address and control pins to their stack channels' pin strips. Its flow routes with setup -0.305 ns before the ECO
-(run 13b, against -0.588 ns in run 11a), and the ECO's second round ends at +0.090 ns with hold +0.052 ns (run 13e, on
-run 13b's routed database). `make signoff` on a clean checkout of the release's commit has not run yet. Release 1.1
-builds the netlist of release 1.0 in a 4:1 die. Its build from a clean checkout (run 11: commit 7dcdc21 for the stages
-up to the ECO, 61c7edf for the channel stage after it) passed `make signoff` twice, with the sign-off command's release
-bars (`SIGNOFF_FLAGS=--release`) and without them: SIGNOFF PASS with 30 checks passed each time, every project check
-passing and `signoff/pending` empty. Release 1.0 (run 09b) is signed off in its die of 3.90:1.
+address and control pins to their stack channels' pin strips. Its first `make signoff` from a clean checkout (run 14a,
+commit 070deca) did not reach the sign-off command: with the pin strips full, the ECO's five rounds left stack A's
+address pins over their slew limit after 2 hours 11 minutes, and the channel stage found no free site for its buffers.
+The ECO and the channel stage now open the two rows of each channel's middle beside its strips to their new cells, and
+judge both corners (commit eaf79fd). On the same routed database, the new channel stage left no pin over its slow
+limits and no antenna (run 14c), and the sign-off run with the release bars on that database failed only on two macro
+data pins at the fast corner's slew limit (0.3856 ns against 0.38), which the corner fix is for. `make signoff` of the
+fixed flow from a clean checkout is the next step. Release 1.1 builds the netlist of release 1.0 in a 4:1 die. Its
+build from a clean checkout (run 11: commit 7dcdc21 for the stages up to the ECO, 61c7edf for the channel stage after
+it) passed `make signoff` twice, with the sign-off command's release bars (`SIGNOFF_FLAGS=--release`) and without
+them: SIGNOFF PASS with 30 checks passed each time, every project check passing and `signoff/pending` empty. Release
+1.0 (run 09b) is signed off in its die of 3.90:1.
 
 ## Releases
 
