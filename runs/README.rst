@@ -640,3 +640,14 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - DRC clean with the release bars, no antenna
      - 1,076,396
      - r14_full_strips.rst
+   * - 14d
+     - ECO of eaf79fd's flow (slow corner only) on 13d's routed database, then the channel stage of eaf79fd, fill and
+       GDS, 8 threads
+     - sign-off with the release bars: SIGNOFF PASS, 30 passed
+     - +0.091
+     - 0.000
+     - +0.049
+     - 0
+     - DRC clean with the release bars, no antenna
+     - 1,074,587
+     - r14_full_strips.rst

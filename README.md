@@ -16,15 +16,15 @@ outline and pins, adds 48 clusters of spare cells to the base layers, and binds 
 address and control pins to their stack channels' pin strips. Its first `make signoff` from a clean checkout (run 14a,
 commit 070deca) did not reach the sign-off command: with the pin strips full, the ECO's five rounds left stack A's
 address pins over their slew limit after 2 hours 11 minutes, and the channel stage found no free site for its buffers.
-The ECO and the channel stage now open the two rows of each channel's middle beside its strips to their new cells, and
-judge both corners (commit eaf79fd). On the same routed database, the new channel stage left no pin over its slow
-limits and no antenna (run 14c), and the sign-off run with the release bars on that database failed only on two macro
-data pins at the fast corner's slew limit (0.3856 ns against 0.38), which the corner fix is for. `make signoff` of the
-fixed flow from a clean checkout is the next step. Release 1.1 builds the netlist of release 1.0 in a 4:1 die. Its
-build from a clean checkout (run 11: commit 7dcdc21 for the stages up to the ECO, 61c7edf for the channel stage after
-it) passed `make signoff` twice, with the sign-off command's release bars (`SIGNOFF_FLAGS=--release`) and without
-them: SIGNOFF PASS with 30 checks passed each time, every project check passing and `signoff/pending` empty. Release
-1.0 (run 09b) is signed off in its die of 3.90:1.
+The ECO and the channel stage now open the two rows of each channel's middle beside its strips to their new cells,
+leave macro pins with drivers outside the channel to the channel stage, and judge both corners (commit eaf79fd). On
+run 13d's routed database, that ECO ended in 49 minutes and the sign-off command with the release bars passed the
+result (run 14d, a development build: setup +0.091 ns, hold +0.049 ns). `make signoff` of the fixed flow from a clean
+checkout is the next step, and until it passes release 1.2 is not signed off. Release 1.1 builds the netlist of
+release 1.0 in a 4:1 die. Its build from a clean checkout (run 11: commit 7dcdc21 for the stages up to the ECO,
+61c7edf for the channel stage after it) passed `make signoff` twice, with the sign-off command's release bars
+(`SIGNOFF_FLAGS=--release`) and without them: SIGNOFF PASS with 30 checks passed each time, every project check
+passing and `signoff/pending` empty. Release 1.0 (run 09b) is signed off in its die of 3.90:1.
 
 ## Releases
 
@@ -46,7 +46,7 @@ names another run. Release 1.0's figures are in `runs/r09_mend_until_clean.rst`.
 | Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 0.587 ns of 0.595 (`A_DIN[20]` of CAL1), worst capacitance 285.5 fF of 300 | closed |
 | Clocks | built tree, clock slew at most 150 ps at typical | at most 76.4 ps at typical; port registers within 0.29 ns (function, limit 0.5) and 0.70 ns (shift, limit 1.2) of the mean arrival | closed |
 | Cells | about 33,000, at most 66,000 | 36,715 logic cells, 46,277 with buffers and ties (synthesis) | closed |
-| Spare cells (release 1.2) | a cluster within 300 um of every register, inputs tied, outputs open | 48 clusters, 744 spare cells and 288 tie cells, 15,546 um2 (0.60% of the core); largest distance from a register to its nearest cluster 257.7 um (spares stage, run 13b); `spare-report` on the final database not yet run | open |
+| Spare cells (release 1.2) | a cluster within 300 um of every register, inputs tied, outputs open | 48 clusters, 744 spare cells and 288 tie cells, 15,546 um2 (0.60% of the core); largest distance from a register to its nearest cluster 257.7 um (spares stage, run 13b); `spare-report` passes on the final database and netlist of run 14d, a development build (259.3 um) | open |
 | Throughput | 4.0 pixels per cycle within a line | 4.00 | closed |
 | Latency | at most 12 cycles, fixed | 12 for every beat | closed |
 | Utilization | 54% at the start | 54.77% at the floorplan, 51.79% at the end; release 1.2: 55.37% at the floorplan with the spares | closed |
@@ -109,13 +109,15 @@ nominal extraction.
 
 Release 1.1 is signed off. What stays open or unchecked:
 
-- Release 1.2 is not signed off. Its flow (run 13) still has to run as `make signoff` from a clean checkout of one
-  commit, with `spare-report` and the release run. The ECO met setup at +0.090 ns after its second round (runs 13d
-  and 13e); its mend rounds, the channel stage, the fill and the sign-off of that build are not recorded yet, and
-  neither is the power of release 1.2 beside release 1.1's. `runs/signoff.csv` still holds release 1.1's figures, so
-  the sign-off's `record` check fails until they are recorded from release 1.2's build.
-- Design review R39 (the channel stage buffers no pin on the new placement) stays open until the channel stage has
-  run on a release 1.2 build.
+- Release 1.2 is not signed off. Its flow still has to run as `make signoff` from a clean checkout of one commit,
+  with the release run and `runs/signoff.csv` recorded from it. Run 14a, the first such run, stopped in an ECO that
+  did not converge; the fixed flow passed the sign-off with the release bars, `spare-report` and `slice-report` on a
+  development build (run 14d), but not the kit's extra DRC rules or the hand-off checks. The power of release 1.2
+  beside release 1.1's is given for that build in run record 14.
+- Design review R39 (the channel stage buffers no pin on the new placement) stays open: in run 14d the channel stage
+  buffered 11 nets, whose drivers the repairs had legalized above the stacks while the strips were full.
+- In run 14d the clock slew at typical is 108.3 ps (limit 150, release 1.1: 76.4) and the port register skew of `clk`
+  at the slow corner 0.473 ns (limit 0.5). Their cause has not been looked into.
 - The sign-off's DRC does not check density, so fill and density are the chip's (see the integration guide). The
   release bars leave out the kit's extra DRC rules for a design of over 10,000 cells, and the run without them
   passed those too.
