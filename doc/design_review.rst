@@ -695,7 +695,8 @@ cell distances, the scan bands and the registers left unbound sound. The run tha
      - No change to the plan. The ECO's mend rounds take every pin over its slew or capacitance limit wherever its
        driver stands, and the sign-off judges every pin at every corner. The run record gives the address pins'
        slew after the ECO.
-     - the electrical check of release 1.2's sign-off build (still to run)
+     - the electrical check of run 14d, a development build (passed, after the channel stage took stack A's address
+       pins, whose repair buffers stood above the stack); release 1.2's sign-off build is still to run
    * - R56
      - Stack B's end is chosen on a 49 um difference in the distance to ``in_valid``, so a register whose pins lie
        east of the stack's middle stands at the end farther from them.
@@ -711,14 +712,16 @@ cell distances, the scan bands and the registers left unbound sound. The run tha
      - minor
      - No change. The macros are clocked ahead of these registers (section Memory timing), so their address and
        enable pins have hold margin to spare, and hold is judged at every corner on the routed database.
-     - the slack check of release 1.2's sign-off build at the fast corner (still to run)
+     - the slack check of run 14d at the fast corner (hold +0.049 ns), a development build; release 1.2's sign-off
+       build is still to run
    * - R58
      - ``cal_enable_q``, one register for all four calibration macros, drives pins about 1,970 um apart, so one branch
        of its net comes round a stack's end as in R42, and its hold parts at the root.
      - minor
      - No change under the RTL freeze: a register for each stack would change the netlist, which release 1.2 keeps.
        The repairs buffer the net, and the sign-off judges its slew and hold.
-     - the electrical and slack checks of release 1.2's sign-off build (still to run)
+     - the electrical and slack checks of run 14d, a development build (passed); release 1.2's sign-off build is
+       still to run
 
 Tenth review
 ------------
