@@ -323,7 +323,8 @@ drive cluster holds an ``sg13g2_sdfrbpq_1``, two each of ``sg13g2_buf_8``, ``sg1
 an ``sg13g2_mux2_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and ``sg13g2_xor2_1``. Every register of the design stands
 within 300 um of a cluster's centre, counted along x plus along y. The places below are in the die's coordinates, with
 the origin at its south-west corner, as the spares stage placed them in runs 12d and 13b, and ``make spare-report``
-prints them from the final database.
+prints them from the final database. The report gave the same 48 places on the final database of run 14d, a
+development build of release 1.2.
 
 .. list-table::
    :header-rows: 1
