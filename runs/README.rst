@@ -651,3 +651,13 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - DRC clean with the release bars, no antenna
      - 1,074,587
      - r14_full_strips.rst
+   * - 14e
+     - ECO and channel stage of eaf79fd on 13d's routed database, fill and GDS, 8 threads
+     - sign-off with the release bars: SIGNOFF PASS, 30 passed; equal to 14d
+     - +0.091
+     - 0.000
+     - +0.049
+     - 0
+     - DRC clean with the release bars, no antenna
+     - 1,074,587
+     - r14_full_strips.rst

@@ -5,7 +5,7 @@ Run 14a is the first `make signoff` of release 1.2: a clean checkout of commit 0
 with 8 threads. It did not reach the sign-off. The ECO ran all five of its rounds for 2 hours 11 minutes and left
 stack A's address pins over their slew limit, and the channel stage, which exists for such pins, could not place a
 buffer. Run 14b, the same ECO on run 13d's routed database with 6 threads, ran ahead of 14a and showed the channel
-stage's failure first, so 14a was stopped in the ECO's last round. Runs 14c and 14d try the fix.
+stage's failure first, so 14a was stopped in the ECO's last round. Runs 14c to 14e try the fix.
 
 14a and 14b: the ECO does not converge
 --------------------------------------
@@ -228,10 +228,28 @@ Of 14d's 63.37 mW, leakage is 0.0168 mW. The spare cells and their tie cells add
 The clock slew and the port register skew at the slow corner have less margin than in release 1.1. Their cause was not
 looked into in this run.
 
+14e: the committed flow
+-----------------------
+
+14e repeats 14d with the flow as committed (eaf79fd), whose ECO judges both corners, on the same routed database with 8
+threads. Its ECO counted 25 pins for the channel stage where 14d's counted 21, and every round, the channel stage and
+the sign-off with the release bars gave 14d's figures to the last digit:
+
+.. code-block:: text
+
+   round 4 routed: setup 0.091 ns (total 0.000 ns), hold 0.050 ns, slew 0 and capacitance 0 pins over, 25 more left to the channel stage
+   round 4 left nothing to mend
+   11 buffers, 0 routing violations, 0 antenna rounds
+   buffered: setup 0.091 ns (total 0.000 ns), hold 0.045 ns, 0 pins over their slew or capacitance limit
+   SIGNOFF PASS hfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ECO's four rounds took 50 minutes. ``spare-report`` passes on its final database and netlist.
+
 What was not run
 ----------------
 
 No build of release 1.2 has yet run ``make signoff`` from a clean checkout of one commit, so release 1.2 is not signed
-off. Runs 14c and 14d are development builds on run 13d's routed database. Neither ran the kit's extra DRC rules, the
+off. Runs 14c to 14e are development builds on run 13d's routed database, with the fill and the GDS made outside
+``make``. Neither ran the kit's extra DRC rules, the
 hand-off views or the project's checks other than ``spare-report`` and ``slice-report``.
 

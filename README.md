@@ -19,9 +19,9 @@ address pins over their slew limit after 2 hours 11 minutes, and the channel sta
 The ECO and the channel stage now open the two rows of each channel's middle beside its strips to their new cells,
 leave macro pins with drivers outside the channel to the channel stage, and judge both corners (commit eaf79fd). On
 run 13d's routed database, that ECO ended in 49 minutes and the sign-off command with the release bars passed the
-result (run 14d, a development build: setup +0.091 ns, hold +0.049 ns). `make signoff` of the fixed flow from a clean
-checkout is the next step, and until it passes release 1.2 is not signed off. Release 1.1 builds the netlist of
-release 1.0 in a 4:1 die. Its build from a clean checkout (run 11: commit 7dcdc21 for the stages up to the ECO,
+result (runs 14d and 14e, development builds: setup +0.091 ns, hold +0.049 ns). `make signoff` of the fixed flow from
+a clean checkout is the next step, and until it passes release 1.2 is not signed off. Release 1.1 builds the netlist
+of release 1.0 in a 4:1 die. Its build from a clean checkout (run 11: commit 7dcdc21 for the stages up to the ECO,
 61c7edf for the channel stage after it) passed `make signoff` twice, with the sign-off command's release bars
 (`SIGNOFF_FLAGS=--release`) and without them: SIGNOFF PASS with 30 checks passed each time, every project check
 passing and `signoff/pending` empty. Release 1.0 (run 09b) is signed off in its die of 3.90:1.
