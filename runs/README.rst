@@ -661,3 +661,23 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - DRC clean with the release bars, no antenna
      - 1,074,587
      - r14_full_strips.rst
+   * - 15a
+     - 4de77dc from a clean checkout, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, release 1.2
+     - sign-off: SIGNOFF PASS, every project check passing
+     - +0.091
+     - 0.000
+     - +0.049
+     - 0
+     - DRC clean on the kit's main and extra rules, no antenna
+     - 1,074,587
+     - r15_release_1_2.rst
+   * - 15b
+     - 15a's build, ``signoff run signoff/hfu.toml --release -j 6``
+     - sign-off with the release bars: SIGNOFF PASS, 30 passed
+     - +0.091
+     - 0.000
+     - +0.049
+     - 0
+     - DRC clean on the kit's main rules, no antenna
+     - 1,074,587
+     - r15_release_1_2.rst
