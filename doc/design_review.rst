@@ -1,7 +1,7 @@
 HFU design review
 =================
 
-The plan was reviewed eight times against the statement of work by working concrete cases through it. Each row below
+The plan was reviewed ten times against the statement of work by working concrete cases through it. Each row below
 is a fault that was shown by such a case, the fix now in the HFU specification or the HFU interface (or the reason for
 none), and the test or run that covers it. No requirement was eased. The die outline of R19 stood at 3.90:1 in
 release 1.0 and is 4:1 from release 1.1. Testbench runs are named by their plusargs.
@@ -534,7 +534,8 @@ tracks.
      - moderate
      - No change in release 1.1. The net met its limits and setup did not move (+0.064 ns before and after the stage,
        run 11b). Searching first between the pins and the stack end nearer the driver is the next step.
-     - the electrical and slack checks of run 11b's sign-off
+     - the electrical and slack checks of run 11b's sign-off. Open: in release 1.2 (run 15a) the stage still buffers
+       11 pins, whose drivers the repairs legalized above the stacks while the strips were full (run record 15)
    * - R40
      - The antenna diodes of the old net stay on the driver's side. If they stood beside the macro pins, the driver's
        net would still have to reach them as well as the buffer.
@@ -557,7 +558,7 @@ tracks.
      - Left open in release 1.1. Release 1.2 binds every register that drives a stack's address or control pins to
        its pin strips before the capture rows are placed, at the strip's end nearer the link's control pins (eighth
        and ninth reviews).
-     - the slices stage of runs 13b and 13d, and the sign-off of release 1.2's build
+     - the slices stage of runs 13b and 13d, and the sign-off of release 1.2 (run 15a)
    * - R43
      - The stage does not leave out macro clock pins and macro outputs. A buffer on a macro clock pin would move the
        macro's clock against its capture row, and one after an output would stand between the macro and its capture
@@ -565,7 +566,7 @@ tracks.
      - minor
      - No change in release 1.1, whose one buffered pin is an address input. Release 1.2 limits the stage to macro
        data and control inputs.
-     - the channel stage of release 1.2's sign-off build
+     - the channel stage of run 15a, release 1.2, whose 11 buffers drive address, write data and test inputs only
    * - R44
      - The plan text leaves out the buffer cell, the search, the legalizing, the rerouting and the figures after the
        stage.
@@ -589,8 +590,8 @@ channel arithmetic, the strip room for the bound registers, the cluster totals a
 channels' free middles and the narrower channel stage sound, and it built each named kind of change (an adder bit, a
 compare bit, a select, a counter or state bit, a flag, a register-file bit and a drive fix) from one cluster. Its claim
 that stack B is narrower than the span of its 32 read pins (697.5 um) is not a fault, because the line buffer macro is
-702.8 um wide. The rows are covered by the stages of runs 12d and 13 and by the sign-off of release 1.2's build from
-a clean checkout, which is still to run.
+702.8 um wide. The rows are covered by the stages of runs 12d and 13 and by the sign-off of release 1.2 from a
+clean checkout (run 15a).
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +618,7 @@ a clean checkout, which is still to run.
        logic cluster was not added, because the registers of stack B's channel reach drive clusters, whose flip-flop
        and four gates serve the changes made there.
      - the spares stage of runs 12d and 13 (largest distance 256.7 um and 257.7 um against 300 um), and
-       ``spare-report`` of release 1.2's sign-off build
+       ``spare-report`` of run 15a (259.3 um)
    * - R48
      - A used spare flip-flop clocked from the nearest leaf can sit behind an unrelated clock gate, or make that leaf's
        ninth load against the kit's limit of 8.
@@ -632,14 +633,14 @@ a clean checkout, which is still to run.
      - No change. Synthesis merges the four equal registers, and one register a stack needs an RTL or synthesis change,
        which the freeze rule and this release's scope leave out. The channel stage buffers its pins if the ECO leaves
        them over a limit.
-     - the electrical check of release 1.2's sign-off
+     - the electrical check of run 15a (passed)
    * - R50
      - The plan did not say whether utilization counts the spares, and the spares serve no function of this release.
      - moderate
      - The floorplan check measures the netlist's own cells, 54.77%, which sized the outline, and the specification
        gives 55.37% with the spares. The spares serve the metal-only change that follows this release, and the README
        counts them on a row of their own.
-     - ``check-floorplan`` and ``measure`` of release 1.2's sign-off build
+     - ``check-floorplan`` and ``measure`` of run 15a
    * - R51
      - A used spare flip-flop may stay off the scan chains, which breaks full scan.
      - minor
@@ -652,14 +653,14 @@ a clean checkout, which is still to run.
      - Every spare is dont_touch now. The clock tree stage gave the same figures with the spare flip-flops dont_touch
        on run 12a's placed database. The specification says that timing sees them as unclocked registers with constant
        inputs, that no exception names them and that the placement gate counts their clock pins apart.
-     - ``check-place`` and the sign-off's ``constrained`` check of release 1.2's sign-off build
+     - ``check-place`` and the sign-off's ``constrained`` check of run 15a
    * - R53
      - The cell list of a logic cluster named 16 cells for the 17 counted, and the tie count did not follow from 8
        inputs a tie.
      - plan text only
      - The specification lists each cluster's cells in a table, and gives the tie cells as grouped in row order, 7 in a
        logic cluster and 3 in a drive cluster.
-     - ``spare-report`` of release 1.2's sign-off build
+     - ``spare-report`` of run 15a
    * - R54
      - The binding paragraph said that every register driving macro inputs stands in the strips, and then named
        exceptions.
@@ -695,8 +696,8 @@ cell distances, the scan bands and the registers left unbound sound. The run tha
      - No change to the plan. The ECO's mend rounds take every pin over its slew or capacitance limit wherever its
        driver stands, and the sign-off judges every pin at every corner. The run record gives the address pins'
        slew after the ECO.
-     - the electrical check of run 14d, a development build (passed, after the channel stage took stack A's address
-       pins, whose repair buffers stood above the stack); release 1.2's sign-off build is still to run
+     - the electrical check of run 15a, release 1.2 (passed, after the channel stage took an address pin of stack A,
+       whose repair buffer stood above the stack)
    * - R56
      - Stack B's end is chosen on a 49 um difference in the distance to ``in_valid``, so a register whose pins lie
        east of the stack's middle stands at the end farther from them.
@@ -712,16 +713,14 @@ cell distances, the scan bands and the registers left unbound sound. The run tha
      - minor
      - No change. The macros are clocked ahead of these registers (section Memory timing), so their address and
        enable pins have hold margin to spare, and hold is judged at every corner on the routed database.
-     - the slack check of run 14d at the fast corner (hold +0.049 ns), a development build; release 1.2's sign-off
-       build is still to run
+     - the slack check of run 15a at the fast corner (hold +0.049 ns)
    * - R58
      - ``cal_enable_q``, one register for all four calibration macros, drives pins about 1,970 um apart, so one branch
        of its net comes round a stack's end as in R42, and its hold parts at the root.
      - minor
      - No change under the RTL freeze: a register for each stack would change the netlist, which release 1.2 keeps.
        The repairs buffer the net, and the sign-off judges its slew and hold.
-     - the electrical and slack checks of run 14d, a development build (passed); release 1.2's sign-off build is
-       still to run
+     - the electrical and slack checks of run 15a (passed)
 
 Tenth review
 ------------
@@ -775,7 +774,7 @@ of stack A) stay within the tracks left over the free middle, and the stage's ne
      - The ECO and the channel stage now judge both corners. The case occurred: the macros' slew limit is 0.38 ns at
        the fast corner against 0.60 ns at the slow one, and run 14c's sign-off found ``A_DIN[25]`` of CAL2 and CAL3 at
        0.3856 and 0.3849 ns at the fast corner.
-     - the sign-off's electrical check of run 14c (failed), then of the next build
+     - the sign-off's electrical check of run 14c (failed), then of runs 14d and 15a (passed)
    * - R64
      - The pins left to the channel stage are chosen afresh in each round, so a mend buffer legalized outside the
        channel would turn a pin into one left to the stage.

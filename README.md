@@ -5,26 +5,20 @@ into one calibrated, fused height per pixel. It takes four pixels per cycle from
 north edge and delivers fused heights, exactly 12 cycles later, to the height-map packer on its south edge. It is a
 flat hard macro in IHP SG13G2 at 137 MHz (7.30 ns at the slow corner) with six SRAM macros in a 4:1 strip.
 
-![Routed HFU: SRAM macros in yellow, flip-flops in red, other cells in blue](doc/images/hfu_layout.png)
+![Routed HFU: SRAM macros in yellow, flip-flops in red, other cells in blue, spare cells in green](doc/images/hfu_layout.png)
 
-The picture shows the final database of run 11b, the 4:1 outline of release 1.1 (three SRAM stacks on the south
-edge with the free middles of their channels, the lane slices above stacks A and C, and the centre band above
-stack B). It is made by `make picture`.
+The picture shows the final database of release 1.2 (run 15a): three SRAM stacks on the south edge with the free
+middles of their channels, the lane slices above stacks A and C, the centre band above stack B, and the spare cell
+clusters in green. It is made by `make picture`.
 
-**Status: release 1.1 signed off; release 1.2 in closure, not signed off.** Release 1.2 keeps release 1.1's netlist,
-outline and pins, adds 48 clusters of spare cells to the base layers, and binds the registers that drive the macros'
-address and control pins to their stack channels' pin strips. Its first `make signoff` from a clean checkout (run 14a,
-commit 070deca) did not reach the sign-off command: with the pin strips full, the ECO's five rounds left stack A's
-address pins over their slew limit after 2 hours 11 minutes, and the channel stage found no free site for its buffers.
-The ECO and the channel stage now open the two rows of each channel's middle beside its strips to their new cells,
-leave macro pins with drivers outside the channel to the channel stage, and judge both corners (commit eaf79fd). On
-run 13d's routed database, that ECO ended in 49 minutes and the sign-off command with the release bars passed the
-result (runs 14d and 14e, development builds: setup +0.091 ns, hold +0.049 ns). `make signoff` of the fixed flow from
-a clean checkout is the next step, and until it passes release 1.2 is not signed off. Release 1.1 builds the netlist
-of release 1.0 in a 4:1 die. Its build from a clean checkout (run 11: commit 7dcdc21 for the stages up to the ECO,
-61c7edf for the channel stage after it) passed `make signoff` twice, with the sign-off command's release bars
-(`SIGNOFF_FLAGS=--release`) and without them: SIGNOFF PASS with 30 checks passed each time, every project check
-passing and `signoff/pending` empty. Release 1.0 (run 09b) is signed off in its die of 3.90:1.
+**Status: release 1.2 signed off (run 15a, commit 4de77dc).** Release 1.2 keeps release 1.1's netlist, outline and
+pins, adds 48 clusters of spare cells to the base layers for a later change in the metal layers alone, and binds the
+registers that drive the macros' address and control pins to their stack channels' pin strips. Its build from one
+clean checkout of commit 4de77dc, with every stage built in that run (run 15a, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record`), ended in SIGNOFF PASS with 29 checks passed, every project check passing and
+`signoff/pending` empty. `signoff run signoff/hfu.toml --release` passed on the same build (run 15b), and
+`runs/signoff.csv` is recorded from run 15a. Release 1.1 builds the netlist of release 1.0 in a 4:1 die and was signed
+off in run 11b. Release 1.0 (run 09b) is signed off in its die of 3.90:1.
 
 ## Releases
 
@@ -32,40 +26,43 @@ passing and `signoff/pending` empty. Release 1.0 (run 09b) is signed off in its 
 |---|---|---|---|
 | 1.0 | d6b4468, layout built from e4eef47 | die 3,243.84 x 831.60 um, 3.90:1 | signed off, run 09b |
 | 1.1 | ae4d9ac, layout built from 7dcdc21 and 61c7edf | die 3,281.28 x 820.26 um, 4.0003:1 | signed off, run 11b |
+| 1.2 | 4de77dc | as release 1.1, with 48 spare cell clusters | signed off, run 15a |
 
 ## Targets and results
 
-Figures are from run 11b (clean checkout, commits 7dcdc21 and 61c7edf for the layout, `make signoff`) unless the row
-names another run. Release 1.0's figures are in `runs/r09_mend_until_clean.rst`.
+Figures are from run 15a (clean checkout of commit 4de77dc, `make signoff`), release 1.2, unless the row names
+another run. Release 1.1's figures are in `runs/r11_channel_buffers_and_release.rst` and release 1.0's in
+`runs/r09_mend_until_clean.rst`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 7.30 ns at slow, 5% OCV, 0.22 ns uncertainty | WNS +0.064 ns (`u_accum.gen_row[5].high_q[11]`), against +0.014 ns in release 1.0; typical +1.769 ns, fast +2.633 ns | closed |
-| Hold | 50 ps uncertainty, every corner | met in both modes at every corner, worst +0.051 ns (fast) | closed |
+| Core clock, setup | 7.30 ns at slow, 5% OCV, 0.22 ns uncertainty | WNS +0.091 ns (`u_accum.gen_row[22].middle_q[11]`), against +0.064 ns in release 1.1; typical +1.736 ns, fast +2.618 ns | closed |
+| Hold | 50 ps uncertainty, every corner | met in both modes at every corner, worst +0.049 ns (fast, `out_height[49]`) | closed |
 | Scan shift | 25 MHz, hold in shift mode | setup and hold met at every corner; 9 of 9 chains flushed on the final netlist (`scan-shift-final`) | closed |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 0.587 ns of 0.595 (`A_DIN[20]` of CAL1), worst capacitance 285.5 fF of 300 | closed |
-| Clocks | built tree, clock slew at most 150 ps at typical | at most 76.4 ps at typical; port registers within 0.29 ns (function, limit 0.5) and 0.70 ns (shift, limit 1.2) of the mean arrival | closed |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner; worst slew 0.536 ns of 0.595 at slow and 0.343 ns of 0.38 at fast (`A_DIN[31]` of CAL1), worst capacitance 557.2 fF of 600 | closed |
+| Clocks | built tree, clock slew at most 150 ps at typical | at most 108.3 ps at typical (release 1.1: 76.4 ps); port registers of `clk` within 0.304 ns at typical and 0.473 ns at slow (function, limit 0.5) and 0.70 ns (shift, limit 1.2) of the mean arrival | closed |
 | Cells | about 33,000, at most 66,000 | 36,715 logic cells, 46,277 with buffers and ties (synthesis) | closed |
-| Spare cells (release 1.2) | a cluster within 300 um of every register, inputs tied, outputs open | 48 clusters, 744 spare cells and 288 tie cells, 15,546 um2 (0.60% of the core); largest distance from a register to its nearest cluster 257.7 um (spares stage, run 13b); `spare-report` passes on the final database and netlist of run 14d, a development build (259.3 um) | open |
+| Spare cells | a cluster within 300 um of every register, inputs tied, outputs open | 48 clusters, 744 spare cells and 288 tie cells, 15,546 um2 (0.60% of the core); largest distance from a register to its nearest cluster 257.7 um at the spares stage and 259.3 um on the final database; `spare-report` passes on the final database and netlist | closed |
 | Throughput | 4.0 pixels per cycle within a line | 4.00 | closed |
 | Latency | at most 12 cycles, fixed | 12 for every beat | closed |
-| Utilization | 54% at the start | 54.77% at the floorplan, 51.79% at the end; release 1.2: 55.37% at the floorplan with the spares | closed |
+| Utilization | 54% at the start | 54.77% at the floorplan without the spares and 55.37% with them, 52.79% at the end | closed |
 | Outline | 4:1, die area at most 2,697,600 um2 | die 3,281.28 x 820.26 um (4.0003:1, 2,691,503 um2), core 3,261.12 x 797.58 um (4.089:1); goals `die_aspect` and `die_area_um2` pass | closed |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified; `routing` and the floorplan check pass | closed |
 | Routing | no overflow, no open or short | global-route overflow 0; 0 router markers, no open or short | closed |
 | Antennas | no violation | none | closed |
-| IR drop | 2% per rail | 0.12% on VDD, 0.10% on VSS (workload, typical), fed over all TopMetal1 pins | closed |
-| DRC and LVS | the kit's decks, no waiver | LVS 11 of 11; DRC clean on all 862 rules of the kit's main and extra decks (`make signoff` without the release bars, 2 hours 4 minutes) and on the 590 main rules with them | closed |
+| IR drop | 2% per rail | 0.093% on VDD, 0.089% on VSS (workload, typical), fed over all TopMetal1 pins | closed |
+| DRC and LVS | the kit's decks, no waiver | LVS 11 of 11; DRC clean on all 862 rules of the kit's main and extra decks (run 15a, 2 hours 15 minutes) and on the 590 main rules with the release bars (run 15b) | closed |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | closed |
-| Mutants | 26 of 30, 14 of 20 in control | pass; survivors at seeds 4, 5 and 7 and the default seed explained or caught (specification, section Verification) | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; survivors at seeds 4, 5 and 7 and the default seed explained or caught (specification, section Verification) | closed |
 | Gate-level simulation | every run on both netlists | 24 of 24 | closed |
 | Equivalence, crossings, structure | proved, every crossing listed | pass | closed |
 | Slice report | every lane register in its slice and in order | 4,252 of 4,252 bits pass, with 320 capture row bits (`slice-report`) | closed |
-| Macro clocks | within the window of the specification (Memory timing) | 1.11 to 1.46 ns ahead of their capture rows at slow (window 4.98 to 0.83), 0.49 to 0.69 ns at fast (window 1.80 to 0.35), `measure` | closed |
+| Macro clocks | within the window of the specification (Memory timing) | 1.17 to 1.53 ns ahead of their capture rows at slow (window 4.98 to 0.83), 0.54 to 0.73 ns at fast (window 1.80 to 0.35), `measure` | closed |
 | Reset | no control output unknown after reset | 3 of 3 release orders clean on the netlist (`reset-x-gate`) | closed |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, slice report | all built by `make handoff`; `lef-check` passes, `liberty-check` 1,955 arcs a corner within 10 ps (largest 3.1 ps), `sdc-check` passes in both modes at both corners | closed |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, slice report | all built by `make handoff`; `lef-check` passes, `liberty-check` 1,955 arcs a corner within 10 ps (largest 3.4 ps), `sdc-check` passes in both modes at both corners | closed |
 
-The design is flat, so there is no separate flat timing across a hierarchy: the sign-off timing is the flat timing.
+The power at the workload is 63.37 mW at the typical corner (release 1.1: 63.54 mW), with 16.8 uW of leakage, of
+which the spare and tie cells take 0.20 uW. The design is flat, so there is no separate flat timing across a hierarchy: the sign-off timing is the flat timing.
 
 ## Using it
 
@@ -80,19 +77,17 @@ OpenROAD-flow-scripts (IHP SG13G2 platform), Verilator, Icarus Verilog, KLayout,
 | `make synth`, `floorplan`, `macros`, `pins`, `power`, `slices`, `place`, `scan`, `spares`, `resize` | one flow stage each up to placement, rerun when the content of its inputs changes; `spares` places the spare cell clusters |
 | `make cts`, `groute`, `droute`, `eco`, `channel`, `final`, `gds` | clock tree, global and detailed routing, the ECO on the routed database, buffers in the stack channels for macro pins that the ECO left over their limits, fill, and the GDS |
 | `make signoff` | every stage to the GDS, then `signoff run signoff/hfu.toml`, the hand-off views and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners (maximum and minimum RC), the final netlist with and without supplies, the SDC of both modes with their reference pins resolved, and the slice report in `build/handoff/`; last built by run 11b |
+| `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners (maximum and minimum RC), the final netlist with and without supplies, the SDC of both modes with their reference pins resolved, and the slice report in `build/handoff/`; last built by run 15a |
 | `make scan-shift`, `scan-shift-final`, `reset-x`, `reset-x-gate`, `slice-report`, `spare-report`, `pin-order`, `measure`, `lef-check`, `liberty-check`, `sdc-check`, `full-frame` | the project's own checks: scan flush on the scan-inserted and the final netlist, four-state reset, slice report, spare cells on the final database and netlist, pin tables, clock, macro clock window and utilization figures, the LEF abstract against the block, the Liberty models against a full timing run (10 ps tolerance), the hand-off SDC files in a fresh timing session with the hand-off views alone, and the bench's largest frame, which is too long for the bench's list |
 | `make report`, `check-floorplan`, `picture` | setup and congestion after placement, the floorplan and scan check, the layout picture |
 
 Each own check except `full-frame` has a `-bad` target that shows it failing on a damaged input; `full-frame` is a
 bench run, which fails on the accumulator mutants that it exists for (specification, section Verification). Build
-results go to `build/`, which you can make a link to a scratch folder. A full `make signoff` took 4 hours 41 minutes
-on 8 threads in run 09b: an hour and three quarters to the GDS (the ECO's four rounds take 57 minutes of it), two and
-a half hours in the sign-off run, most of it in the kit's DRC decks, whose longest rule sets run on one core each, and
-25 minutes in the project's own checks. In run 11 the stages to the ECO took 1 hour 55 minutes (31 minutes of
-detailed routing, 74 of ECO), and the channel stage, the fill and the GDS 20 more. With the release bars, which leave
-out the kit's extra DRC rules, the sign-off run took 12 minutes and the own checks 23. Without them the sign-off run
-took 2 hours 4 minutes, nearly all in the extra DRC rules. Every stage times the slow and
+results go to `build/`, which you can make a link to a scratch folder. A full `make signoff` took 5 hours 2 minutes
+on 8 threads in run 15a: 2 hours 21 minutes to the GDS (58 minutes of detailed routing and 59 of ECO), 2 hours 15
+minutes in the sign-off run, nearly all in the kit's extra DRC rules, whose longest rule sets run on one core each,
+and 26 minutes in the project's own checks. With the release bars, which leave out the extra DRC rules, the
+sign-off run took about 20 minutes (run 15b). Every stage times the slow and
 fast corners with 1.12 and 0.88 times the platform's wire capacitance, as the sign-off scales the kit's
 nominal extraction.
 
@@ -107,21 +102,21 @@ nominal extraction.
 
 ## Open items
 
-Release 1.1 is signed off. What stays open or unchecked:
+Release 1.2 is signed off. What stays open or unchecked:
 
-- Release 1.2 is not signed off. Its flow still has to run as `make signoff` from a clean checkout of one commit,
-  with the release run and `runs/signoff.csv` recorded from it. Run 14a, the first such run, stopped in an ECO that
-  did not converge; the fixed flow passed the sign-off with the release bars, `spare-report` and `slice-report` on a
-  development build (run 14d), but not the kit's extra DRC rules or the hand-off checks. The power of release 1.2
-  beside release 1.1's is given for that build in run record 14.
-- Design review R39 (the channel stage buffers no pin on the new placement) stays open: in run 14d the channel stage
-  buffered 11 nets, whose drivers the repairs had legalized above the stacks while the strips were full.
-- In run 14d the clock slew at typical is 108.3 ps (limit 150, release 1.1: 76.4) and the port register skew of `clk`
-  at the slow corner 0.473 ns (limit 0.5). Their cause has not been looked into.
+- Design review R39 stays open: the channel stage still buffers 11 macro inputs in run 15a, because the repairs
+  legalized their drivers above the stacks while the pin strips were full (run record 15). The buffers stand in the
+  strips or the rows opened beside them, and every pin meets its limits at every corner.
+- The clock slew at typical (108.3 ps of 150) and the port register skew of `clk` at the slow corner (0.473 ns of
+  0.5) have less margin than in release 1.1. Run record 15 traces them: a channel leaf buffer of stack A hangs on
+  a lane leaf 235 um above it, and `u_regs.abandon_q` is clocked from the ungated tree while most port registers
+  stand behind clock gates.
 - The sign-off's DRC does not check density, so fill and density are the chip's (see the integration guide). The
-  release bars leave out the kit's extra DRC rules for a design of over 10,000 cells, and the run without them
+  release bars leave out the kit's extra DRC rules for a design of over 10,000 cells, and run 15a without them
   passed those too.
 - Testbench: four mutants that no run can see at the ports survive at seeds 4, 7 and the default seed, and the two
   accumulator mutants of seed 7 are caught only by `make full-frame`, which the mutant runs leave out (see the
   specification's verification section); the RTL bench starts from zeros, so a reset from a random state is seen only
   in the gate-level runs.
+- The spare cells are in the base layers but no change has used them yet, so the rules for using them (design review
+  R46, R48 and R51) are not yet tested.
