@@ -41,7 +41,7 @@ another run. Release 1.1's figures are in `runs/r11_channel_buffers_and_release.
 | Scan shift | 25 MHz, hold in shift mode | setup and hold met at every corner; 9 of 9 chains flushed on the final netlist (`scan-shift-final`) | closed |
 | Slew, capacitance, fanout | Liberty and SDC limits | met at every corner; worst slew 0.536 ns of 0.595 at slow and 0.343 ns of 0.38 at fast (`A_DIN[31]` of CAL1), worst capacitance 557.2 fF of 600 | closed |
 | Clocks | built tree, clock slew at most 150 ps at typical | at most 108.3 ps at typical (release 1.1: 76.4 ps); port registers of `clk` within 0.304 ns at typical and 0.473 ns at slow (function, limit 0.5) and 0.70 ns (shift, limit 1.2) of the mean arrival | closed |
-| Cells | about 33,000, at most 66,000 | 36,715 logic cells, 46,277 with buffers and ties (synthesis) | closed |
+| Cells | about 33,000, at most 66,000 | 36,715 logic cells and 44,811 with buffers and ties in the synthesized netlist, without the spares | closed |
 | Spare cells | a cluster within 300 um of every register, inputs tied, outputs open | 48 clusters, 744 spare cells and 288 tie cells, 15,546 um2 (0.60% of the core); largest distance from a register to its nearest cluster 257.7 um at the spares stage and 259.3 um on the final database; `spare-report` passes on the final database and netlist | closed |
 | Throughput | 4.0 pixels per cycle within a line | 4.00 | closed |
 | Latency | at most 12 cycles, fixed | 12 for every beat | closed |
