@@ -28,6 +28,7 @@ module hfu_offsets #(
   localparam int ROWS = 32;
 
   logic            pending_q;
+  logic [3:0]      close_q;
   logic            ready_q;
   logic            late_q;
   logic            sof_at_u2;
@@ -54,11 +55,22 @@ module hfu_offsets #(
   assign division_start = eof_accumulated && pending_q && !cancel;
   assign division_cancel = cancel;
 
+  // Carry each division request to U2 with its in_eof beat
+  // An in_sof beat at U2 may cancel only the division of an in_eof beat accepted before it, so a request marks the
+  // division pending when its beat reaches U2. A clear discards the requests of beats accepted before it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      close_q <= '0;
+    end else begin
+      close_q <= {close_q[2:0] & {3{!offset_clear}}, eof_close_accept};
+    end
+  end
+
   // Track the division
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_q <= 1'b0;
-    end else if (eof_close_accept) begin
+    end else if (close_q[3] && !offset_clear) begin
       pending_q <= 1'b1;
     end else if (cancel || finish) begin
       pending_q <= 1'b0;
