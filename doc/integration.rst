@@ -156,8 +156,9 @@ Resets
 
 ``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each one must be held low for at least 80 ns.
 They may be asserted and released in any order, together or apart, and either one may be used alone. Inside the
-block each reset is synchronized to its clock, so the core enters and leaves reset two or three ``clk`` edges after
-``rst_n`` changes. The APB front end follows ``presetn`` in the same way on ``pclk``.
+block each reset is synchronized to its clock, so the core enters reset at the second or third ``clk`` edge after
+``rst_n`` falls, and leaves it at the third or fourth edge after ``rst_n`` rises. The APB front end follows
+``presetn`` in the same way on ``pclk``.
 
 .. list-table::
    :header-rows: 1

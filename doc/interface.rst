@@ -220,7 +220,8 @@ counted from edge 1, the first ``clk`` edge that samples the raised request:
      - address decoded (LOOKUP to ACCESS)
    * - 5 (``E``)
      - end of the ACCESS cycle. A register is written, or a register read word and the error are held, and the
-       acknowledge rises. A calibration access passes to the sequencer instead (ACCESS to CALIBRATION).
+       acknowledge rises. A calibration access passes to the sequencer instead (ACCESS to CALIBRATION). An
+       ``OFFSET`` read word is the active offset as after edge ``E - 2``.
    * - 6
      - sequencer IDLE to STAGE, start pulse and held request in the staging registers of both calibration stacks
    * - 7
@@ -290,6 +291,9 @@ edge ``C + 3`` otherwise. Each edge by which this delays the request past the se
      - 4
      - 6 or 7
 
+Either clock may stop while low, ``pclk`` between accesses. The other domain runs on, and an access waits while
+``clk`` is stopped.
+
 The core-reset flag refuses an access in one wait state when it is set at the setup edge and at the first access
 edge. An access whose setup edge sees the flag set and whose first access edge sees it clear raises its request at
 that access edge and takes one wait state more than the tables give. When the flag rises during an access whose
@@ -342,7 +346,7 @@ The window is 16 KB of 32-bit words. Reserved bits read 0 and are ignored on wri
      - ``FRAMES``
      - RO
      - 0
-     - ``[15:0]`` frames closed since reset, wrapping
+     - ``[15:0]`` frames closed since reset, wrapping, counted at the edge after the ``in_eof`` beat is accepted
    * - 0x2100 + 4*(16p + g)
      - ``OFFSET``
      - RO
@@ -366,7 +370,8 @@ them between frames if every beat of a frame must use one value.
    * - FRAME_LONG
      - the ``in_sol`` beat of line 4,097 of an open frame
    * - OFFSET_LATE
-     - an ``in_sof`` beat that reaches offset selection while a division is pending
+     - an ``in_sof`` beat that reaches offset selection while a division for an ``in_eof`` beat accepted before it is
+       pending
    * - MARKER
      - an ``in_sof`` beat inside an open frame, or an ``in_eof`` beat outside one
 

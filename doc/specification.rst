@@ -58,8 +58,8 @@ carries out of the top bit are dropped.
    * - offset
      - ``h' = sat16(h + o)``, where ``o`` is the active offset of the projector and region (0 when ``OFFSET_EN`` is 0)
    * - mask
-     - a projector is valid when the beat is aligned, the line buffer holds a coarse phase from an aligned complete
-       line of the same frame, ``sat`` is 0 and ``mod >= THRESHOLD``
+     - a projector is valid when the beat is aligned, the line buffer is valid (see Line and frame structure),
+       ``sat`` is 0 and ``mod >= THRESHOLD``
    * - fusion
      - both valid: ``(h0' + h1' + 1) >>> 1`` on a 17-bit sum, conflict when ``|h0' - h1'| > TOLERANCE``;
        one valid: its ``h'``; none: 0. ``out_used`` gives the valid bits
@@ -98,7 +98,8 @@ coarse phases into the line buffer at the counter's entry, so it also marks the 
 
 The line buffer counts as valid after one aligned, complete line (every beat from column 0 to the last one aligned).
 It becomes invalid after an unaligned beat and after every ``in_eof`` beat. The first line of every frame is
-therefore masked: its coarse phases would otherwise come from an object line of the previous frame.
+therefore masked: its coarse phases would otherwise come from an object line of the previous frame. A line whose
+``in_eof`` beat is not its last beat still makes the buffer valid if it runs on, aligned, to its last beat.
 
 A frame is open from an ``in_sof`` beat to the next ``in_eof`` beat, both included. Lines are counted at ``in_sol``
 beats of an open frame. A frame that reaches line 4,097 stops accumulating from that line on, sets
@@ -121,7 +122,9 @@ steps plus its load and store. All 32 are finished within 700 cycles of the acce
 
 The shadow set becomes active when the next ``in_sof`` beat reaches offset selection (stage U2), and that beat already
 uses it. If the division is still pending then, it is cancelled, the old offsets stay active for the whole frame, and
-``STATUS.OFFSET_LATE`` is set. This is why the vertical blanking has a minimum:
+``STATUS.OFFSET_LATE`` is set. An ``in_sof`` beat decides only on the division of an ``in_eof`` beat accepted before
+it. The division of its own frame's ``in_eof`` beat, even on the same beat or a few cycles later, stays pending for
+the next ``in_sof`` beat. This is why the vertical blanking has a minimum:
 
 .. list-table::
    :header-rows: 1

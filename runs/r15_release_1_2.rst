@@ -102,7 +102,7 @@ The project's own checks then ran in 26 minutes, and every one passed (``22 pass
    liberty-check slow: 1955 arcs within 0.0100 ns
    liberty-check fast: 1955 arcs within 0.0100 ns
    scan-shift: 9 of 9 chains flushed                                         (scan-inserted and final netlists)
-   reset-x: 3 of 3 release orders clean                                      (reset-x-gate, final netlist)
+   reset-x: 3 of 3 release orders clean                                      (reset-x-gate, synthesized netlist)
    slice-report: 4252 register bits, 0 failed
    spare-report: 8701 registers, largest distance to the nearest cluster 259.3 um (u_accum.f1_res_q[1][49]$_SDFF_PN0_), bound 300 um
    spare-report: PASS, 1032 spare and tie cells in 48 clusters, on the database and the netlist
