@@ -94,6 +94,11 @@ export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# Slower growth of the density penalty than the placer's 1.05
+# The small stack A region reaches its lowest overflow (0.17) where routability mode reverts to its snapshot, and the
+# placer then reads a later rise of 0.05 there, while the other regions spread the wire length by 20%, as divergence
+# (GPL-0307 in run 16a). With 1.04 the same netlist placed to an overflow of 0.10.
+export GPL_MAX_PHI_COEF = 1.04
 # Macro pins that share one tie cell, at most this many within this span in um
 export TIE_GROUP_PINS = 8
 export TIE_GROUP_SPAN = 40

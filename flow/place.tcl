@@ -162,7 +162,7 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend options -timing_driven
 }
-global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+global_placement -max_phi_coef $::env(GPL_MAX_PHI_COEF) -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) {*}$options
 
 # Release the band once the units stand in it
