@@ -29,8 +29,9 @@ STAGE_TCL := flow/stage.tcl
 all: report check-floorplan
 
 # Continuous integration: sources and bench, the flow through placement, the floorplan check and the early sign-off
-# The test command: function sign-off, the flow through placement with its gates, and the early sign-off
-CI_CHECKS = function check-place check-floorplan check-floorplan-bad early
+# The test command: function sign-off, the bench at LANES = 2, the flow through placement with its gates, and the early
+# sign-off
+CI_CHECKS = function bench-lanes2 check-place check-floorplan check-floorplan-bad early
 ci:
 	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \

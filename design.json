@@ -55,7 +55,7 @@
       "+test=workload",
       "+test=stalls",
       "+test=calibration",
-      "+test=offsets",
+      "+test=offsets,short_frames",
       "+test=arithmetic",
       "+test=malformed",
       "+test=registers",

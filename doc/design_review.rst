@@ -142,9 +142,11 @@ Second review
        the divider, so the divider later divided sums that the new frame was building, and these offsets became
        active with no status bit.
      - serious
-     - A division becomes pending when the ``in_eof`` beat is accepted. An ``in_sof`` beat that finds it pending
-       cancels it, keeps the old offsets and sets OFFSET_LATE.
-     - ``test=offsets`` (short blanking)
+     - A division becomes pending when the ``in_eof`` beat is accepted. An ``in_sof`` beat that finds the division
+       of an ``in_eof`` beat accepted before it still pending cancels it, keeps the old offsets and sets
+       OFFSET_LATE. The division of its own frame's ``in_eof`` beat stays pending for the next ``in_sof`` beat.
+     - ``test=offsets`` (short blanking), ``test=offsets,short_frames`` and ``make bench-lanes2`` (``in_eof`` 0 to 4
+       cycles after ``in_sof``)
 
 Changes after the reviews
 -------------------------

@@ -879,6 +879,18 @@ accepted earlier keeps the old ones and sets ``STATUS.OFFSET_LATE``. Between 16 
 description leaves either outcome open, so the model is stricter there. The run ``offsets`` starts one frame 621
 cycles and the next one 622 cycles after the ``in_eof`` beat before it.
 
+The run ``short_frames`` writes every calibration word as 0, so that every height is 0 and an unmasked pixel leaves
+with its offset. It accepts the ``in_eof`` beat of a frame 0 to 4 cycles after the frame's ``in_sof`` beat. Such a
+frame's own division must become active at the next ``in_sof`` beat, and the frame's own ``in_sof`` beat must make
+the finished division of the frame before it active. ``STATUS.OFFSET_LATE`` stays clear in both cases. Besides the
+model's comparison, the run checks the heights of the frame that should use the new offsets, the ``OFFSET`` reads and
+``STATUS``. The sign-off command takes at most twelve runs, so ``short_frames`` shares the run of ``offsets`` as
+``+test=offsets,short_frames``. The bench runs the tests of such a list in turn, with both resets between them, and
+seeds its random numbers from the first name, so ``offsets`` runs as it does alone.
+
+The sign-off command builds the bench only at ``LANES`` = 4. ``make bench-lanes2`` builds it with the macro
+``HFU_LANES`` set to 2 and runs every test on it.
+
 A region's count reaches its largest value, 262,144 residuals of one projector, only in a frame of 4,096 lines in
 which every line is complete and unmasked. The first line of a frame is unmasked only when a complete line outside
 any frame comes just before the ``in_sof`` beat, because the line buffer stays valid from that line. With the plusarg

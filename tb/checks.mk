@@ -17,7 +17,7 @@ SCAN_CHAINS = $(BUILD)/scan/chains.txt
 SYNTH_NETLIST = $(BUILD)/synth/hfu.v
 RTL_SOURCES = $(sort $(wildcard rtl/*.sv))
 
-.PHONY: scan-shift scan-shift-final scan-shift-bad reset-x reset-x-bad reset-x-gate full-frame
+.PHONY: scan-shift scan-shift-final scan-shift-bad reset-x reset-x-bad reset-x-gate full-frame bench-lanes2
 
 # Delay every flip-flop output by 0.1 ns in a copy of the cell models.
 # With the kit's zero-delay outputs, a flip-flop behind a clock gate can take the new value of an ungated
@@ -124,3 +124,35 @@ full-frame:
 	if grep -qE "BENCH FAIL|%Error|Assertion failed" $(CHECKS_DIR)/full_frame.log || ! grep -q "^BENCH PASS$$" $(CHECKS_DIR)/full_frame.log; then \
 	  tail -n 5 $(CHECKS_DIR)/full_frame.log; echo "full-frame: the run did not pass"; exit 1; fi; \
 	echo "full-frame: BENCH PASS in $$(( $$(date +%s) - start )) s"
+
+# Build the RTL bench at LANES = 2 and run every test on it
+# The sign-off command builds the bench only at the design's LANES of 4.
+VERILATOR ?= verilator
+LANES2_DIR = $(CHECKS_DIR)/lanes2
+LANES2_TESTS = short_frames workload stalls calibration offsets arithmetic malformed registers reset_core reset_apb \
+  reset_both reset_sweep reset_short
+LANES2_SOURCES = $(MEMORY_MODELS) $(RTL_SOURCES) tb/hfu_model.sv tb/hfu_tb.sv
+$(LANES2_DIR)/obj/bench: $(LANES2_SOURCES)
+	@mkdir -p $(LANES2_DIR)
+	@echo "== bench-lanes2: building the bench, log in $(LANES2_DIR)/build.log"
+	@start=$$(date +%s); \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DHFU_LANES=2 \
+	  --top-module hfu_tb -j $(THREADS) --Mdir $(LANES2_DIR)/obj -o bench \
+	  -v $(STDCELL_MODELS)/sg13g2_stdcell.v -v $(STDCELL_MODELS)/sg13g2_udp.v $(LANES2_SOURCES) \
+	  > $(LANES2_DIR)/build.log 2>&1 || { tail -n 30 $(LANES2_DIR)/build.log; echo "bench-lanes2: the build failed"; exit 1; }; \
+	echo "bench-lanes2: built in $$(( $$(date +%s) - start )) s"
+
+bench-lanes2: $(LANES2_DIR)/obj/bench
+	@passed=0; failed=0; \
+	for test in $(LANES2_TESTS); do \
+	  start=$$(date +%s); \
+	  $< +test=$$test +period_ns=7.3 > $(LANES2_DIR)/$$test.log 2>&1 || true; \
+	  if grep -qE "BENCH FAIL|%Error|Assertion failed" $(LANES2_DIR)/$$test.log || ! grep -q "^BENCH PASS$$" $(LANES2_DIR)/$$test.log; then \
+	    grep -m 1 -E "BENCH FAIL|%Error|Assertion failed" $(LANES2_DIR)/$$test.log || tail -n 3 $(LANES2_DIR)/$$test.log; \
+	    failed=$$((failed + 1)); echo "bench-lanes2: $$test FAILED, log in $(LANES2_DIR)/$$test.log"; \
+	  else \
+	    passed=$$((passed + 1)); echo "bench-lanes2: $$test passed in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "bench-lanes2: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,7 +1,12 @@
 // HFU reference model
 package hfu_model_pkg;
 
+  // Build for another lane count with HFU_LANES
+`ifdef HFU_LANES
+  localparam int LANES = `HFU_LANES;
+`else
   localparam int LANES = 4;
+`endif
   localparam int BEATS = 1024 / LANES;
   localparam int COLUMNS = 1024;
   localparam int REGIONS = 16;

@@ -62,7 +62,11 @@ module hfu_tb;
   logic [8:0] scan_in;
   logic [8:0] scan_out;
 
+`ifdef HFU_LANES
+  hfu #(.LANES(LANES)) dut (
+`else
   hfu dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .in_valid       (in_valid),
@@ -349,6 +353,53 @@ module hfu_tb;
     if (seen.eof) close_line();
   endfunction
 
+  // Offsets seen on the south pins
+
+  bit watch_armed;
+  bit watching;
+  string watch_name;
+  int watch_offset [REGIONS];
+  int watch_column;
+  int watch_checked;
+
+  // Compare each used pixel of the armed frame with its region's offset, since every height before the offset is 0
+  function automatic void watch_south(south_t seen);
+    if (!seen.valid) return;
+    if (seen.sof && watch_armed) begin
+      watching = 1;
+      watch_checked = 0;
+    end
+    if (seen.sol) watch_column = 0;
+    if (watching) begin
+      for (int l = 0; l < LANES; l++) begin
+        int region = ((watch_column + l) / 64) % REGIONS;
+        if (seen.used[l] == 0) continue;
+        if (int'(signed'(seen.height[l])) != watch_offset[region]) begin
+          fail($sformatf("%s: column %0d left with height %0d, expected the region %0d offset %0d",
+                         watch_name, watch_column + l, signed'(seen.height[l]), region, watch_offset[region]));
+          return;
+        end
+        watch_checked++;
+      end
+    end
+    watch_column += LANES;
+    if (seen.eof && watching) begin
+      watching = 0;
+      watch_armed = 0;
+    end
+  endfunction
+
+  function automatic void watch_frame(string name, int offset_first, int offset_rest);
+    watch_name = name;
+    foreach (watch_offset[g]) watch_offset[g] = (g == 0) ? offset_first : offset_rest;
+    watch_armed = 1;
+  endfunction
+
+  function automatic void expect_watched(int least);
+    if (watch_armed || watching) fail($sformatf("%s: the frame did not leave", watch_name));
+    if (watch_checked < least) fail($sformatf("%s: %0d pixels used, expected at least %0d", watch_name, watch_checked, least));
+  endfunction
+
   // Check the pins before each core clock edge, then step every candidate
 
   function automatic void advance(hfu_model start, bit fell, bit rose, bit accept, beat_t beat, ref hfu_model next [$]);
@@ -392,6 +443,7 @@ module hfu_tb;
     seen.height = out_height;
     seen.used = out_used;
     seen.conflict = out_conflict;
+    watch_south(seen);
     fell = core_fell_clk;
     rose = core_rose_clk;
     core_fell_clk = 0;
@@ -780,6 +832,7 @@ module hfu_tb;
   localparam int STYLE_RANDOM = 0;
   localparam int STYLE_OFFSETS = 1;
   localparam int STYLE_DIRECTED = 2;
+  localparam int STYLE_FLAT = 3;
   localparam int MODE_PLAIN = 0;
   localparam int MODE_TIE = 1;
   localparam int MODE_EMPTY = 2;
@@ -820,6 +873,7 @@ module hfu_tb;
       int gain;
       int bias;
       int r = $urandom % 100;
+      if (kind == STYLE_FLAT) return '0;
       ref_phase = $urandom & 32'h3FFFF;
       gain = (r < 70) ? rand_range(0, 300) : ((r < 90) ? rand_range(300, 1500) : rand_range(0, 4095));
       bias = ($urandom % 100 < 70) ? 0 : rand_range(-2, 1);
@@ -1401,6 +1455,119 @@ module hfu_tb;
       offsets_frame(16, BLANK_SAFE - 1);
       wait_drained();
       read_offsets();
+    end
+  endtask
+
+  // Frames as short as one beat
+
+  function automatic beat_t flat_beat(bit sol, bit sof, bit eof, bit laser_on, int laser_base, int laser_step);
+    beat_t value = '0;
+    value.sol = sol;
+    value.sof = sof;
+    value.eof = eof;
+    for (int l = 0; l < LANES; l++) begin
+      value.modulation[0][l] = 8'd200;
+      value.modulation[1][l] = 8'd200;
+      value.laser_valid[l] = laser_on;
+      value.laser[l] = 16'(laser_base + laser_step * l);
+    end
+    return value;
+  endfunction
+
+  // Queue one whole line, with in_sof on its first beat and in_eof on beat eof_at (none when negative)
+  function automatic void push_flat_line(bit sof, int eof_at, int first_gap, bit laser_on = 0, int laser_base = 0, int laser_step = 0);
+    for (int c = 0; c < BEATS; c++) begin
+      item_t entry;
+      entry.beat = flat_beat(c == 0, sof && c == 0, c == eof_at, laser_on, laser_base, laser_step);
+      entry.gap = (c == 0) ? first_gap : 0;
+      gen.beat_q.push_back(entry);
+    end
+  endfunction
+
+  task automatic expect_offsets(string when, int offset_first, int offset_rest);
+    logic [31:0] value;
+    for (int i = 0; i < 2 * REGIONS; i++) begin
+      int expected = (i % REGIONS == 0) ? offset_first : offset_rest;
+      read_reg(ADDR_OFFSET + 14'(4 * i), value);
+      if (int'(signed'(value)) != expected)
+        fail($sformatf("%s: OFFSET of projector %0d region %0d reads %0d, expected %0d", when, i / REGIONS, i % REGIONS,
+                       signed'(value), expected));
+    end
+  endtask
+
+  task automatic expect_in_time(string when);
+    logic [31:0] value;
+    read_reg(ADDR_STATUS, value);
+    if (value[STATUS_OFFSET_LATE]) fail($sformatf("%s: STATUS.OFFSET_LATE is set", when));
+  endtask
+
+  // Accept the in_eof beat k cycles after the in_sof beat of its frame, and finish the line outside the frame
+  task automatic send_short_frame(int k, bit laser_on, int laser_base, int laser_step);
+    push_flat_line(1, k, 3, laser_on, laser_base, laser_step);
+    wait_sent();
+    if (last_eof_edge - last_sof_edge != k)
+      fail($sformatf("in_eof accepted %0d cycles after in_sof, planned %0d", last_eof_edge - last_sof_edge, k));
+  endtask
+
+  task automatic run_short_frames();
+    string what;
+
+    // Every height is 0, so an unmasked pixel leaves with its offset
+    gen.style = STYLE_FLAT;
+    load_calibration(STYLE_FLAT);
+    write_reg(ADDR_THRESHOLD, 32'h0);
+
+    // Apply a short frame's own division at the next in_sof
+    for (int k = 0; k <= 4; k++) begin
+
+      // Lanes carry 5000 upwards, so the mean is 5000 + (LANES - 1) / 2 with its tie rounded up
+      int mean = 5000 + LANES / 2;
+      what = $sformatf("frame after one with in_eof at in_sof + %0d", k);
+      write_reg(ADDR_CTRL, 32'h7);
+      write_reg(ADDR_STATUS, 32'hF);
+      push_flat_line(0, -1, 5);
+      send_short_frame(k, 1, 5000, 1);
+      watch_frame(what, mean, 0);
+      push_flat_line(1, -1, 800);
+      push_flat_line(0, BEATS - 1, 0);
+      wait_drained();
+      expect_watched(BEATS * LANES);
+      expect_offsets(what, mean, 0);
+      expect_in_time(what);
+      note($sformatf("in_sof at edge n, in_eof at n + %0d: offset %0d in region 0 from the next in_sof", k, mean));
+    end
+
+    // Apply the previous frame's offsets at a short frame's in_sof
+    for (int k = 0; k <= 4; k++) begin
+      what = $sformatf("frame with in_eof at in_sof + %0d", k);
+      write_reg(ADDR_CTRL, 32'h7);
+      write_reg(ADDR_STATUS, 32'hF);
+
+      // Send frame A with a residual of 1000 in every region
+      push_flat_line(0, -1, 5);
+      push_flat_line(1, -1, 3, 1, 1000, 0);
+      push_flat_line(0, BEATS - 1, 0, 1, 1000, 0);
+      wait_sent();
+
+      // Send frame B after A's division, without laser heights
+      push_flat_line(0, -1, 800);
+      watch_frame(what, 1000, 1000);
+      send_short_frame(k, 0, 0, 0);
+      wait_clk(LATENCY + 2);
+      expect_watched((k + 1) * LANES);
+      expect_offsets(what, 1000, 1000);
+      expect_in_time(what);
+
+      // Keep them through frame C
+      what = $sformatf("frame after one with in_eof at in_sof + %0d and no laser heights", k);
+      watch_frame(what, 1000, 1000);
+      push_flat_line(1, -1, 800);
+      push_flat_line(0, BEATS - 1, 0);
+      wait_drained();
+      expect_watched(BEATS * LANES);
+      expect_offsets(what, 1000, 1000);
+      expect_in_time(what);
+      note($sformatf("in_sof at edge n, in_eof at n + %0d: offset 1000 of the frame before from its own in_sof", k));
     end
   endtask
 
@@ -2044,10 +2211,53 @@ module hfu_tb;
       fail($sformatf("register 0x%04h reads 0x%08h, written inside a short core reset", addr, value));
   endtask
 
+  task automatic run_test();
+    case (test)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "calibration": run_calibration();
+      "offsets": run_offsets();
+      "short_frames": run_short_frames();
+      "arithmetic": run_arithmetic();
+      "malformed": run_malformed();
+      "registers": run_registers();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "reset_both": run_reset_both();
+      "reset_sweep": run_reset_sweep();
+      "reset_short": run_reset_short();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  // Start the next test of a list from both resets, as a run of its own would
+  task automatic next_test(string name);
+    wait_drained();
+    while (master != M_IDLE || request_q.size() > 0) @(negedge pclk);
+    test = name;
+    pulse(1, 1, RESET_MIN + 20.0);
+    repeat (8) @(posedge pclk);
+    note("out of reset");
+  endtask
+
   // Main
 
+  string tests [$];
+
   initial begin
-    if (!$value$plusargs("test=%s", test)) test = "workload";
+    string list;
+    int start;
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+
+    // Split a comma-separated list of tests
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test = tests[0];
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
     full_frame = $test$plusargs("full_frame");
@@ -2100,21 +2310,10 @@ module hfu_tb;
     started = 1;
     initial_reset();
 
-    case (test)
-      "workload": run_workload();
-      "stalls": run_stalls();
-      "calibration": run_calibration();
-      "offsets": run_offsets();
-      "arithmetic": run_arithmetic();
-      "malformed": run_malformed();
-      "registers": run_registers();
-      "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
-      "reset_both": run_reset_both();
-      "reset_sweep": run_reset_sweep();
-      "reset_short": run_reset_short();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) next_test(tests[i]);
+      run_test();
+    end
 
     note($sformatf("%0d beats in, %0d beats out, %0d APB accesses", accepted_beats, out_beats, completed));
     note($sformatf("%0d pixels used, %0d fused, %0d in conflict, %0d at full scale", used_pixels, fused_pixels, conflict_pixels, clipped_pixels));
@@ -2127,7 +2326,10 @@ module hfu_tb;
   // Watchdog
   initial begin
     wait (started);
-    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = (test == "calibration") ? 2500.0 : (full_frame ? 12000.0 : 1500.0);
+    if (!$value$plusargs("limit_us=%f", limit_us)) begin
+      limit_us = 0.0;
+      foreach (tests[i]) limit_us += (tests[i] == "calibration") ? 2500.0 : (full_frame ? 12000.0 : 1500.0);
+    end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
   end

@@ -73,21 +73,21 @@ OpenROAD-flow-scripts (IHP SG13G2 platform), Verilator, Icarus Verilog, KLayout,
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function sign-off (lock, design, bench, coverage, mutants), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: function sign-off (lock, design, bench, coverage, mutants), the bench at `LANES` = 2, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `floorplan`, `macros`, `pins`, `power`, `slices`, `place`, `scan`, `spares`, `resize` | one flow stage each up to placement, rerun when the content of its inputs changes; `spares` places the spare cell clusters |
 | `make cts`, `groute`, `droute`, `eco`, `channel`, `final`, `gds` | clock tree, global and detailed routing, the ECO on the routed database, buffers in the stack channels for macro pins that the ECO left over their limits, fill, and the GDS |
 | `make signoff` | every stage to the GDS, then `signoff run signoff/hfu.toml`, the hand-off views and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners (maximum and minimum RC), the final netlist with and without supplies, the SDC of both modes with their reference pins resolved, and the slice report in `build/handoff/`; last built by run 15a |
-| `make scan-shift`, `scan-shift-final`, `reset-x`, `reset-x-gate`, `slice-report`, `spare-report`, `pin-order`, `measure`, `lef-check`, `liberty-check`, `sdc-check`, `full-frame` | the project's own checks: scan flush on the scan-inserted and the final netlist, four-state reset, slice report, spare cells on the final database and netlist, pin tables, clock, macro clock window and utilization figures, the LEF abstract against the block, the Liberty models against a full timing run (10 ps tolerance), the hand-off SDC files in a fresh timing session with the hand-off views alone, and the bench's largest frame, which is too long for the bench's list |
+| `make scan-shift`, `scan-shift-final`, `reset-x`, `reset-x-gate`, `slice-report`, `spare-report`, `pin-order`, `measure`, `lef-check`, `liberty-check`, `sdc-check`, `full-frame`, `bench-lanes2` | the project's own checks: scan flush on the scan-inserted and the final netlist, four-state reset, slice report, spare cells on the final database and netlist, pin tables, clock, macro clock window and utilization figures, the LEF abstract against the block, the Liberty models against a full timing run (10 ps tolerance), the hand-off SDC files in a fresh timing session with the hand-off views alone, the bench's largest frame, which is too long for the bench's list, and every bench test at `LANES` = 2 |
 | `make report`, `check-floorplan`, `picture` | setup and congestion after placement, the floorplan and scan check, the layout picture |
 
-Each own check except `full-frame` has a `-bad` target that shows it failing on a damaged input; `full-frame` is a
-bench run, which fails on the accumulator mutants that it exists for (specification, section Verification). Build
-results go to `build/`, which you can make a link to a scratch folder. A full `make signoff` took 5 hours 2 minutes
-on 8 threads in run 15a: 2 hours 21 minutes to the GDS (58 minutes of detailed routing and 59 of ECO), 2 hours 15
-minutes in the sign-off run, nearly all in the kit's extra DRC rules, whose longest rule sets run on one core each,
-and 26 minutes in the project's own checks. With the release bars, which leave out the extra DRC rules, the
-sign-off run took about 20 minutes (run 15b). Every stage times the slow and
+Each own check except `full-frame` and `bench-lanes2` has a `-bad` target that shows it failing on a damaged input.
+Those two are bench runs, and `full-frame` fails on the accumulator mutants that it exists for (specification, section
+Verification). Build results go to `build/`, which you can make a link to a scratch folder. A full `make signoff` took
+5 hours 2 minutes on 8 threads in run 15a: 2 hours 21 minutes to the GDS (58 minutes of detailed routing and 59 of
+ECO), 2 hours 15 minutes in the sign-off run, nearly all in the kit's extra DRC rules, whose longest rule sets run
+on one core each, and 26 minutes in the project's own checks. With the release bars, which leave out the extra DRC
+rules, the sign-off run took about 20 minutes (run 15b). Every stage times the slow and
 fast corners with 1.12 and 0.88 times the platform's wire capacitance, as the sign-off scales the kit's
 nominal extraction.
 
