@@ -134,6 +134,8 @@ export CTS_BALANCE_LIMIT = 6
 
 # Timing repair after the tree and after global routing
 export SETUP_MARGIN = 0.0
+# Rebuffer chains of this many cells or more are taken out after each setup repair up to global routing
+export REBUFFER_CHAIN_LENGTH = 3
 export HOLD_MARGIN = 0.05
 
 # ECO on the routed database: rounds of repair, incremental routing and extraction

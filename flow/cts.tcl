@@ -1,6 +1,7 @@
 # HFU clock tree
 
 source $::env(HFU_ROOT)/flow/stage.tcl
+source $::env(HFU_ROOT)/flow/rebuffer.tcl
 open_stage $::env(STAGE_INPUT)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/fastroute.tcl
@@ -530,6 +531,8 @@ report_line [format "after the tree: setup slack %.3f ns, hold slack %.3f ns" [w
 
 # Repair setup in the functional mode
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) -max_passes 4
+remove_rebuffer_chains $::env(REBUFFER_CHAIN_LENGTH)
+estimate_parasitics -placement
 report_line [format "after setup repair: setup slack %.3f ns" [worst_slack -max]]
 
 # Repair hold with the scan controls free, so that the shift paths are repaired too

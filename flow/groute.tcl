@@ -1,6 +1,7 @@
 # HFU global routing
 
 source $::env(HFU_ROOT)/flow/stage.tcl
+source $::env(HFU_ROOT)/flow/rebuffer.tcl
 open_stage $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -44,6 +45,11 @@ report_line [format "after electrical repair: setup slack %.3f ns, hold slack %.
 # Repair setup, then hold with the scan controls free
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 reroute
+global_route -start_incremental
+remove_rebuffer_chains $::env(REBUFFER_CHAIN_LENGTH)
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 report_line [format "after setup repair: setup slack %.3f ns" [worst_slack -max]]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
