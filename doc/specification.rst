@@ -907,7 +907,7 @@ sign-off command has built, and check that it ends with ``BENCH PASS``:
 
 With ``+full_frame`` the watchdog allows 12 ms of simulated time instead of 1.5 ms.
 
-The mutant runs of the sign-off command on the RTL of commit c952faf catch every mutant at seed 6 and leave the
+The mutant runs of the sign-off command on the RTL of commit e1a8f46 catch every mutant at seed 6 and leave the
 survivors below at the other seeds. The numbers are those of each run's mutant list.
 
 .. list-table::
@@ -919,7 +919,7 @@ survivors below at the other seeds. The numbers are those of each run's mutant l
      - Change
      - Verdict
    * - default
-     - 102
+     - 103
      - alignment term of stack 0's copy of the column counter stuck at 1 (``hfu_beat_ctrl.sv`` line 472)
      - survives, not visible at the ports
    * - 4
@@ -929,7 +929,7 @@ survivors below at the other seeds. The numbers are those of each run's mutant l
    * - 5
      - 107
      - the divider's fetch flag inverted whenever no reset, cancel or start sets it (``hfu_divider.sv`` line 81)
-     - caught by ``offsets``
+     - caught by ``offsets,short_frames``
    * - 7
      - 2
      - the fetch flag set instead of cleared at a reset or a cancel (``hfu_divider.sv`` line 64)
@@ -971,7 +971,7 @@ and makes the line buffer invalid, so the beat that uses the read leaves masked.
 the entry and returns the old word to the read, and the next aligned complete line writes the entry again before any
 unmasked beat reads it (the mutant run at seed 4).
 
-Mutant 102 lets stack 0's copy of the counter move on at a beat without ``in_sol`` that the shared counter finds
+Mutant 103 lets stack 0's copy of the counter move on at a beat without ``in_sol`` that the shared counter finds
 unaligned. Until the next ``in_sol`` beat, and for that beat itself, lanes 0 and 1 then read the calibration words of
 other entries. The shared counter waits at 0 in that time, so each of these beats is unaligned or follows the
 unaligned beat with no aligned complete line between, and leaves masked with no residual. The ``in_sol`` beat
@@ -1041,3 +1041,10 @@ changes have been made since the freeze:
      - at global route of run 07d, in_sof reached the line count through its 13-bit increment's carry chain
        (-0.265 ns) and in_sol the counter's plus-one register through its increment (-0.105 ns)
      - nothing
+   * - e1a8f46
+     - a division request travels with its ``in_eof`` beat and marks the division pending when the beat reaches
+       offset selection, and ``CTRL.OFFSET_CLEAR`` discards the requests still travelling
+     - a frame whose ``in_eof`` beat was accepted 0 to 3 cycles after its ``in_sof`` beat lost its own offsets, and its
+       ``in_sof`` beat set ``STATUS.OFFSET_LATE`` and left the previous frame's finished offsets unused
+       (``short_frames``)
+     - the rule of Region offset, which such frames broke
