@@ -25,7 +25,7 @@ YOSYS ?= yosys
 export PYTHON_EXE ?= $(shell command -v python3)
 STAGE_TCL := flow/stage.tcl
 
-.PHONY: all ci function check-place picture synth floorplan macros pins power slices place scan spares resize cts groute droute eco channel final gds handoff signoff report check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all ci function check-place picture synth floorplan macros pins power slices place scan spares resize cts groute droute eco channel upsize final gds handoff signoff report check-floorplan check-floorplan-bad early clean FORCE
 all: report check-floorplan
 
 # Continuous integration: sources and bench, the flow through placement, the floorplan check and the early sign-off
@@ -147,8 +147,11 @@ $(eval $(call stage,eco,eco.tcl,$(BUILD)/droute/hfu.odb))
 $(eval $(call inputs,channel,$(BUILD)/eco/hfu.odb flow/channel.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CORNER_CAP_SCALE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED ROUTE_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS ECO_MEND_BUFFER MACRO_HALO STACK_PIN_STRIP STACK_REPAIR_ROWS CAL_MACRO LB_MACRO RCX_RULES))
 $(eval $(call stage,channel,channel.tcl,$(BUILD)/eco/hfu.odb))
 
-$(eval $(call inputs,final,$(BUILD)/channel/hfu.odb flow/final.tcl $(STAGE_TCL),LIBRARIES FILL_CELLS))
-$(eval $(call stage,final,final.tcl,$(BUILD)/channel/hfu.odb))
+$(eval $(call inputs,upsize,$(BUILD)/channel/hfu.odb flow/upsize.tcl $(STAGE_TCL) $(SDC_FILE),LIBRARIES CORNER_CAP_SCALE DONT_USE_CELLS REPAIR_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED ROUTE_END_ITERATION ANTENNA_MARGIN ANTENNA_ROUNDS RCX_RULES UPSIZE_MARGIN))
+$(eval $(call stage,upsize,upsize.tcl,$(BUILD)/channel/hfu.odb))
+
+$(eval $(call inputs,final,$(BUILD)/upsize/hfu.odb flow/final.tcl $(STAGE_TCL),LIBRARIES FILL_CELLS))
+$(eval $(call stage,final,final.tcl,$(BUILD)/upsize/hfu.odb))
 
 # GDS streamed from the final database by the flow's KLayout step
 $(BUILD)/final/hfu.gds: $(BUILD)/final/hfu.odb
@@ -207,7 +210,7 @@ early: $(BUILD)/resize/hfu.odb
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/macros $(BUILD)/pins $(BUILD)/power $(BUILD)/slices \
-	  $(BUILD)/place $(BUILD)/scan $(BUILD)/spares $(BUILD)/resize $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/channel $(BUILD)/final \
+	  $(BUILD)/place $(BUILD)/scan $(BUILD)/spares $(BUILD)/resize $(BUILD)/cts $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/channel $(BUILD)/upsize $(BUILD)/final \
 	  $(BUILD)/report $(BUILD)/check_bad $(BUILD)/handoff
 include tb/checks.mk
 include flow/handoff.mk

@@ -161,6 +161,9 @@ export ECO_RELIEF_BUFFER = sg13g2_buf_2
 export ECO_MEND_SLACK = 0.08
 export ECO_MEND_SLEW = 0.8
 
+# Upsizing after the channel stage: runs when setup at slow is under this slack, and repairs to it
+export UPSIZE_MARGIN = 0.03
+
 # Antennas
 export ANTENNA_MARGIN = 20
 export ANTENNA_ROUNDS = 4
