@@ -647,6 +647,11 @@ legalizes the new buffers alone and routes the changed nets again. It then repai
 any that the ECO left, each repair placing its diodes and being followed by a detailed route. It reports setup, hold
 and the pins over their limits on its own extraction, and the sign-off judges the result.
 
+The last stage before fill (``upsize``) extracts the routed wires again and, if setup at the slow corner is under
+0.03 ns, repairs setup by sizing cells up alone, to that margin. The slice and capture registers keep their size. The
+resized cells are legalized with every other cell locked, their nets are routed again and their antennas repaired,
+and the stage reports the figures on its own extraction.
+
 Each lane's registers form two bit slices, one per projector, from its input pins on the north edge to its output pins
 on the south edge. A slice is wide in the band above the stacks, where IN to H2 stand, and narrow in the lane channel,
 where the 16-bit stages from H3 to OUT run down to the south pins. Within a slice each stage register fills rows of a

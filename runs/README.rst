@@ -681,3 +681,73 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - DRC clean on the kit's main rules, no antenna
      - 1,074,587
      - r15_release_1_2.rst
+   * - 16a
+     - e1a8f46 from a clean checkout, ``make gds THREADS=8``
+     - global placement: divergence (``GPL-0307``) in the stack A region
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - r16_short_frames_release_1_3.rst
+   * - 16b
+     - e1a8f46, placement stage alone with ``-max_phi_coef 1.04``
+     - placement, overflow 0.0987
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - r16_short_frames_release_1_3.rst
+   * - 16c
+     - 889e42c in the clone of 16a
+     - stopped in detailed routing; 21 rebuffers in series on the worst path
+     - -0.187 (global route)
+     - not recorded
+     - +0.050 (global route)
+     - 0
+     - not routed
+     - not recorded
+     - r16_short_frames_release_1_3.rst
+   * - 16d
+     - 756e4ea, clock tree and global routing stages on 16c's placed database, 6 threads
+     - global route
+     - -0.072 (global route)
+     - not recorded
+     - +0.047 (global route)
+     - 0
+     - not routed
+     - not recorded
+     - r16_short_frames_release_1_3.rst
+   * - 16e
+     - 756e4ea in the clone of 16a, from the clock tree on
+     - ECO and channel stage; the ECO ended at -0.002 ns on ``u_accum.gen_row[27].count_low_q[10]``
+     - -0.002 (ECO, routed)
+     - -0.002 (ECO, routed)
+     - +0.034 (ECO, routed)
+     - 0
+     - 0 router markers, no antenna after the ECO
+     - not recorded
+     - r16_short_frames_release_1_3.rst
+   * - 16f
+     - the ``upsize`` stage of 8e7ae8f without its incremental global route, on 16e's detailed-routing database
+     - crashed at the first resize (signal 11 in the global router's net callback)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - r16_short_frames_release_1_3.rst
+   * - 16g
+     - 8e7ae8f, ``upsize`` stage on 16e's detailed-routing database, 6 threads
+     - stopped in its first antenna round after 13 cells upsized and their nets routed
+     - +0.029 (estimate)
+     - not recorded
+     - +0.028 (estimate)
+     - 0
+     - 0 router markers before the antenna round
+     - not recorded
+     - r16_short_frames_release_1_3.rst

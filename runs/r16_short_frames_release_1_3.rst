@@ -1,0 +1,130 @@
+Run 16: the offsets repair, toward release 1.3
+==============================================
+
+An ``in_sof`` beat cancelled the division of its own frame when that frame's ``in_eof`` beat was accepted up to three
+cycles after it. The request set the pending flag one edge after the ``in_eof`` beat's acceptance, while the
+``in_sof`` beat decides at offset selection (U2), four edges after its own, so it could not tell a division of an
+earlier ``in_eof`` beat from one of a later one. Commit e1a8f46 carries each request with its beat to U2 and marks the
+division pending there, and ``CTRL.OFFSET_CLEAR`` discards the requests still under way, so the clear keeps its edges.
+The bench run ``offsets,short_frames`` and ``make bench-lanes2`` fail on the RTL before the repair (k = 0 to 3 of 0 to
+4 at both ``LANES`` values) and pass on it.
+
+Release 1.2's layout does not carry the change. A change in the metal layers alone would have started from release
+1.2's final database rebuilt by ``make final`` (about 2 hours 20 minutes), then needed the new flip-flops and gates
+mapped onto spare cells and their nets routed. A new run from the changed RTL builds every stage in about the same
+time and ends in the full sign-off, so release 1.3 is to be a new run of the flow, with the placement and repair
+fixes below. Run 16 has not reached the sign-off yet.
+
+Every run is in one clean clone, built with 8 threads. 16a is commit e1a8f46. 16c and 16e go on in the same clone
+after ``git pull``, with every stage whose inputs did not change kept by content.
+
+16a: global placement diverged
+------------------------------
+
+The new netlist has 44,922 cells with buffers and ties (release 1.2: 44,811). The global placer stopped:
+
+.. code-block:: text
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+The placer calls it divergence when a region's overflow is under 0.3 and 0.02 above its lowest value while the wire
+length is 20% above the one at that lowest value. The stack A region, 409 cells in a region that the macros mostly
+fill, reached its lowest overflow, 0.171, at iteration 1,290, where routability mode went back to its snapshot for the
+fourth time. By iteration 1,530 its overflow was 0.217 and the wire length had grown from 1.757e6 to 2.129e6 um, as
+the other regions spread out (their overflow was still 0.59 and 0.84).
+
+Run 16b placed the same database with ``-max_phi_coef 1.04`` instead of the placer's 1.05, so that the density
+penalty grows more slowly, as the message advises. It reached an overflow of 0.0987 at iteration 1,909. Commit 889e42c
+makes this the flow's setting (``GPL_MAX_PHI_COEF``).
+
+16c: a chain of 21 rebuffers
+----------------------------
+
+Run 16c went on from placement with commit 889e42c:
+
+.. code-block:: text
+
+   after timing repair: worst slack 0.004 ns                                (resize; 15a: 0.009 ns)
+   after hold repair: setup slack -0.033 ns, hold slack 0.051 ns            (clock tree; 15a: 0.001 ns)
+   after hold repair: setup slack -0.187 ns, hold slack 0.050 ns            (global route; 15a: -0.023 ns)
+
+The worst path at global routing ran from ``u_accum.select0_q[0][6]`` to the count registers of six accumulator rows
+through 21 ``sg13g2_buf_2`` in series, 2.4 ns in all, each the only load of the one before:
+
+.. code-block:: text
+
+   5.277 v _49147_/X (sg13g2_xor2_1)
+   5.486 v rebuffer14617/X (sg13g2_buf_2)
+   ...    19 more rebuffers of one load each
+   7.884 v rebuffer14596/X (sg13g2_buf_2)
+   8.061 v _49346_/X (sg13g2_xor2_1)
+   8.751 ^ u_accum.gen_row[27].count_low_q[1]$_DFF_P_/D        -0.187 (VIOLATED)
+
+The clock tree stage's setup repair had strung them (51 rebuffers in that stage's database, one chain). Commit
+756e4ea removes every chain of three or more such rebuffers after the setup repairs of the clock tree and global
+routing stages (``flow/rebuffer.tcl``). Run 16c was stopped in detailed routing.
+
+Run 16d tried it on 16c's placed database with 6 threads: one chain of 21 cells removed at the clock tree, setup
++0.002 ns after the tree's repairs, no chain at global routing, and -0.072 ns after global routing's repairs
+(hold +0.047 ns, no overflow).
+
+16e: the ECO ends 2 ps short
+----------------------------
+
+Run 16e is the flow of 756e4ea in the clone of 16a, from the clock tree on. Its clock tree and global routing gave
+16d's figures to the last digit. Detailed routing took 73 minutes, four antenna rounds and left 6 antenna nets to the
+ECO (15a: 58 minutes, one antenna net). On the extracted wires, before the ECO, the register file's read data was the
+worst, as in run 11a:
+
+.. code-block:: text
+
+   u_regs.rdata_q[29]$_DFF_P_/D                         8.024    8.533   -0.509 (VIOLATED)
+   u_regs.rdata_q[20]$_DFF_P_/D                         8.021    8.510   -0.489 (VIOLATED)
+   u_regs.rdata_q[21]$_DFF_P_/D                         8.132    8.501   -0.368 (VIOLATED)
+   gen_lane[1].u_lane.u_proj0.h3_height_q[6]$_DFF_P_/D  8.300    8.495   -0.195 (VIOLATED)
+
+The ECO's two repair rounds left one endpoint short, and its mend rounds found nothing to mend on it:
+
+.. code-block:: text
+
+   routed: setup -0.509 ns (total -2.942 ns), hold 0.028 ns, slew 46 and capacitance 32 pins over, 21 more left to the channel stage
+   round 1 routed: setup -0.103 ns (total -0.103 ns), hold 0.034 ns, slew 9 and capacitance 0 pins over, 31 more left to the channel stage
+   round 2 routed: setup -0.004 ns (total -0.004 ns), hold 0.034 ns, slew 9 and capacitance 0 pins over, 27 more left to the channel stage
+   round 3 routed: setup -0.002 ns (total -0.002 ns), hold 0.034 ns, slew 0 and capacitance 0 pins over, 27 more left to the channel stage
+   round 4: 0 nets rerouted, 0 routing violations, 0 antenna rounds, 861 s
+
+The endpoint is ``u_accum.gen_row[27].count_low_q[10]``. A mend round mends only the slowest output over 0.8 ns of
+slew on a failing path, and every output of this one is faster, so rounds 4 and 5 changed nothing and still took a
+detailed routing pass of 14 minutes each. The ECO ran its full five rounds.
+
+Commit 8e7ae8f adds a stage after the channel stage, ``upsize``, which runs when setup at slow is under
+``UPSIZE_MARGIN`` (0.03 ns) on the extracted wires. It repairs setup by sizing cells up alone, which keeps every net,
+so the repair sees the routed wires of every net but those of the resized cells, then legalizes the resized cells,
+routes their nets again, repairs antennas and reports the extracted figures. Its first try (run 16f) crashed at the
+first resize, in the global router's net callback (signal 11 in ``GRouteDbCbk::instItermsDirty``); the repair runs
+inside an incremental global route since.
+
+Run 16g tried the stage on 16e's detailed-routing database (-0.509 ns), with 6 threads. It upsized 13 cells (for
+example ``fanout12194`` from ``sg13g2_buf_2`` to ``sg13g2_buf_4`` and ``_53337_`` from ``sg13g2_nor4_1`` to
+``sg13g2_nor4_2``), to an estimated +0.029 ns with the resized cells' nets on placement estimates, and its detailed
+routing of their nets ended with no violation. It was stopped in its first antenna round, so its routed figures are
+not recorded.
+
+Not run
+-------
+
+The channel stage of run 16e took 27 pins over their limits from the ECO. The ``upsize`` stage on its database, fill,
+the GDS, the sign-off command and the project's own checks on this layout had not ended when this record was
+written, so release 1.3 has no figures yet and is not signed off. The next run is ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` on a clean checkout of the head, then ``signoff run signoff/hfu.toml --record`` on the same
+build, each with its own ``--out``.
+
+Two weaknesses of the ECO were seen and not changed, because a change of ``flow/eco.tcl`` reruns the ECO: a mend round
+that changes nothing still runs a detailed routing pass (14 minutes in rounds 4 and 5), and a mend round does nothing
+for a failing path whose outputs are all under ``ECO_MEND_SLEW``.
+
+The function checks ran on the RTL of e1a8f46 with the bench of 9c7b9b1: ``make function THREADS=4`` passed (bench 16
+of 16, coverage 100% of lines and branches, mutants 30 of 30 and 19 of 20 in control), ``make bench-lanes2`` passed
+13 of 13, and the mutant runs at seeds 4, 5, 6 and 7 passed with the survivors that the specification lists.
+``.ci/run`` passed on a clean clone of af8bf05 with an empty HOME (6 passed, 0 failed).

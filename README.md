@@ -11,14 +11,16 @@ The picture shows the final database of release 1.2 (run 15a): three SRAM stacks
 middles of their channels, the lane slices above stacks A and C, the centre band above stack B, and the spare cell
 clusters in green. It is made by `make picture`.
 
-**Status: release 1.2 signed off (run 15a, commit 4de77dc).** Release 1.2 keeps release 1.1's netlist, outline and
-pins, adds 48 clusters of spare cells to the base layers for a later change in the metal layers alone, and binds the
-registers that drive the macros' address and control pins to their stack channels' pin strips. Its build from one
-clean checkout of commit 4de77dc, with every stage built in that run (run 15a, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record`), ended in SIGNOFF PASS with 29 checks passed, every project check passing and
-`signoff/pending` empty. `signoff run signoff/hfu.toml --release` passed on the same build (run 15b), and
-`runs/signoff.csv` is recorded from run 15a. Release 1.1 builds the netlist of release 1.0 in a 4:1 die and was signed
-off in run 11b. Release 1.0 (run 09b) is signed off in its die of 3.90:1.
+**Status: release 1.2 signed off (run 15a, commit 4de77dc); the head carries an RTL repair that no signed-off
+layout has yet.** Since release 1.2 the region offsets follow the specification for frames whose `in_eof` beat comes
+within three cycles of their `in_sof` beat (commit e1a8f46), which release 1.2's layout does not. That change is to
+be release 1.3, built by a new run of the flow (run 16). Run 16 has passed the function checks and reached the
+channel stage after an ECO that ended 2 ps short of setup, and the new `upsize` stage that follows it has not yet run
+on that database, so release 1.3 has no sign-off and the figures below are release 1.2's (run record 16). Release 1.2
+builds from one clean checkout of commit 4de77dc (run 15a, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`), which
+ended in SIGNOFF PASS with 29 checks passed and every project check passing; `signoff run signoff/hfu.toml
+--release` passed on the same build (run 15b), and `runs/signoff.csv` is recorded from run 15a. Release 1.1 was
+signed off in run 11b and release 1.0 (run 09b) in its die of 3.90:1.
 
 ## Releases
 
@@ -27,11 +29,12 @@ off in run 11b. Release 1.0 (run 09b) is signed off in its die of 3.90:1.
 | 1.0 | d6b4468, layout built from e4eef47 | die 3,243.84 x 831.60 um, 3.90:1 | signed off, run 09b |
 | 1.1 | ae4d9ac, layout built from 7dcdc21 and 61c7edf | die 3,281.28 x 820.26 um, 4.0003:1 | signed off, run 11b |
 | 1.2 | 4de77dc | as release 1.1, with 48 spare cell clusters | signed off, run 15a |
+| 1.3 | not yet | as release 1.2 | RTL of the region offsets repair, layout in run 16, not signed off |
 
 ## Targets and results
 
 Figures are from run 15a (clean checkout of commit 4de77dc, `make signoff`), release 1.2, unless the row names
-another run. Release 1.1's figures are in `runs/r11_channel_buffers_and_release.rst` and release 1.0's in
+another run. They are not figures of the head's RTL, whose layout is not signed off yet. Release 1.1's figures are in `runs/r11_channel_buffers_and_release.rst` and release 1.0's in
 `runs/r09_mend_until_clean.rst`.
 
 | Target | Specification | Measured | State |
@@ -75,7 +78,7 @@ OpenROAD-flow-scripts (IHP SG13G2 platform), Verilator, Icarus Verilog, KLayout,
 |---|---|
 | `make ci` | the test command: function sign-off (lock, design, bench, coverage, mutants), the bench at `LANES` = 2, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `floorplan`, `macros`, `pins`, `power`, `slices`, `place`, `scan`, `spares`, `resize` | one flow stage each up to placement, rerun when the content of its inputs changes; `spares` places the spare cell clusters |
-| `make cts`, `groute`, `droute`, `eco`, `channel`, `final`, `gds` | clock tree, global and detailed routing, the ECO on the routed database, buffers in the stack channels for macro pins that the ECO left over their limits, fill, and the GDS |
+| `make cts`, `groute`, `droute`, `eco`, `channel`, `upsize`, `final`, `gds` | clock tree, global and detailed routing, the ECO on the routed database, buffers in the stack channels for macro pins that the ECO left over their limits, cells sized up on the extracted wires when setup is still short, fill, and the GDS |
 | `make signoff` | every stage to the GDS, then `signoff run signoff/hfu.toml`, the hand-off views and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty and SPEF at the slow and fast corners (maximum and minimum RC), the final netlist with and without supplies, the SDC of both modes with their reference pins resolved, and the slice report in `build/handoff/`; last built by run 15a |
 | `make scan-shift`, `scan-shift-final`, `reset-x`, `reset-x-gate`, `slice-report`, `spare-report`, `pin-order`, `measure`, `lef-check`, `liberty-check`, `sdc-check`, `full-frame`, `bench-lanes2` | the project's own checks: scan flush on the scan-inserted and the final netlist, four-state reset, slice report, spare cells on the final database and netlist, pin tables, clock, macro clock window and utilization figures, the LEF abstract against the block, the Liberty models against a full timing run (10 ps tolerance), the hand-off SDC files in a fresh timing session with the hand-off views alone, the bench's largest frame, which is too long for the bench's list, and every bench test at `LANES` = 2 |
@@ -104,6 +107,12 @@ nominal extraction.
 
 Release 1.2 is signed off. What stays open or unchecked:
 
+- The region offsets repair (commit e1a8f46) is in no signed-off layout. Run 16 built it to the channel stage; the
+  `upsize` stage, fill, GDS, `make signoff` and the recording of `runs/signoff.csv` are still to run, from a clean
+  checkout of the head (run record 16). The `upsize` stage has run only on a detailed-routing database, where it was
+  stopped in its antenna round.
+- The ECO's mend rounds still run a detailed routing pass when they change nothing, and mend nothing on a failing
+  path whose outputs are all under their slew bound (run record 16).
 - Design review R39 stays open: the channel stage still buffers 11 macro inputs in run 15a, because the repairs
   legalized their drivers above the stacks while the pin strips were full (run record 15). The buffers stand in the
   strips or the rows opened beside them, and every pin meets its limits at every corner.
