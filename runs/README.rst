@@ -751,3 +751,13 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers before the antenna round
      - not recorded
      - r16_short_frames_release_1_3.rst
+   * - 16h
+     - 8e7ae8f in the clone of 16a, ``upsize`` stage on 16e's channel database
+     - upsize: one buffer sized up
+     - +0.028 (upsize, routed)
+     - 0.000
+     - +0.034 (upsize, routed)
+     - 0
+     - 0 router markers, no antenna
+     - not recorded
+     - r16_short_frames_release_1_3.rst

@@ -114,9 +114,30 @@ not recorded.
 Not run
 -------
 
-The channel stage of run 16e took 27 pins over their limits from the ECO. The ``upsize`` stage on its database, fill,
-the GDS, the sign-off command and the project's own checks on this layout had not ended when this record was
-written, so release 1.3 has no figures yet and is not signed off. The next run is ``make signoff THREADS=8
+The channel stage of run 16e took the 27 pins that the ECO left to it, in 1,491 s:
+
+.. code-block:: text
+
+   eco: setup -0.002 ns (total -0.002 ns), hold 0.034 ns, 27 pins over their slew or capacitance limit
+   14 buffers, 0 routing violations, 1 antenna rounds
+   buffered: setup -0.002 ns (total -0.002 ns), hold 0.034 ns, 0 pins over their slew or capacitance limit
+   antenna nets: 0
+
+Design review R39 therefore stays open (run 15a: 11 buffers). The clone then took commit 8e7ae8f, and its ``upsize``
+stage ran on the channel stage's database:
+
+.. code-block:: text
+
+   channel: setup -0.002 ns (total -0.002 ns), hold 0.034 ns, 0 pins over their slew or capacitance limit
+   after upsizing: setup slack 0.045 ns, hold slack 0.034 ns
+   upsized: fanout12900 sg13g2_buf_2 to sg13g2_buf_4
+   1 cells upsized, 0 routing violations, 0 antenna rounds
+   upsized: setup 0.028 ns (total 0.000 ns), hold 0.034 ns, 0 pins over their slew or capacitance limit
+   antenna nets: 0
+
+Fill, the GDS, the sign-off command and the project's own checks on this layout had not ended when this record was
+written, so release 1.3 has no sign-off yet. Run 16 is also no clean build of one commit, since its clone took three
+later commits on the way. The next run is ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` on a clean checkout of the head, then ``signoff run signoff/hfu.toml --record`` on the same
 build, each with its own ``--out``.
 
