@@ -761,3 +761,13 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - 0 router markers, no antenna
      - not recorded
      - r16_short_frames_release_1_3.rst
+   * - 16i
+     - 77597b5 in the clone of 16a, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, no stage rebuilt
+     - sign-off with the release bars: SIGNOFF PASS, 30 passed; not a clean build of one commit
+     - +0.028
+     - 0.000
+     - +0.034
+     - 0
+     - DRC clean on the kit's main rules, no antenna
+     - 1,079,483
+     - r16_short_frames_release_1_3.rst

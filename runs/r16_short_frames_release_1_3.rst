@@ -111,8 +111,8 @@ example ``fanout12194`` from ``sg13g2_buf_2`` to ``sg13g2_buf_4`` and ``_53337_`
 routing of their nets ended with no violation. It was stopped in its first antenna round, so its routed figures are
 not recorded.
 
-Not run
--------
+16e to 16h: channel and upsize stages
+-------------------------------------
 
 The channel stage of run 16e took the 27 pins that the ECO left to it, in 1,491 s:
 
@@ -135,11 +135,33 @@ stage ran on the channel stage's database:
    upsized: setup 0.028 ns (total 0.000 ns), hold 0.034 ns, 0 pins over their slew or capacitance limit
    antenna nets: 0
 
-Fill, the GDS, the sign-off command and the project's own checks on this layout had not ended when this record was
-written, so release 1.3 has no sign-off yet. Run 16 is also no clean build of one commit, since its clone took three
-later commits on the way. The next run is ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` on a clean checkout of the head, then ``signoff run signoff/hfu.toml --record`` on the same
-build, each with its own ``--out``.
+16i: the sign-off of this build
+-------------------------------
+
+Fill and the GDS followed, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on the same clone at 77597b5 rebuilt
+no stage and ran the sign-off command with the release bars in 19 minutes:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 327 s
+   PASS  mutants      2 of 2 items passed, 944 s
+           note: survivor 103 (control): rtl/hfu_beat_ctrl.sv:472: 'column_synced_q && !column_zero' stuck at 1 in ...
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the figures with release 1.2's ``runs/signoff.csv``. Setup at slow is +0.028 ns
+(``u_accum.select0_q[0][6]`` to ``u_accum.gen_row[27].count_low_q[10]``), typical +1.894 ns, fast +2.754 ns, hold
++0.034 ns (fast, ``u_regs.offset_value_q[4]`` to ``u_offsets.gen_row[30].active_q[9]``), clock slew 94.9 ps, power
+62.56 mW, cell area 1,079,483 um2 (release 1.2: 1,074,587), wire length 4,013,042 um, IR drop 0.0975%, DRC on the
+kit's main rules clean, 0 router markers.
+
+The project's own checks had not all ended when this record was written, so they are not recorded here. Run 16 is
+also no clean build of one commit, because its clone took three later commits on the way, so it does not sign off
+release 1.3. That needs ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of the head, with every stage
+built in that run, then ``signoff run signoff/hfu.toml --record`` on the same build with its own ``--out``.
+
+Not run
+-------
 
 Two weaknesses of the ECO were seen and not changed, because a change of ``flow/eco.tcl`` reruns the ECO: a mend round
 that changes nothing still runs a detailed routing pass (14 minutes in rounds 4 and 5), and a mend round does nothing
@@ -148,4 +170,7 @@ for a failing path whose outputs are all under ``ECO_MEND_SLEW``.
 The function checks ran on the RTL of e1a8f46 with the bench of 9c7b9b1: ``make function THREADS=4`` passed (bench 16
 of 16, coverage 100% of lines and branches, mutants 30 of 30 and 19 of 20 in control), ``make bench-lanes2`` passed
 13 of 13, and the mutant runs at seeds 4, 5, 6 and 7 passed with the survivors that the specification lists.
-``.ci/run`` passed on a clean clone of af8bf05 with an empty HOME (6 passed, 0 failed).
+``.ci/run`` passed on clean clones of af8bf05 and 8e7ae8f with an empty HOME (6 passed, 0 failed).
+
+The kit's extra DRC rules, which the release bars leave out for a design of over 10,000 cells, were not run on this
+layout.

@@ -15,9 +15,10 @@ clusters in green. It is made by `make picture`.
 layout has yet.** Since release 1.2 the region offsets follow the specification for frames whose `in_eof` beat comes
 within three cycles of their `in_sof` beat (commit e1a8f46), which release 1.2's layout does not. That change is to
 be release 1.3, built by a new run of the flow (run 16). Run 16 has passed the function checks, and its ECO ended 2 ps short of
-setup; the new `upsize` stage then sized one buffer up, to +0.028 ns on the extracted wires. Its sign-off had not
-ended when this README was written, so release 1.3 has no sign-off and the figures below are release 1.2's (run
-record 16). Release 1.2
+setup; the new `upsize` stage then sized one buffer up, to +0.028 ns on the extracted wires. The sign-off command
+with the release bars passed on that build (run 16i, SIGNOFF PASS, 30 passed, setup +0.028 ns, hold +0.034 ns). The
+build is not a clean checkout of one commit, and its own checks had not ended when this README was written, so
+release 1.3 is not signed off and the figures below are release 1.2's (run record 16). Release 1.2
 builds from one clean checkout of commit 4de77dc (run 15a, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`), which
 ended in SIGNOFF PASS with 29 checks passed and every project check passing; `signoff run signoff/hfu.toml
 --release` passed on the same build (run 15b), and `runs/signoff.csv` is recorded from run 15a. Release 1.1 was
@@ -108,9 +109,9 @@ nominal extraction.
 
 Release 1.2 is signed off. What stays open or unchecked:
 
-- The region offsets repair (commit e1a8f46) is in no signed-off layout. Run 16 built it to the `upsize` stage in
-  a clone that took later commits on the way; `make signoff` and the recording of `runs/signoff.csv` are still to
-  run, from a clean checkout of the head (run record 16).
+- The region offsets repair (commit e1a8f46) is in no signed-off layout. Run 16 built it in a clone that took later
+  commits on the way, and the sign-off command passed there (run 16i); `make signoff` from a clean checkout of the
+  head, with the project's own checks, and the recording of `runs/signoff.csv` are still to run (run record 16).
 - The ECO's mend rounds still run a detailed routing pass when they change nothing, and mend nothing on a failing
   path whose outputs are all under their slew bound (run record 16).
 - Design review R39 stays open: the channel stage still buffers 11 macro inputs in run 15a, because the repairs
