@@ -155,7 +155,10 @@ The record check compared the figures with release 1.2's ``runs/signoff.csv``. S
 62.56 mW, cell area 1,079,483 um2 (release 1.2: 1,074,587), wire length 4,013,042 um, IR drop 0.0975%, DRC on the
 kit's main rules clean, 0 router markers.
 
-The project's own checks had not all ended when this record was written, so they are not recorded here. Run 16 is
+Of the project's own checks, ``full-frame``, ``handoff``, ``lef-check``, ``liberty-check`` (1,955 arcs a corner
+within 10 ps, largest 3.0 ps at slow and 1.5 ps at fast), ``sdc-check``, their ``-bad`` forms and ``scan-shift``
+passed. ``scan-shift-final``, ``scan-shift-bad``, the ``reset-x`` checks, ``slice-report``, ``spare-report``,
+``pin-order`` and ``measure`` had not ended when this record was written, so they are not recorded. Run 16 is
 also no clean build of one commit, because its clone took three later commits on the way, so it does not sign off
 release 1.3. That needs ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of the head, with every stage
 built in that run, then ``signoff run signoff/hfu.toml --record`` on the same build with its own ``--out``.

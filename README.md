@@ -17,7 +17,7 @@ within three cycles of their `in_sof` beat (commit e1a8f46), which release 1.2's
 be release 1.3, built by a new run of the flow (run 16). Run 16 has passed the function checks, and its ECO ended 2 ps short of
 setup; the new `upsize` stage then sized one buffer up, to +0.028 ns on the extracted wires. The sign-off command
 with the release bars passed on that build (run 16i, SIGNOFF PASS, 30 passed, setup +0.028 ns, hold +0.034 ns). The
-build is not a clean checkout of one commit, and its own checks had not ended when this README was written, so
+build is not a clean checkout of one commit, and of its own checks only those up to `scan-shift` had ended, all passing, when this README was written, so
 release 1.3 is not signed off and the figures below are release 1.2's (run record 16). Release 1.2
 builds from one clean checkout of commit 4de77dc (run 15a, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`), which
 ended in SIGNOFF PASS with 29 checks passed and every project check passing; `signoff run signoff/hfu.toml
