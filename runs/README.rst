@@ -771,3 +771,34 @@ sign-off command (``make signoff``, slow corner for setup, worst corner for hold
      - DRC clean on the kit's main rules, no antenna
      - 1,079,483
      - r16_short_frames_release_1_3.rst
+   * - 16j
+     - 77597b5 in the clone of 16a, ``signoff run --only drc`` without the release bars and the own checks that 16i
+       had not ended, on 16i's build
+     - DRC on the kit's main and extra rules: 862 rules, no violation; every own check passed
+     - +0.028
+     - 0.000
+     - +0.034
+     - 0
+     - DRC clean on the kit's main and extra rules
+     - 1,079,483
+     - r16_short_frames_release_1_3.rst
+   * - 17a
+     - 84ef5e3 from a clean checkout, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, release 1.3
+     - sign-off with the release bars: SIGNOFF PASS, 30 passed, every project check passing
+     - +0.028
+     - 0.000
+     - +0.034
+     - 0
+     - DRC clean on the kit's main rules, no antenna
+     - 1,079,483
+     - r17_release_1_3.rst
+   * - 17b
+     - 17a's build, ``signoff run signoff/hfu.toml --record -j 6`` over the checks that give the recorded figures
+     - sign-off: SIGNOFF PARTIAL over 9 checks, all passed, ``runs/signoff.csv`` written
+     - +0.028
+     - 0.000
+     - +0.034
+     - 0
+     - DRC clean on the kit's main rules, no antenna
+     - 1,079,483
+     - r17_release_1_3.rst

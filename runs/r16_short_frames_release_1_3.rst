@@ -12,8 +12,9 @@ The bench run ``offsets,short_frames`` and ``make bench-lanes2`` fail on the RTL
 Release 1.2's layout does not carry the change. A change in the metal layers alone would have started from release
 1.2's final database rebuilt by ``make final`` (about 2 hours 20 minutes), then needed the new flip-flops and gates
 mapped onto spare cells and their nets routed. A new run from the changed RTL builds every stage in about the same
-time and ends in the full sign-off, so release 1.3 is to be a new run of the flow, with the placement and repair
-fixes below. Run 16 has not reached the sign-off yet.
+time and ends in the full sign-off, so release 1.3 is a new run of the flow, with the placement and repair fixes
+below. Run 16 reached the sign-off command in 16i, and release 1.3 was signed off from a clean checkout in run 17
+(run record 17).
 
 Every run is in one clean clone, built with 8 threads. 16a is commit e1a8f46. 16c and 16e go on in the same clone
 after ``git pull``, with every stage whose inputs did not change kept by content.
@@ -158,13 +159,48 @@ kit's main rules clean, 0 router markers.
 Of the project's own checks, ``full-frame``, ``handoff``, ``lef-check``, ``liberty-check`` (1,955 arcs a corner
 within 10 ps, largest 3.0 ps at slow and 1.5 ps at fast), ``sdc-check``, their ``-bad`` forms and ``scan-shift``
 passed. ``scan-shift-final``, ``scan-shift-bad``, the ``reset-x`` checks, ``slice-report``, ``spare-report``,
-``pin-order`` and ``measure`` had not ended when this record was written, so they are not recorded. Run 16 is
-also no clean build of one commit, because its clone took three later commits on the way, so it does not sign off
-release 1.3. That needs ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of the head, with every stage
-built in that run, then ``signoff run signoff/hfu.toml --record`` on the same build with its own ``--out``.
+``pin-order`` and ``measure`` had not ended when ``make signoff`` was stopped, and run 16j ran them. Run 16 is no
+clean build of one commit, because its clone took three later commits on the way, so it does not sign off release
+1.3. Run 17 does.
 
-Not run
--------
+16j: the kit's extra DRC rules and the remaining own checks
+------------------------------------------------------------
+
+On the same build, at 77597b5, ``signoff run signoff/hfu.toml --only drc -j 6`` ran the DRC check without the release
+bars, so with the kit's main and extra rules:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9950 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL hfu (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The deck item reads "ran 862 KLayout rules", with 0 violations. The run took 2 hours 46 minutes (run 15a: 2 hours
+15 minutes), while detailed routing and the ECO of run 17a ran beside it. Run 17a's GDS equals this one (run record
+17), so the result holds for release 1.3.
+
+Beside it, ``make -k THREADS=2`` ran the own checks that had not ended in 16i, and every one passed:
+
+.. code-block:: text
+
+   scan-shift: 9 of 9 chains flushed                                         (scan-shift-final, final netlist)
+   scan-shift-bad: the flush failed on chain 3 as expected
+   reset-x: 3 of 3 release orders clean                                      (reset-x and reset-x-gate)
+   reset-x-bad: the check failed as expected
+   slice-report: 4252 register bits, 0 failed
+   slice-report-bad: the report failed on the 10 damaged bits and no others
+   spare-report: 8705 registers, largest distance to the nearest cluster 259.3 um (u_divider.divisor_q[8]$_DFFE_PP_), bound 300 um
+   spare-report: PASS, 1032 spare and tie cells in 48 clusters, on the database and the netlist
+   spare-report-bad: the report failed on the 6 damaged items and no others
+   pin-order: 0 failures
+   measure slow: every macro clock pin within its window
+   measure fast: every macro clock pin within its window
+   measure slow: utilization 53.03 %
+   measure-bad: the measurement failed on gen_cal[3].u_cal.u_macro/A_CLK as expected
+
+Other findings and checks
+-------------------------
 
 Two weaknesses of the ECO were seen and not changed, because a change of ``flow/eco.tcl`` reruns the ECO: a mend round
 that changes nothing still runs a detailed routing pass (14 minutes in rounds 4 and 5), and a mend round does nothing
@@ -174,6 +210,3 @@ The function checks ran on the RTL of e1a8f46 with the bench of 9c7b9b1: ``make 
 of 16, coverage 100% of lines and branches, mutants 30 of 30 and 19 of 20 in control), ``make bench-lanes2`` passed
 13 of 13, and the mutant runs at seeds 4, 5, 6 and 7 passed with the survivors that the specification lists.
 ``.ci/run`` passed on clean clones of af8bf05 and 8e7ae8f with an empty HOME (6 passed, 0 failed).
-
-The kit's extra DRC rules, which the release bars leave out for a design of over 10,000 cells, were not run on this
-layout.
