@@ -536,8 +536,9 @@ tracks.
      - moderate
      - No change in release 1.1. The net met its limits and setup did not move (+0.064 ns before and after the stage,
        run 11b). Searching first between the pins and the stack end nearer the driver is the next step.
-     - the electrical and slack checks of run 11b's sign-off. Open: in release 1.2 (run 15a) the stage still buffers
-       11 pins, whose drivers the repairs legalized above the stacks while the strips were full (run record 15)
+     - the electrical and slack checks of run 11b's sign-off. Open: the stage still buffers 11 pins in release 1.2
+       (run 15a), whose drivers the repairs legalized above the stacks while the strips were full (run record 15),
+       and 14 in release 1.3 (run 17a)
    * - R40
      - The antenna diodes of the old net stay on the driver's side. If they stood beside the macro pins, the driver's
        net would still have to reach them as well as the buffer.

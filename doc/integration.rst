@@ -8,13 +8,13 @@ and the height-map packer on its south edge. The APB port and the scan ports are
 has no pins.
 
 The function, the registers and the reasons behind the rules below are given in the HFU specification and the HFU
-interface. Everything described here is release 1.2, the signed-off release. Figures measured on the layout come
-from run 15a, its sign-off from a clean checkout of its commit, unless a row names another run.
+interface. Everything described here is release 1.3, the signed-off release. Figures measured on the layout come
+from run 17a, its sign-off from a clean checkout of its commit, unless a row names another run.
 
 Outline and pins
 ----------------
 
-The outline of releases 1.1 and 1.2 is a 4:1 die within the die area that 54% utilization gave the netlist frozen
+The outline of releases 1.1 to 1.3 is a 4:1 die within the die area that 54% utilization gave the netlist frozen
 at run 04. The LEF of the hand-off is the reference for every shape, and the changes from earlier releases are
 listed under Revisions.
 
@@ -136,7 +136,7 @@ at the chip level other than treating them as asynchronous. The jitter of the cl
 the uncertainty above.
 
 The clock enters at its pin and is distributed by the block's own tree. Its insertion delay from the pin to the
-registers, as the timing models give it (run 15a), is the figure that your clock tree allows for:
+registers, as the timing models give it (run 17a), is the figure that your clock tree allows for:
 
 .. list-table::
    :header-rows: 1
@@ -145,11 +145,11 @@ registers, as the timing models give it (run 15a), is the figure that your clock
      - Slow corner, earliest to latest
      - Fast corner, earliest to latest
    * - ``clk``
-     - 1.180 to 2.873 ns
-     - 0.567 to 1.323 ns
+     - 1.098 to 2.662 ns
+     - 0.505 to 1.197 ns
    * - ``pclk``
-     - 0.683 to 0.748 ns
-     - 0.319 to 0.349 ns
+     - 0.694 to 0.794 ns
+     - 0.328 to 0.377 ns
 
 Resets
 ------
@@ -270,17 +270,17 @@ other file.
    :header-rows: 1
 
    * - Clock
-     - Reference pin (run 15a)
-     - Arrival at slow, mean
-     - Arrival at fast, mean
+     - Reference pin (run 17a)
+     - Arrival at slow, mean and pin
+     - Arrival at fast, mean and pin
    * - ``clk``
-     - ``u_accum.gen_row[5].count_high_q[2]$_DFF_P_/CLK``
-     - 2.0368 ns, 2.0369 ns
-     - 0.9244 ns, 0.9244 ns
+     - ``gen_lane[2].u_lane.u_proj0.h3_height_q[5]$_DFF_P_/CLK``
+     - 1.9476 ns, 1.9484 ns
+     - 0.8655 ns, 0.8638 ns
    * - ``pclk``
-     - ``u_apb.wdata_q[16]$_DFFE_PP_/CLK``
-     - 0.9225 ns, 0.9208 ns
-     - 0.3963 ns, 0.3977 ns
+     - ``apb_rdata[10]$_SDFF_PP0_/CLK``
+     - 0.9673 ns, 0.9664 ns
+     - 0.4159 ns, 0.4167 ns
 
 Scan chains
 -----------
@@ -296,13 +296,13 @@ enables from the chains, so the calibration is undefined after a scan test and m
 
    * - Chains
      - Clock
-     - Flip-flops each (run 15a)
-   * - 0, 2, 5
-     - ``clk``
-     - 1,048
-   * - 1, 3, 4, 6, 7
+     - Flip-flops each (run 17a)
+   * - 0 to 6
      - ``clk``
      - 1,049
+   * - 7
+     - ``clk``
+     - 1,050
    * - 8
      - ``pclk``
      - 88
@@ -323,7 +323,7 @@ drive cluster holds an ``sg13g2_sdfrbpq_1``, two each of ``sg13g2_buf_8``, ``sg1
 an ``sg13g2_mux2_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and ``sg13g2_xor2_1``. Every register of the design stands
 within 300 um of a cluster's centre, counted along x plus along y. The places below are in the die's coordinates, with
 the origin at its south-west corner, as the spares stage placed them and as ``make spare-report`` prints them from
-the final database of run 15a.
+the final database of run 17a.
 
 .. list-table::
    :header-rows: 1
@@ -541,13 +541,13 @@ and through Metal5 straps to the SRAM macros. Connect each stripe to your TopMet
    :header-rows: 1
 
    * - Figure
-     - Value (run 15a)
+     - Value (run 17a)
    * - power at the workload
-     - 63.4 mW at the typical corner
+     - 62.6 mW at the typical corner
    * - static drop, ``VDD``
-     - 0.093% of the supply, fed over all its TopMetal1 stripes
+     - 0.084% of the supply, fed over all its TopMetal1 stripes
    * - static drop, ``VSS``
-     - 0.089% of the supply, fed over all its TopMetal1 stripes
+     - 0.098% of the supply, fed over all its TopMetal1 stripes
    * - block's drop budget
      - 2% per rail
 
@@ -592,7 +592,8 @@ What the chip must do
      - ``VDD`` and ``VSS`` joined to the TopMetal1 stripes from TopMetal2
    * - fill and density
      - metal and active fill over the block and its surroundings, and the density rules checked at the chip level.
-       The block's DRC run (run 15a, 862 rules, no violation) did not check density
+       The block's DRC runs (run 17a with 590 rules and run 16j with 862 on the same layout, no violation) did not
+       check density
    * - antennas
      - a diode (sg13g2_antennanp) on each net across the block's edge, beside the block's input pin and beside each
        gate that a block output drives. The LEF carries no antenna figures, so the chip's antenna repair cannot see
@@ -632,7 +633,7 @@ the shift SDC.
 
 The block's 5% derates are left out of the models. Clock-to-output and insertion arcs are cell delays and take your
 ``set_timing_derate -cell_delay``. Setup and hold arcs are checks, which that derate leaves alone. The block's
-derates would raise them as follows (run 15a, ``make liberty-check``), and the block's sign-off covers this share as
+derates would raise them as follows (run 17a, ``make liberty-check``), and the block's sign-off covers this share as
 long as each port is
 kept within its budget:
 
@@ -643,17 +644,17 @@ kept within its budget:
      - Slow corner
      - Fast corner
    * - setup
-     - up to 0.244 ns (``in_sol``)
-     - up to 0.097 ns (``in_sol``)
+     - up to 0.238 ns (``in_valid``)
+     - up to 0.094 ns (``in_sol``)
    * - hold
-     - up to 0.158 ns (``in_valid``)
-     - up to 0.069 ns (``in_valid``)
+     - up to 0.159 ns (``in_valid``)
+     - up to 0.070 ns (``in_valid``)
    * - clock-to-output
-     - up to 0.187 ns (``scan_out[4]``)
-     - up to 0.077 ns (``scan_out[4]``)
+     - up to 0.176 ns (``scan_out[5]``)
+     - up to 0.073 ns (``scan_out[5]``)
    * - ``clk`` insertion
-     - up to 0.144 ns
-     - up to 0.066 ns
+     - up to 0.133 ns
+     - up to 0.060 ns
 
 ``make liberty-check`` compares every arc of each model with a full timing run of the block at its corner, with the
 same SDC and SPEF and a load of 20 fF on each output. For an input the full run gives the data delay from the pin to
@@ -663,16 +664,16 @@ difference above 10 ps and on any arc that one side has and the other lacks.
 
 Setup, hold and insertion figures agree to the models' five decimals. Clock-to-output differs because the model
 puts the table of each output's last buffer behind a fixed delay, at the input slew that the buffer had in the full
-run, so the wire between buffer and pin is only approximated. The largest difference is -3.4 ps at the slow corner
-(``in_ready``) and -1.7 ps at the fast corner (``in_ready``) (run 15a). The earliest clock-to-output lies
-within 0.4 ps of the latest, so one table serves both setup and hold. The tolerance of 10 ps leaves room for that lookup error
+run, so the wire between buffer and pin is only approximated. The largest difference is -3.0 ps at the slow corner
+(``out_height[50]``) and -1.5 ps at the fast corner (``out_height[19]``) (run 17a). The earliest clock-to-output lies
+within 0.7 ps of the latest, so one table serves both setup and hold. The tolerance of 10 ps leaves room for that lookup error
 and is a fifth of the 50 ps hold uncertainty, which the chip's hold checks on these ports carry.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views to ``build/handoff/`` from the final routed database, each one only when its
-inputs have changed. None of them is committed. The build times are those of run 15a on 8 threads, 199 s for the
+inputs have changed. None of them is committed. The build times are those of run 17a on 8 threads, 181 s for the
 whole set.
 
 .. list-table::
@@ -694,23 +695,23 @@ whole set.
    * - netlist
      - ``hfu.v``, ``hfu_power.v``
      - the scan-inserted final netlist, without and with supply connections
-     - 4 s
+     - 3 s
    * - Liberty and SPEF, slow
      - ``hfu_slow.lib``, ``hfu_slow.spef``
      - timing model and parasitics at the slow corner, with maximum RC
-     - 50 s
+     - 38 s
    * - Liberty and SPEF, fast
      - ``hfu_fast.lib``, ``hfu_fast.spef``
      - timing model and parasitics at the fast corner, with minimum RC
-     - 45 s
+     - 37 s
    * - SDC
      - ``hfu_func.sdc``, ``hfu_shift.sdc``
      - the constraints of the function and shift modes, with the reference pins resolved on the final layout
-     - 46 s and 41 s
+     - 40 s and 48 s
    * - slice report
      - ``slices.rpt``
      - every lane register in its slice and in order, and the capture rows along their macros
-     - 6 s
+     - 8 s
 
 The SPEF files hold the parasitics of one extraction from the final layout with the kit's RC rules, the
 capacitance raised by 12% at the slow corner and lowered by 12% at the fast corner. These are the maximum and
@@ -721,7 +722,7 @@ minimum RC of the block's sign-off timing, and the files equal its parasitics ne
    :widths: 28 56 16
 
    * - Check
-     - What it shows (run 15a)
+     - What it shows (run 17a)
      - Run time (run 04d, 3 threads)
    * - ``make lef-check``
      - the LEF has the die's size, every signal pin on its edge, layer and place in the pin order, ``VDD`` and
@@ -744,7 +745,7 @@ minimum RC of the block's sign-off timing, and the files equal its parasitics ne
        with no warning, no ``source`` command and no path under ``/opt``. Its worst setup and hold slacks, over all
        paths and over the port paths, stay within 1 ps of those of the project's own file in a second session, beyond
        the distance between the two files' reference registers, which must stay within 5 ps. That distance is
-       at most 2.9 ps at the slow corner and 1.5 ps at the fast corner, because a session of one corner picks the register
+       at most 1.5 ps at the slow corner and 1.6 ps at the fast corner, because a session of one corner picks the register
        nearest its own mean. All four modes and corners pass
      - 30 s for each mode and corner (4 threads)
    * - ``make sdc-check-bad``
@@ -757,6 +758,29 @@ minimum RC of the block's sign-off timing, and the files equal its parasitics ne
 
 Revisions
 ---------
+
+Release 1.3 has the same outline, pins, pin order and timing budgets as release 1.2, and the same spare cell clusters.
+Its RTL follows the HFU specification, section Region offset, for frames whose ``in_eof`` beat comes within three
+cycles of their ``in_sof`` beat. The cells inside the block were placed and routed again from the new netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Neighbour
+     - Change from release 1.2
+   * - chip floorplan
+     - None. The LEF has the same size, pins and obstructions.
+   * - your software
+     - A frame whose ``in_eof`` beat is accepted within three cycles of its ``in_sof`` beat no longer sets
+       ``STATUS.OFFSET_LATE``, and its offsets apply to the next frame. The ``in_sof`` beat of such a frame makes
+       the finished offsets of the frame before it active.
+   * - chip netlist and timing
+     - The Liberty models, the SPEF, the clock insertion figures and the reference pins of the hand-off SDC files are
+       those of the new layout. The spare cells keep their names and clusters.
+   * - a later change in the metal layers
+     - Start from the final database that ``make final`` builds from release 1.3's commit, and take the cells of
+       the section Spare cells by their names.
 
 Release 1.2 has the same outline, pins, pin order, function and timing budgets as release 1.1, and the same netlist
 apart from the spare cells and their ties. The cells inside the block were placed and routed again.

@@ -696,12 +696,12 @@ With the macro buffer on the gate's own input net, the line buffers were only 0.
 Spare cells
 -----------
 
-The base layers carry clusters of spare cells, so that a later change of function can be made in the metal layers
-alone. The next change is planned as such a metal-only change, on the final database of release 1.2. The spares are
-chosen from the logic that a change to this design touches. A lane change adds a compare or an adder bit to a stage,
-or selects between two values. A control change adds a counter or state bit and a flag register. A register file
-change adds a register bit and its decode. A change at a macro fixes the drive of a pin or retimes an address or
-enable.
+The base layers carry clusters of spare cells, so that a later change of function can be made in the metal layers alone,
+on the final database of the release that it changes. No change has used them yet, because the change of release 1.3 was
+placed and routed again from its netlist (run record 16). The spares are chosen from the logic that a change to this
+design touches. A lane change adds a compare or an adder bit to a stage, or selects between two values. A control change
+adds a counter or state bit and a flag register. A register file change adds a register bit and its decode. A change at
+a macro fixes the drive of a pin or retimes an address or enable.
 
 .. list-table:: Logic cluster (lanes, lane channels, centre, register file)
    :header-rows: 1
