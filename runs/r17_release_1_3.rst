@@ -158,7 +158,8 @@ Not run
 
 The kit's extra DRC rules did not run on run 17a's GDS. They ran on run 16's, whose content is the same (run 16j,
 862 rules, no violation). ``make bench-lanes2``, ``check-floorplan`` and ``check-place`` are not part of ``make
-signoff`` and did not run on this build; ``make ci`` runs the first two on every landing.
+signoff`` and did not run on this build; ``make ci`` runs all three on every landing, the last two on a build of
+its own through global placement.
 
 Design review R39 stays open (14 channel buffers, against 11 in release 1.2), and the two weaknesses of the ECO that
 run record 16 names are unchanged. The port register skew of ``clk`` at slow (0.453 ns of 0.5, ``in_ready``) was not
