@@ -773,7 +773,7 @@ cycles of their ``in_sof`` beat. The cells inside the block were placed and rout
      - None. The LEF has the same size, pins and obstructions.
    * - your software
      - A frame whose ``in_eof`` beat is accepted within three cycles of its ``in_sof`` beat no longer sets
-       ``STATUS.OFFSET_LATE``, and its offsets apply to the next frame. The ``in_sof`` beat of such a frame makes
+       ``STATUS.OFFSET_LATE`` for its own division, and its offsets apply to the next frame. The ``in_sof`` beat of such a frame makes
        the finished offsets of the frame before it active.
    * - chip netlist and timing
      - The Liberty models, the SPEF, the clock insertion figures and the reference pins of the hand-off SDC files are

@@ -221,7 +221,8 @@ counted from edge 1, the first ``clk`` edge that samples the raised request:
    * - 5 (``E``)
      - end of the ACCESS cycle. A register is written, or a register read word and the error are held, and the
        acknowledge rises. A calibration access passes to the sequencer instead (ACCESS to CALIBRATION). An
-       ``OFFSET`` read word is the active offset as after edge ``E - 2``.
+       ``OFFSET`` read word is the active offset as after edge ``E - 2``, and shows the swap of an ``in_sof`` beat
+       accepted at ``E - 7`` or earlier.
    * - 6
      - sequencer IDLE to STAGE, start pulse and held request in the staging registers of both calibration stacks
    * - 7
